@@ -1,0 +1,44 @@
+{
+  "top": "fpc",
+  "files": [
+    "rtl/fpc_clock_gate.sv",
+    "rtl/fpc_sync.sv",
+    "rtl/fpc_reset_sync.sv",
+    "rtl/fpc_sram.sv",
+    "rtl/fpc_stream_in.sv",
+    "rtl/fpc_bank_ctrl.sv",
+    "rtl/fpc_window_loader.sv",
+    "rtl/fpc_lag_shifter.sv",
+    "rtl/fpc_lane.sv",
+    "rtl/fpc_reduce.sv",
+    "rtl/fpc_peak.sv",
+    "rtl/fpc_interp.sv",
+    "rtl/fpc_compare.sv",
+    "rtl/fpc_seq.sv",
+    "rtl/fpc_apb.sv",
+    "rtl/fpc_cdc.sv",
+    "rtl/fpc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.14, "target_ns": 7.14},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "fpc_tb",
+    "files": ["tb/fpc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fpc_model.py",
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/fpc/config.mk", "sdc": ["flow/fpc/fpc.sdc"]},
+  "goal": {"figure": "bench_pair_interval_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,264 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, registers and observable behaviour
+.. ----------------------------------------------------------------------------
+
+=======================================
+Softshell-FPC interface specification
+=======================================
+
+1. Ports
+========
+
+Every port is registered at the block edge, with no logic between the pin and
+its register, except ``vrd_ready``. It drives the load enable of the verdict
+output register through one multiplexer, so that a controller that holds
+ready high takes each verdict exactly once. The ports are listed below.
+
+===================  =====  =====  ===========  ==========================================
+Port                 Dir    Width  Clock        Function
+===================  =====  =====  ===========  ==========================================
+``core_clk``         in     1                   Core clock, 140 MHz
+``core_rst_n``       in     1      async        Core reset, active low
+``ipt_valid``        in     1      core_clk     Ipatov beat valid
+``ipt_ready``        out    1      core_clk     Ipatov beat accepted when valid
+``ipt_data``         in     32     core_clk     Ipatov tap, I in [15:0], Q in [31:16]
+``ipt_last``         in     1      core_clk     Last beat of the Ipatov frame
+``ipt_fp_index``     in     10     core_clk     Ipatov first-path tap, sampled with last
+``sts_valid``        in     1      core_clk     STS beat valid
+``sts_ready``        out    1      core_clk     STS beat accepted when valid
+``sts_data``         in     32     core_clk     STS tap, I in [15:0], Q in [31:16]
+``sts_last``         in     1      core_clk     Last beat of the STS frame
+``sts_fp_index``     in     10     core_clk     STS first-path tap, sampled with last
+``vrd_valid``        out    1      core_clk     Verdict valid
+``vrd_ready``        in     1      core_clk     Verdict taken when valid
+``vrd_data``         out    64     core_clk     Verdict word
+``pclk``             in     1                   APB clock, 50 MHz, asynchronous to core_clk
+``presetn``          in     1      async        APB reset, active low
+``apb_psel``         in     1      pclk         APB select
+``apb_penable``      in     1      pclk         APB enable
+``apb_pwrite``       in     1      pclk         APB write
+``apb_paddr``        in     12     pclk         APB byte address
+``apb_pwdata``       in     32     pclk         APB write data
+``apb_prdata``       out    32     pclk         APB read data
+``apb_pready``       out    1      pclk         APB ready
+``apb_pslverr``      out    1      pclk         APB error response
+``test_mode``        in     1      static       Test mode, bypasses the reset synchronizers
+``scan_en``          in     1      static       Scan shift enable, test enable of clock gates
+``scan_in``          in     8      core_clk     Scan chain inputs
+``scan_out``         out    8      core_clk     Scan chain outputs
+===================  =====  =====  ===========  ==========================================
+
+In functional operation ``test_mode`` and ``scan_en`` are held at 0. In the
+RTL the scan outputs are tied low. The chains are stitched during layout.
+
+2. Tap streams
+==============
+
+2.1 Beats and frames
+--------------------
+
+A beat is transferred on a rising edge of ``core_clk`` at which valid and
+ready are both high. A frame ends with the beat that carries ``last``, and the
+first-path index is sampled with that beat. A well-formed frame has exactly
+256 beats, and beat n carries tap n.
+
+* Beats past the 256th are accepted and dropped.
+* The taps that a short frame does not deliver read as zero.
+* A frame of other than 256 beats sets the length error of its stream in the
+  verdict, and such a frame never passes.
+* An index above 255 sets the index error of its stream.
+
+Data and index bits are ignored while valid is low, and may be X.
+
+2.2 Banks and ready
+-------------------
+
+Each stream writes its frames into two SRAM banks in turn, starting with bank
+0 after a core reset. A bank is occupied from the first beat of a frame until
+the check that reads it has finished its second read pass. Ready is low only
+when the next bank of that stream is still occupied. Because ready is a
+register, it can stay high for one cycle after the beat that carries
+``last`` even when the next bank is occupied. The block then holds that one
+beat and writes it as the first beat of the next frame once the bank frees.
+
+Ipatov frame k pairs with STS frame k, in arrival order. The interface carries
+no frame tag. A check starts when both frames of the oldest pair are
+complete, the engine is idle, and the core holds a valid configuration
+(section 5).
+
+2.3 Check timing
+----------------
+
+The check latency is counted in ``core_clk`` cycles from the later of the two
+last beats of a pair to the cycle in which ``vrd_valid`` rises for it. It is at
+most 400 cycles when ``vrd_ready`` is high. With both streams sending
+back-to-back and ``vrd_ready`` high, the block accepts a frame pair every 512
+cycles or faster. The derivation is in the block specification (section 3).
+
+3. Verdict port
+===============
+
+``vrd_valid`` rises with a new verdict and stays high, with ``vrd_data``
+unchanged, until a rising edge at which ``vrd_ready`` is high. The next
+verdict can be presented in the cycle right after that edge. Every verdict is
+delivered exactly once and in pair order. The layout of ``vrd_data`` is given
+in the block specification (section 2.9). A verdict that is not taken holds
+the check engine, and that backpressure reaches the streams through the
+banks: up to two further pairs are accepted while one verdict waits.
+
+4. APB registers
+================
+
+4.1 Access timing
+-----------------
+
+The APB3 slave inserts one wait state: ``apb_pready`` is low in the first
+access cycle and high in the second. ``apb_prdata``, ``apb_pready`` and
+``apb_pslverr`` are registered. A write takes effect at the end of the second
+access cycle. An access to an unmapped address, or a write to a read-only
+register, completes with ``apb_pslverr`` high and has no effect. A read with
+an error returns 0. Register bits above a field's width read as 0 and ignore
+writes.
+
+4.2 Register map
+----------------
+
+The registers are listed below, with their reset values.
+
+======  ===============  ====  ==========  =============================================
+Offset  Name             Type  Reset       Content
+======  ===============  ====  ==========  =============================================
+0x000   ID               RO    0x46504301  Block identifier and version
+0x004   CONTROL          WO    0           Bit 0 COMMIT: write 1 to send the threshold set
+0x008   STATUS           RO    0           Bit 0 COPY_BUSY, bit 1 CORE_CONFIGURED, bit 2
+                                           VERDICT_NEW, bits 31:16 VERDICT_COUNT
+0x010   PHASE_MAX        RW    0x0C00      Phase limit, binary angle, 16 bits unsigned
+0x014   RATIO_LO         RW    0x00C0      Lower amplitude ratio bound, unsigned 8.8
+0x018   RATIO_HI         RW    0x0155      Upper amplitude ratio bound, unsigned 8.8
+0x01C   SAD_LIMIT        RW    0x0800      Edge difference limit, unsigned 8.8
+0x020   FP_DELTA_MAX     RW    0x002       Index difference limit, taps, 10 bits
+0x024   LAG_MAX          RW    0x0C        Refined lag limit, 1/8 tap, 8 bits
+0x028   ORIGIN           RW    0x000       STS to Ipatov tap offset, 11 bits signed
+0x040   VERDICT_LO       RO    0           Newest verdict, bits 31:0; a read takes a snapshot
+0x044   VERDICT_HI       RO    0           Snapshot, verdict bits 63:32
+0x048   SAD              RO    0           Snapshot, edge difference, 25 bits
+0x04C   AMPLITUDE        RO    0           Snapshot, amp_ipt in 15:0, amp_sts in 31:16
+0x050   PEAK             RO    0           Snapshot, best lag magnitude m[l*], 24 bits
+======  ===============  ====  ==========  =============================================
+
+CONTROL reads as 0. The STATUS bits are as follows.
+
+* COPY_BUSY is high while a configuration copy is in flight or waiting.
+* CORE_CONFIGURED is high while the core side holds a valid configuration.
+  It is a synchronized view and lags the core by a few cycles.
+* VERDICT_NEW is set when a verdict arrives in the pclk domain and cleared
+  by a read of VERDICT_LO.
+* VERDICT_COUNT counts the verdicts that have arrived since the APB reset,
+  modulo 65536.
+
+4.3 Metrics snapshot
+--------------------
+
+Each verdict that the check engine produces is copied, with its metrics, to
+the pclk domain. A read of VERDICT_LO returns bits 31:0 of the newest copied
+verdict and, in the same cycle, copies that verdict's upper word and metrics
+into the snapshot that VERDICT_HI, SAD, AMPLITUDE and PEAK return. A verdict
+that arrives between the two reads therefore never mixes with the one whose
+low word was read. A verdict that arrives in the cycle of the VERDICT_LO read
+is either wholly in the snapshot or wholly absent from it.
+
+5. Configuration copy
+=====================
+
+The threshold registers (PHASE_MAX to ORIGIN) are a staging set. Writing them
+changes nothing in the core. A write of 1 to CONTROL.COMMIT captures all seven
+into the transfer set and copies it to the core's shadow registers by a
+request and acknowledge handshake. A copy is also started when the APB reset
+ends, carrying the reset values, and whenever the core side reports that it
+holds no valid configuration, which it does from a core reset until the first
+copy lands.
+
+* The transfer set has no reset and changes only while no copy is in flight.
+  An APB reset in the middle of a copy therefore cannot mix old and reset
+  values in the core.
+* A COMMIT during a copy is held, and a second copy starts, with the staging
+  set as it is then, once the first is acknowledged.
+* A check takes the shadow values at its start and keeps them to its end. A
+  copy that lands on the same edge as a check starts is not used by that
+  check.
+* No check starts until the first copy after a core reset has landed.
+
+6. Resets
+=========
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain. Both clocks must run during a reset and
+whenever ``core_clk`` runs.
+
+==============  ===================  ===============================================
+Reset           Minimum length       Effect of this reset alone
+==============  ===================  ===============================================
+``core_rst_n``  4 core_clk cycles    Banks emptied, frames in progress dropped,
+                                     engine idle, verdict withdrawn
+                                     (``vrd_valid`` low), ``ipt_ready`` and
+                                     ``sts_ready`` low, shadow configuration
+                                     invalid, sequence number back to 0. APB
+                                     registers and metrics keep their values
+``presetn``     4 pclk cycles        APB registers and snapshot to reset values,
+                                     ``apb_pready`` low. The core keeps its shadow
+                                     configuration and goes on checking. After
+                                     release the reset values are copied to the core
+==============  ===================  ===============================================
+
+The lengths clear both synchronizer stages with margin. The ready outputs,
+``vrd_valid`` and ``apb_pready`` are low from the asserting edge of their
+reset until two cycles after its release. No transfer is accepted in that
+time. A beat or APB access presented in the first cycle after the release is
+held by the source and completes once ready rises. An APB access whose setup
+phase falls inside that time is completed normally, with its wait states
+extended.
+
+A core reset alone in the middle of a frame loses that frame and every frame
+held in the banks. Since the streams carry no frame tag, the integration
+notes require that ``core_rst_n`` is asserted together with the resets of
+both accumulators, or only while both streams are between frames and have
+delivered equal numbers of frames since the last common reset. A reset that
+breaks this rule leaves the pairing offset by the difference, which the
+verdict's sequence number and the accumulators' own frame counts expose.
+
+7. Order where requests meet
+============================
+
+The outcomes below hold whenever two requests meet on one register or
+resource.
+
+=============================================  ===============================================
+Requests                                       Outcome
+=============================================  ===============================================
+APB write to a threshold during a copy         Lands in the staging set at once. The copy in
+                                               flight carries the older transfer set
+COMMIT during a copy                           Held. A second copy follows the first
+presetn during a copy                          The core loads either the whole old transfer
+                                               set or nothing. The reset values follow after
+                                               release
+core_rst_n during a copy                       The shadow becomes invalid. The core requests
+                                               the transfer set again after release
+Copy landing as a check starts                 The check keeps the older shadow values
+VERDICT_LO read as a verdict arrives           The snapshot holds one whole verdict
+Both streams and the engine on one bank        Cannot occur. A stream writes only a free
+                                               bank and the engine reads only a full one
+Verdict stalled while frames arrive            Up to two more pairs are accepted, then each
+                                               stream's ready falls when its next bank is
+                                               occupied
+=============================================  ===============================================
+
+8. Test
+=======
+
+With ``test_mode`` high, the reset synchronizers are bypassed so that the
+reset ports control every flip-flop directly. With ``scan_en`` high, every
+clock gate is open and the eight chains shift from ``scan_in`` to
+``scan_out``. In scan shift both clocks are driven from one tester source at
+25 MHz, in phase. The SRAMs are not in the chains. A capture pulse must pulse
+only one of ``core_clk`` and ``pclk``, because paths between the two domains
+are not timed for a common capture edge.

@@ -1,0 +1,433 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Softshell-FPC block specification
+.. ----------------------------------------------------------------------------
+
+==========================================================
+Softshell-FPC first-path consistency checker specification
+==========================================================
+
+1. Design
+=========
+
+Softshell-FPC (top module ``fpc``) checks one HRP UWB ranging frame pair at a
+time. After each frame it receives the Ipatov preamble channel impulse response
+and the STS channel impulse response as two streams of 256 complex taps, each
+with the tap number of its first path. It correlates the STS leading edge
+against an Ipatov window over 17 integer lags, refines the peak to 1/8 tap,
+aligns the Ipatov edge to it and compares the two edges. The result is a 64-bit
+verdict for the ranging controller. A set attack flag means that the two first
+paths disagree, which is how a distance-reduction attack shows.
+
+The block is hardened flat in IHP SG13G2 as one level. It has two asynchronous
+clocks (``core_clk`` at 140 MHz and ``pclk`` at 50 MHz), four 256x32 SRAM
+macros holding a ping-pong bank pair for each response, full scan in eight
+chains and clock gating on every register bank with a load enable. The ports,
+registers and every behaviour seen at them are given in the interface
+specification (document "Softshell-FPC interface specification").
+
+Both streams share one time base. Tap n of the Ipatov response and tap n of the
+STS response describe the same instant after a fixed offset that software
+programs in the ORIGIN register (section 2.8). The integration notes state
+this as a requirement on the two accumulators.
+
+2. Check algorithm
+==================
+
+The check is defined here to the bit. The reference model implements exactly
+this text, and the RTL is compared with the model over the committed cases.
+Integer division never occurs. ``>>`` is an arithmetic shift (floor) on signed
+values, and ``|x|`` is the absolute value in a width that holds it.
+
+2.1 Responses and windows
+-------------------------
+
+Tap n (0 to 255) of a response is ``I = data[15:0]`` and ``Q = data[31:16]``,
+both signed 16-bit. A tap number outside 0 to 255, or at or beyond the number
+of beats received in a short frame, reads as zero. The first-path index ``fp``
+is the 10-bit value sampled with the last beat.
+
+The Ipatov window holds 48 taps and the STS edge holds 32 taps.
+
+====================  ==========================  ===========
+Array                 Element j                   Range of j
+====================  ==========================  ===========
+Ipatov window ``W``   Ipatov tap ``ipt_fp - 16 + j``  0 to 47
+STS edge ``S``        STS tap ``sts_fp - 8 + j``      0 to 31
+====================  ==========================  ===========
+
+An index that is out of range (``fp`` above 255) still cuts its window by this
+rule, and the frame is reported as an input error.
+
+2.2 Block exponent and normalization
+------------------------------------
+
+Pass 1 finds the block maximum ``M``, the largest of ``|I|`` and ``|Q|`` over
+all 80 taps of both windows (``|-32768| = 32768``). The shared block exponent
+``s`` is the smallest value in 0 to 9 with ``M < 2^(s+7)``. A zero ``M`` gives
+``s = 0`` and the input error ``zero_max``.
+
+Pass 2 normalizes every I and Q value ``x`` of both windows to 8 bits.
+
+* For ``s = 0``, ``q = x``.
+* For ``s > 0``, ``r = (|x| + 2^(s-1)) >> s`` is the magnitude rounded to
+  nearest with ties away from zero, and ``q = r`` for ``x >= 0`` and ``q = -r``
+  otherwise.
+* ``q`` is then saturated to -128 to 127. Only ``r = 128`` with a positive
+  sign saturates, to 127.
+
+The normalized arrays are ``w[j] = (wi, wq)`` and ``e[j] = (ei, eq)``.
+
+2.3 Lag sweep
+-------------
+
+For each integer lag ``l`` from -8 to +8 the complex correlation is
+
+``C[l] = sum over k = 0 to 31 of w[8 + l + k] * conj(e[k])``
+
+computed exactly, one complex product per tap:
+
+* ``re = wi*ei + wq*eq``
+* ``im = wq*ei - wi*eq``
+
+Each product term fits 17 signed bits and each sum 22 signed bits, held in
+24-bit accumulators. With ``LANES`` lanes, cycle c of a lag computes the slots
+``k = c*LANES`` to ``c*LANES + LANES - 1``, and a slot with ``k >= 32``
+multiplies zero operands. The result does not depend on ``LANES``.
+
+2.4 Magnitude
+-------------
+
+The magnitude of a complex value (a, b) is taken with ``hi = max(|a|, |b|)``
+and ``lo = min(|a|, |b|)`` as the largest of four tangent lines, truncated:
+
+``mag(a, b) = max over i of (A[i]*hi + B[i]*lo) >> 10``
+
+====  =====  =====
+i     A[i]   B[i]
+====  =====  =====
+0     1020   128
+1     963    361
+2     872    545
+3     774    677
+====  =====  =====
+
+The tangents touch ``sqrt(1 + r^2)`` at ``r = lo/hi`` of 1/8, 3/8, 5/8 and 7/8,
+scaled by 1.004. The error against the exact magnitude lies between -0.40% and
++0.44% at every phase, before truncation. The plain ``max + min/2`` of the
+first plan read up to 11.8% high at some phases, which could move the best lag
+by one for identical responses (see the design review table). The lag
+magnitudes ``m[l] = mag(C[l])`` are 24-bit unsigned.
+
+2.5 Best lag
+------------
+
+The best lag ``l*`` is the lag with the largest ``m[l]``. The sweep runs from
+-8 to +8, and a tie keeps the earlier lag.
+
+2.6 Interpolation
+-----------------
+
+One 4-tap, 8-phase kernel ``h[p][t]`` (p = 0 to 7, t = -1 to 2) with fixed
+10-bit signed coefficients, scaled by 256, serves both interpolation steps.
+It is the cubic convolution kernel with a = -0.5, rounded to integers. Each
+phase sums to 256.
+
+=====  =======  ======  ======  ======
+p      t = -1   t = 0   t = 1   t = 2
+=====  =======  ======  ======  ======
+0      0        256     0       0
+1      -12      247     23      -2
+2      -18      222     58      -6
+3      -19      186     100     -11
+4      -16      144     144     -16
+5      -11      100     186     -19
+6      -6       58      222     -18
+7      -2       23      247     -12
+=====  =======  ======  ======  ======
+
+The value of an array x at the point ``n + p/8`` is
+``K(x, n, p) = sum over t of h[p][t] * x[n + t]``, exact and signed. A point
+``l* + d/8`` with d from -7 to +7 uses ``n = l*, p = d`` for ``d >= 0`` and
+``n = l* - 1, p = 8 + d`` for ``d < 0``.
+
+**Fine lag.** For ``|l*| <= 6`` the 15 candidates ``v[d] = K(m, n, p)`` for
+d = -7 to +7 are compared, and the fine offset ``d*`` is the d with the largest
+value. A tie keeps the smaller d. For ``|l*| >= 7`` the offset is ``d* = 0``
+and the verdict sets ``lag_range``. The refined lag in 1/8 tap is
+``L = 8*l* + d*`` (8-bit signed, -64 to +64).
+
+**Fractional shift.** The aligned Ipatov edge ``a[k]``, k = 0 to 31, is the
+Ipatov window at the point ``8 + l* + k + d*/8``, taken separately on I and Q:
+
+``a[k] = (K(w, 8 + l* + k + n0, p) + 128) >> 8``
+
+with ``n0 = 0, p = d*`` for ``d* >= 0`` and ``n0 = -1, p = 8 + d*`` otherwise.
+Window taps outside 0 to 47 read as zero. They occur only at a zero
+coefficient, for ``|l*| >= 7``. Each ``a[k]`` component lies in -160 to 159
+(9 bits signed).
+
+2.7 Compare
+-----------
+
+The first-path taps are ``P = a[8]`` (Ipatov, aligned) and ``E = e[8]`` (STS).
+Their amplitudes are ``amp_ipt = mag(P)`` and ``amp_sts = mag(E)``. A zero
+amplitude in either gives the input error ``zero_fp``. Note that the
+truncation gives ``mag(x, 0) = |x| - 1`` for small x, so a first-path tap of
+(1, 0) already counts as zero.
+
+**Phase.** The product ``z = P * conj(E)`` (``zr = Pi*Ei + Pq*Eq``,
+``zi = Pq*Ei - Pi*Eq``, 18 bits signed) is rotated onto the positive real axis
+by a 12-iteration CORDIC in vectoring mode. Angles are 16-bit signed binary
+angles, where 32768 is pi.
+
+1. If ``zr >= 0``: ``x = zr, y = zi, phi = 0``. If ``zr < 0`` and
+   ``zi >= 0``: ``x = zi, y = -zr, phi = 16384``. If ``zr < 0`` and
+   ``zi < 0``: ``x = -zi, y = zr, phi = -16384``.
+2. For i = 0 to 11: if ``y >= 0``, ``x, y = x + (y >> i), y - (x >> i)`` and
+   ``phi = phi + T[i]``; otherwise ``x, y = x - (y >> i), y + (x >> i)`` and
+   ``phi = phi - T[i]``. Both updates use the values before the step.
+3. The phase difference ``dphi`` is ``phi`` wrapped to 16 bits signed.
+
+The twelve angles sum to an odd number, so ``dphi`` is always odd and steps
+of about 10 units are typical. The iterations carry no guard bits. The angle
+error is at most about 180 units for ``|z|`` near 128 and 7 units near 8192,
+which is small against the phase limit.
+
+``T[i] = round(atan(2^-i) * 32768 / pi)``, i = 0 to 11:
+8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
+``x`` and ``y`` need 21 bits signed.
+
+**Amplitude ratio.** With RATIO_LO and RATIO_HI as unsigned 8.8 fixed-point
+bounds, the ratio passes when
+``RATIO_LO * amp_sts <= 256 * amp_ipt <= RATIO_HI * amp_sts``.
+
+**Edge difference.** The cross-scaled sum of absolute magnitude differences is
+
+``sad = sum over k = 0 to 31 of |mag(a[k]) * amp_sts - mag(e[k]) * amp_ipt|``
+
+It passes when ``256 * sad <= SAD_LIMIT * amp_ipt * amp_sts``.
+
+2.8 Position checks
+-------------------
+
+The STS first path in Ipatov tap numbers is ``sts_fp + ORIGIN``, where ORIGIN
+is a signed 11-bit register. The index difference is
+``delta = sts_fp + ORIGIN - ipt_fp`` (12 bits signed).
+
+* ``delta_fail`` is set when ``|delta| > FP_DELTA_MAX``.
+* ``lag_fail`` is set when ``|L| > LAG_MAX``.
+
+STS tap n describes the same instant as Ipatov tap ``n + ORIGIN``. Each
+window is cut around its own index, so the lag sweep alone cannot see a
+response that is shifted as a whole together with its index. These two checks
+bound the shift of the STS first path against the Ipatov one. For a consistent
+pair ``L`` is close to ``8 * delta``, so LAG_MAX also limits ``delta`` in
+effect. A whole response shifted together with its index by up to
+FP_DELTA_MAX taps passes by design.
+
+2.9 Verdict
+-----------
+
+The input errors are ``ipt_len`` and ``sts_len`` (a frame of other than 256
+beats), ``ipt_index`` and ``sts_index`` (``fp`` above 255), ``zero_max`` and
+``zero_fp``. The consistency failures are ``phase_fail``
+(``|dphi| > PHASE_MAX``, with ``|-32768| = 32768``), ``ratio_fail``,
+``sad_fail``, ``lag_range``, ``delta_fail`` and ``lag_fail``.
+
+* ``error`` is the OR of the input errors.
+* ``attack`` is the OR of the consistency failures.
+* ``pass`` is set only with neither.
+
+The consistency flags are computed whatever the input errors. A frame with an
+input error never passes, and its attack bit and failure flags may also be
+set (an all-zero pair, for example, shows ``phase_fail`` and ``lag_range``).
+The ranging controller reads ``error`` first.
+
+The verdict word is laid out as below.
+
+=======  ================  ===============================================
+Bits     Field             Content
+=======  ================  ===============================================
+0        ``pass``          Responses consistent and no input error
+1        ``attack``        Any consistency failure
+2        ``error``         Any input error
+3        ``phase_fail``    ``|dphi| > PHASE_MAX``
+4        ``ratio_fail``    Amplitude ratio outside its bounds
+5        ``sad_fail``      Edge difference over its limit
+6        ``lag_range``     ``|l*| >= 7``
+7        ``delta_fail``    ``|delta| > FP_DELTA_MAX``
+8        ``lag_fail``      ``|L| > LAG_MAX``
+9        ``ipt_len``       Ipatov frame not 256 beats
+10       ``sts_len``       STS frame not 256 beats
+11       ``ipt_index``     ``ipt_fp > 255``
+12       ``sts_index``     ``sts_fp > 255``
+13       ``zero_max``      Block maximum is zero
+14       ``zero_fp``       A first-path amplitude is zero
+15       reserved          0
+23:16    ``lag``           Refined lag L, signed, 1/8 tap
+31:24    ``sequence``      Pair number since the core reset, modulo 256
+47:32    ``phase``         ``dphi``, signed binary angle
+51:48    ``exponent``      Block exponent s
+63:52    ``delta``         ``delta``, signed
+=======  ================  ===============================================
+
+The first pair after a core reset has sequence number 0.
+
+2.10 Default thresholds
+-----------------------
+
+The reset values of the threshold registers were set with the reference model
+(``model/check_model.py``) on 2000 consistent pairs: several complex paths
+with a raised-cosine pulse, the STS shifted by up to 0.25 tap and rotated by
+up to 5 degrees, first-path SNR of 24 to 36 dB (Ipatov) and 20 to 30 dB (STS),
+and 0.1 tap of index jitter. The table gives the limit against the 99th
+percentile of the consistent pairs.
+
+==============  ==========  ==============================
+Register        Reset       Consistent pairs, 99th pct.
+==============  ==========  ==============================
+PHASE_MAX       0x0C00      3845
+RATIO_LO        0x00C0      203.7 (1st percentile)
+RATIO_HI        0x0155      324.9
+SAD_LIMIT       0x0800      1805
+LAG_MAX         12          8
+FP_DELTA_MAX    2           1
+==============  ==========  ==============================
+
+At these values 2.4% of the consistent pairs fail, almost all of them where a
+nearby path of opposite phase weakens the first-path tap. An early path
+injected one tap ahead is detected in 98% of 200 trials, two or more taps
+ahead in every trial, and a gain change of two in every trial.
+
+3. Units and check schedule
+===========================
+
+3.1 Units
+---------
+
+Each unit is one module in one file. The sizing parameter is ``LANES`` (6 to
+10, default 8), and a lag takes ``ceil(32/LANES)`` cycles.
+
+=========================  ===================  ==============================================
+Instance                   Module               Function
+=========================  ===================  ==============================================
+``u_ipt_in``, ``u_sts_in`` ``fpc_stream_in``    Port registers, beat counting, bank writes,
+                                                frame meta and errors
+``u_bank_ctrl``            ``fpc_bank_ctrl``    Bank states, pairing in arrival order, SRAM
+                                                port multiplexing
+``u_ipt_ram0/1``,          ``fpc_sram``         One 256x32 macro each, read data registered at
+``u_sts_ram0/1``                                the macro
+``u_window_loader``        ``fpc_window_loader``  Pass 1 (block maximum, exponent) and pass 2
+                                                (normalization)
+``u_lag_shifter``          ``fpc_lag_shifter``  Ipatov window and STS edge shift registers,
+                                                lane operand select
+``gen_lane[j].u_lane``     ``fpc_lane``         Complex multiply against the conjugated STS tap
+``u_reduce``               ``fpc_reduce``       Adder tree and 24-bit accumulators
+``u_peak``                 ``fpc_peak``         Magnitude, magnitude store, best lag
+``u_interp``               ``fpc_interp``       Fine lag and fractional shift of the Ipatov edge
+``u_compare``              ``fpc_compare``      Edge buffer, CORDIC, ratio, edge difference,
+                                                position checks, verdict port register
+``u_seq``                  ``fpc_seq``          Check state machine and cycle counters
+``u_apb``                  ``fpc_apb``          APB3 register file (pclk)
+``u_cdc``                  ``fpc_cdc``          Configuration and verdict copies between clocks
+``u_core_reset_sync``,     ``fpc_reset_sync``   Reset synchronizers with test bypass
+``u_apb_reset_sync``
+=========================  ===================  ==============================================
+
+The wrappers ``fpc_sram``, ``fpc_clock_gate`` (sg13g2_slgcp_1) and ``fpc_sync``
+(two flip-flops) hold every SRAM, clock gate and synchronizer.
+
+3.2 Lane pipeline
+-----------------
+
+From the lane operand register to the updated accumulator takes five cycles:
+the four products, the complex combine, two adder-tree levels and the
+accumulate. The magnitude is pipelined between the accumulator and the
+best-lag compare, which closes in one cycle (a 24-bit compare and a select).
+
+3.3 Check schedule
+------------------
+
+The check is counted in ``core_clk`` cycles from the later of the two last
+beats. The engine is busy for E cycles per pair. Because a stream needs 256
+cycles to fill a bank, pairs sent back to back wait for the engine, and the
+worst latency is ``2E - 256`` cycles. The 400-cycle latency limit therefore
+bounds E to 328 cycles, and the sustained interval is ``max(E, 256)`` cycles,
+well inside the 512-cycle limit. The plan for ``LANES = 8`` is as follows.
+
+==============================================  ======
+Step                                            Cycles
+==============================================  ======
+Pass 1, block maximum over 48 + 32 taps         50
+Pass 2, normalize and fill the windows          50
+Lag sweep, 17 lags x 4 cycles, and pipeline     75
+Magnitude interpolation, 15 candidates          22
+Fractional shift of the Ipatov edge             70
+Compare and verdict                             40
+Total                                           307
+==============================================  ======
+
+The measured counts are recorded in the runs record of the workload bench.
+
+4. Clocks, resets and test
+==========================
+
+The two clocks and their modes are as follows.
+
+==============  ========  ===========  ==========  =================  ================
+Clock           Port      Mode func    Mode shift  Setup uncertainty  Hold uncertainty
+==============  ========  ===========  ==========  =================  ================
+``core_clk``    core_clk  7.14 ns      40 ns       3% of the period   50 ps
+``pclk``        pclk      20 ns        40 ns       3% of the period   50 ps
+==============  ========  ===========  ==========  =================  ================
+
+The clocks are asynchronous in mode func. In mode shift both come from one
+tester source, in phase, and ``test_mode`` and ``scan_en`` are held at 1. Mode
+func holds both at 0.
+
+Every crossing between the clocks is a request and acknowledge handshake
+through ``fpc_sync``, with held data that is loaded only after the
+synchronized request. Each such path carries a maximum-delay bound in the
+constraints. Each reset is asserted asynchronously and released through its
+own ``fpc_reset_sync``, which ``test_mode`` bypasses. The reset behaviour and
+minimum lengths are given in the interface specification (section 6).
+
+Clock gates (``fpc_clock_gate``, test enable on ``scan_en``) are placed on
+every register bank with a load enable. Full scan uses eight chains of scan
+flip-flops, stitched by placement after global placement, with lengths within
+5% of each other. A chain changes clock domain only through a lockup latch and
+never ends on the first stage of a synchronizer. The SRAMs are not in the
+chains.
+
+5. Floorplan
+============
+
+The outline is an L: the bounding rectangle less its north-east quarter, where
+the STS accumulator sits. The data flows from the two arms into the
+south-west quadrant and out through the south edge.
+
+==================  ======================================================================
+Region              Contents
+==================  ======================================================================
+North-west arm      Ipatov banks at the north end, Ipatov input registers at the west
+                    edge, the Ipatov side of the window loader in the south half
+South-east arm      STS banks at the east end, STS input registers along the notch's inner
+                    edges, the STS side of the window loader, interpolator, edge buffer and
+                    compare toward the south edge
+South-west quadrant Lag shifter windows, lanes, reduction tree and peak
+South edge          Verdict pins beside the compare unit, then APB, clocks, resets and test
+==================  ======================================================================
+
+Each pair of macros faces each other across one shared channel of 60 to 80 um
+that opens toward the logic, the upper macro in R0 (pins south) and the lower
+in MX (pins north). The read registers, bank multiplexer and input hold cells
+sit in that channel. A partial placement blockage caps the density in the
+square of about 150 um at the inside corner of the L, where the notch narrows
+the block, and every region is held to about 60% density at global placement.
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, horizontal
+Metal5 straps over the core and across the macros, and vertical TopMetal1
+straps that are the block's supply pins. TopMetal2 belongs to the chip. The
+macro grid finds each macro's VDD!, VDDARRAY! and VSS! shapes and places a
+Metal5 strap over each, because the VDD! pins span only the 38.8 um at the
+macro's pin edge. Static IR drop is held to 3% on each rail.
