@@ -1,0 +1,637 @@
+// ----------------------------------------------------------------------------
+// fpc_compare.sv  First-path compare and verdict port
+// ----------------------------------------------------------------------------
+module fpc_compare (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           scan_en,
+  input  logic           edge_valid,
+  input  logic [4:0]     edge_index,
+  input  logic [8:0]     edge_i,
+  input  logic [8:0]     edge_q,
+  input  logic [32*16-1:0] sts_edge,
+  input  logic           go,
+  input  logic [9:0]     ipt_fp_index,
+  input  logic [9:0]     sts_fp_index,
+  input  logic           ipt_length_error,
+  input  logic           sts_length_error,
+  input  logic           ipt_index_error,
+  input  logic           sts_index_error,
+  input  logic           zero_max,
+  input  logic [3:0]     exponent,
+  input  logic [7:0]     refined_lag,
+  input  logic           lag_range,
+  input  logic [7:0]     \sequence ,
+  input  logic [23:0]    peak_magnitude,
+  input  logic [15:0]    cfg_phase_max,
+  input  logic [15:0]    cfg_ratio_lo,
+  input  logic [15:0]    cfg_ratio_hi,
+  input  logic [15:0]    cfg_sad_limit,
+  input  logic [9:0]     cfg_fp_delta_max,
+  input  logic [7:0]     cfg_lag_max,
+  input  logic [10:0]    cfg_origin,
+  output logic           idle,
+  output logic           vrd_valid,
+  output logic [63:0]    vrd_data,
+  input  logic           vrd_ready,
+  output logic           verdict_load,
+  output logic [24:0]    verdict_sad,
+  output logic [15:0]    verdict_amp_ipt,
+  output logic [15:0]    verdict_amp_sts,
+  output logic [23:0]    verdict_peak
+);
+
+  localparam int TAPS       = 32;
+  localparam int FIRST_PATH = 8;
+
+  // Schedule, in cycles after go
+  localparam logic [5:0] STEP_ISSUE_LAST = 6'd32;
+  localparam logic [5:0] STEP_AMPLITUDE  = 6'd3;
+  localparam logic [5:0] STEP_CORDIC     = 6'd3;
+  localparam logic [5:0] STEP_CORDIC_END = 6'd15;
+  localparam logic [5:0] STEP_PHASE      = 6'd16;
+  localparam logic [5:0] STEP_SAD_FIRST  = 6'd6;
+  localparam logic [5:0] STEP_SAD_LAST   = 6'd37;
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+  logic               go_accept;
+  logic               busy;
+  logic               step_enable;
+  logic               step_clk;
+  logic [5:0]         step;
+  logic               finish;
+  logic               pending;
+  logic               port_load;
+  logic               port_clk;
+
+  logic [TAPS-1:0]    buffer_enable;
+  logic [TAPS-1:0]    buffer_clk;
+  logic [17:0]        buffer [TAPS];
+
+  logic               capture_clk;
+  logic               held_ipt_length_error;
+  logic               held_sts_length_error;
+  logic               held_ipt_index_error;
+  logic               held_sts_index_error;
+  logic               held_zero_max;
+  logic [3:0]         held_exponent;
+  logic signed [7:0]  held_lag;
+  logic               held_lag_range;
+  logic [7:0]         held_sequence;
+  logic [23:0]        held_peak;
+  logic signed [11:0] held_delta;
+  logic               held_lag_fail;
+  logic signed [11:0] delta;
+  logic [7:0]         lag_absolute;
+
+  logic               tap_enable;
+  logic               tap_clk;
+  logic [4:0]         tap;
+  logic signed [8:0]  select_i [2];
+  logic signed [8:0]  select_q [2];
+  logic [7:0]         absolute_i [2];
+  logic [7:0]         absolute_q [2];
+  logic [7:0]         high [2];
+  logic [7:0]         low  [2];
+  logic [17:0]        high_wide [2];
+  logic [17:0]        low_wide  [2];
+  logic [17:0]        line_sum [2][4];
+  logic [7:0]         line     [2][4];
+  logic [7:0]         max_01   [2];
+  logic [7:0]         max_23   [2];
+  logic [7:0]         line_max [2];
+  logic [7:0]         magnitude [2];
+  logic               amplitude_enable;
+  logic               amplitude_clk;
+  logic [7:0]         amp_ipt;
+  logic [7:0]         amp_sts;
+  logic [15:0]        scaled_ipt;
+  logic [15:0]        scaled_sts;
+  logic [15:0]        difference;
+  logic               sad_enable;
+  logic               sad_clk;
+  logic [24:0]        sad;
+
+  logic signed [8:0]  first_ipt_i;
+  logic signed [8:0]  first_ipt_q;
+  logic signed [7:0]  first_sts_i;
+  logic signed [7:0]  first_sts_q;
+  logic signed [16:0] product_ii;
+  logic signed [16:0] product_qq;
+  logic signed [16:0] product_qi;
+  logic signed [16:0] product_iq;
+  logic signed [17:0] zr;
+  logic signed [17:0] zi;
+  logic               cordic_init;
+  logic               cordic_enable;
+  logic               cordic_clk;
+  logic [3:0]         iteration;
+  logic signed [20:0] x;
+  logic signed [20:0] y;
+  logic signed [15:0] phi;
+  logic signed [20:0] x_shifted;
+  logic signed [20:0] y_shifted;
+  logic signed [15:0] angle;
+  logic [16:0]        phi_absolute;
+
+  logic [3:0]         scale_select;
+  logic               scale_enable;
+  logic               scale_clk;
+  logic [23:0]        scale_operand;
+  logic [7:0]         scale_amplitude;
+  logic [31:0]        scale_product;
+
+  logic               delta_fail;
+  logic               ratio_low_fail;
+  logic               ratio_high_fail;
+  logic               phase_fail;
+  logic               ratio_fail;
+  logic               sad_fail;
+  logic               zero_fp;
+  logic               input_error;
+  logic               attack;
+  logic [63:0]        verdict;
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+  assign go_accept   = go & idle;
+  assign finish      = busy & (step == STEP_SAD_LAST);
+  assign step_enable = go_accept | busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (go_accept) begin
+      busy <= 1'b1;
+    end else if (finish) begin
+      busy <= 1'b0;
+    end
+  end
+
+  fpc_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+    end else if (go_accept) begin
+      step <= 6'd1;
+    end else begin
+      step <= step + 6'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Edge buffer
+  // ==========================================================================
+  for (genvar k = 0; k < TAPS; k++) begin : gen_buffer
+    assign buffer_enable[k] = edge_valid & (edge_index == 5'(k));
+
+    fpc_clock_gate u_buffer_gate (
+      .clk         (clk),
+      .enable      (buffer_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_clk[k])
+    );
+
+    logic [17:0] entry;
+
+    always_ff @(posedge buffer_clk[k]) begin
+      entry <= {edge_q, edge_i};
+    end
+
+    assign buffer[k] = entry;
+  end
+
+  // ==========================================================================
+  // Values taken at go
+  // ==========================================================================
+  // The pair's indices and error flags may change once the banks are
+  // released, so they are held here with the interpolator results.
+  assign delta        = 12'(sts_fp_index) + 12'($signed(cfg_origin)) - 12'(ipt_fp_index);
+  assign lag_absolute = refined_lag[7] ? 8'(-refined_lag) : refined_lag;
+
+  fpc_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (go_accept),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_ipt_length_error <= 1'b0;
+      held_sts_length_error <= 1'b0;
+      held_ipt_index_error  <= 1'b0;
+      held_sts_index_error  <= 1'b0;
+      held_zero_max         <= 1'b0;
+      held_exponent         <= '0;
+      held_lag              <= '0;
+      held_lag_range        <= 1'b0;
+      held_sequence         <= '0;
+      held_peak             <= '0;
+      held_delta            <= '0;
+      held_lag_fail         <= 1'b0;
+    end else begin
+      held_ipt_length_error <= ipt_length_error;
+      held_sts_length_error <= sts_length_error;
+      held_ipt_index_error  <= ipt_index_error;
+      held_sts_index_error  <= sts_index_error;
+      held_zero_max         <= zero_max;
+      held_exponent         <= exponent;
+      held_lag              <= refined_lag;
+      held_lag_range        <= lag_range;
+      held_sequence         <= \sequence ;
+      held_peak             <= peak_magnitude;
+      held_delta            <= delta;
+      held_lag_fail         <= lag_absolute > cfg_lag_max;
+    end
+  end
+
+  // ==========================================================================
+  // Tap issue
+  // ==========================================================================
+  // The first-path tap goes first, so that its magnitudes are the amplitudes
+  // for every later tap. The counter wraps and returns to the first path.
+  assign tap_enable = go_accept | (busy & (step <= STEP_ISSUE_LAST));
+
+  fpc_clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tap_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap <= 5'(FIRST_PATH);
+    end else if (go_accept) begin
+      tap <= 5'(FIRST_PATH);
+    end else begin
+      tap <= tap + 5'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Edge magnitudes, stage 1: tap select and absolute values
+  // ==========================================================================
+  // Path 0 is the aligned Ipatov edge, path 1 the STS edge.
+  assign select_i[0] = buffer[tap][8:0];
+  assign select_q[0] = buffer[tap][17:9];
+  assign select_i[1] = 9'($signed(sts_edge[16*tap +: 8]));
+  assign select_q[1] = 9'($signed(sts_edge[16*tap+8 +: 8]));
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      absolute_i[p] <= select_i[p][8] ? 8'(-select_i[p]) : 8'(select_i[p]);
+      absolute_q[p] <= select_q[p][8] ? 8'(-select_q[p]) : 8'(select_q[p]);
+    end
+  end
+
+  // ==========================================================================
+  // Edge magnitudes, stage 2: tangent lines
+  // ==========================================================================
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (absolute_i[p] >= absolute_q[p]) begin
+        high[p] = absolute_i[p];
+        low[p]  = absolute_q[p];
+      end else begin
+        high[p] = absolute_q[p];
+        low[p]  = absolute_i[p];
+      end
+      high_wide[p]   = 18'(high[p]);
+      low_wide[p]    = 18'(low[p]);
+      line_sum[p][0] = (high_wide[p] << 10) - (high_wide[p] << 2) + (low_wide[p] << 7);
+      line_sum[p][1] = (high_wide[p] << 10) - (high_wide[p] << 6) + (high_wide[p] << 2) - high_wide[p] + (low_wide[p] << 8) + (low_wide[p] << 7) - (low_wide[p] << 4) - (low_wide[p] << 3) + low_wide[p];
+      line_sum[p][2] = (high_wide[p] << 10) - (high_wide[p] << 7) - (high_wide[p] << 5) + (high_wide[p] << 3) + (low_wide[p] << 9) + (low_wide[p] << 5) + low_wide[p];
+      line_sum[p][3] = (high_wide[p] << 10) - (high_wide[p] << 8) + (high_wide[p] << 2) + (high_wide[p] << 1) + (low_wide[p] << 9) + (low_wide[p] << 7) + (low_wide[p] << 5) + (low_wide[p] << 2) + low_wide[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        line[p][i] <= line_sum[p][i][17:10];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Edge magnitudes, stage 3: largest line
+  // ==========================================================================
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      max_01[p]   = (line[p][0] >= line[p][1]) ? line[p][0] : line[p][1];
+      max_23[p]   = (line[p][2] >= line[p][3]) ? line[p][2] : line[p][3];
+      line_max[p] = (max_01[p] >= max_23[p]) ? max_01[p] : max_23[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      magnitude[p] <= line_max[p];
+    end
+  end
+
+  // ==========================================================================
+  // Amplitudes
+  // ==========================================================================
+  assign amplitude_enable = busy & (step == STEP_AMPLITUDE);
+
+  fpc_clock_gate u_amplitude_gate (
+    .clk         (clk),
+    .enable      (amplitude_enable),
+    .test_enable (scan_en),
+    .gated_clk   (amplitude_clk)
+  );
+
+  always_ff @(posedge amplitude_clk) begin
+    amp_ipt <= line_max[0];
+    amp_sts <= line_max[1];
+  end
+
+  // ==========================================================================
+  // Edge difference
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    scaled_ipt <= magnitude[0] * amp_sts;
+    scaled_sts <= magnitude[1] * amp_ipt;
+  end
+
+  always_ff @(posedge clk) begin
+    difference <= (scaled_ipt >= scaled_sts) ? scaled_ipt - scaled_sts : scaled_sts - scaled_ipt;
+  end
+
+  assign sad_enable = go_accept | (busy & (step >= STEP_SAD_FIRST));
+
+  fpc_clock_gate u_sad_gate (
+    .clk         (clk),
+    .enable      (sad_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sad_clk)
+  );
+
+  always_ff @(posedge sad_clk) begin
+    if (go_accept) begin
+      sad <= '0;
+    end else begin
+      sad <= sad + 25'(difference);
+    end
+  end
+
+  // ==========================================================================
+  // First-path product
+  // ==========================================================================
+  assign first_ipt_i = buffer[FIRST_PATH][8:0];
+  assign first_ipt_q = buffer[FIRST_PATH][17:9];
+  assign first_sts_i = sts_edge[16*FIRST_PATH +: 8];
+  assign first_sts_q = sts_edge[16*FIRST_PATH+8 +: 8];
+
+  always_ff @(posedge clk) begin
+    product_ii <= first_ipt_i * first_sts_i;
+    product_qq <= first_ipt_q * first_sts_q;
+    product_qi <= first_ipt_q * first_sts_i;
+    product_iq <= first_ipt_i * first_sts_q;
+  end
+
+  always_ff @(posedge clk) begin
+    zr <= 18'(product_ii) + 18'(product_qq);
+    zi <= 18'(product_qi) - 18'(product_iq);
+  end
+
+  // ==========================================================================
+  // CORDIC phase
+  // ==========================================================================
+  assign cordic_init   = busy & (step == STEP_CORDIC);
+  assign cordic_enable = busy & (step >= STEP_CORDIC) & (step <= STEP_CORDIC_END);
+  assign iteration     = step[3:0] - 4'd4;
+  assign x_shifted     = x >>> iteration;
+  assign y_shifted     = y >>> iteration;
+
+  always_comb begin
+    case (iteration)
+      4'd0:    angle = 16'sd8192;
+      4'd1:    angle = 16'sd4836;
+      4'd2:    angle = 16'sd2555;
+      4'd3:    angle = 16'sd1297;
+      4'd4:    angle = 16'sd651;
+      4'd5:    angle = 16'sd326;
+      4'd6:    angle = 16'sd163;
+      4'd7:    angle = 16'sd81;
+      4'd8:    angle = 16'sd41;
+      4'd9:    angle = 16'sd20;
+      4'd10:   angle = 16'sd10;
+      default: angle = 16'sd5;
+    endcase
+  end
+
+  fpc_clock_gate u_cordic_gate (
+    .clk         (clk),
+    .enable      (cordic_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cordic_clk)
+  );
+
+  // The angle wraps in 16 bits, which is the wrap of the phase difference.
+  always_ff @(posedge cordic_clk) begin
+    if (cordic_init) begin
+      if (!zr[17]) begin
+        x   <= 21'(zr);
+        y   <= 21'(zi);
+        phi <= 16'sd0;
+      end else if (!zi[17]) begin
+        x   <= 21'(zi);
+        y   <= -21'(zr);
+        phi <= 16'sd16384;
+      end else begin
+        x   <= -21'(zi);
+        y   <= 21'(zr);
+        phi <= -16'sd16384;
+      end
+    end else if (!y[20]) begin
+      x   <= x + y_shifted;
+      y   <= y - x_shifted;
+      phi <= phi + angle;
+    end else begin
+      x   <= x - y_shifted;
+      y   <= y + x_shifted;
+      phi <= phi - angle;
+    end
+  end
+
+  assign phi_absolute = phi[15] ? 17'(-17'(phi)) : 17'(phi);
+
+  // ==========================================================================
+  // Amplitude ratio and edge limit
+  // ==========================================================================
+  // One multiplier forms RATIO_LO*amp_sts, RATIO_HI*amp_sts and then
+  // SAD_LIMIT*amp_ipt*amp_sts in two steps, one product per cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_select <= '0;
+    end else begin
+      scale_select <= {scale_select[2:0], amplitude_enable};
+    end
+  end
+
+  always_comb begin
+    scale_operand   = '0;
+    scale_amplitude = '0;
+    if (scale_select[0]) begin
+      scale_operand   = 24'(cfg_ratio_lo);
+      scale_amplitude = amp_sts;
+    end
+    if (scale_select[1]) begin
+      scale_operand   = 24'(cfg_ratio_hi);
+      scale_amplitude = amp_sts;
+    end
+    if (scale_select[2]) begin
+      scale_operand   = 24'(cfg_sad_limit);
+      scale_amplitude = amp_ipt;
+    end
+    if (scale_select[3]) begin
+      scale_operand   = scale_product[23:0];
+      scale_amplitude = amp_sts;
+    end
+  end
+
+  assign scale_enable = |scale_select;
+
+  fpc_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (scale_enable),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    scale_product <= 32'(scale_operand) * 32'(scale_amplitude);
+  end
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delta_fail      <= 1'b0;
+      ratio_low_fail  <= 1'b0;
+      ratio_high_fail <= 1'b0;
+      phase_fail      <= 1'b0;
+    end else begin
+      if (busy & (step == 6'd1)) begin
+        delta_fail <= (held_delta[11] ? 12'(-held_delta) : 12'(held_delta)) > 12'(cfg_fp_delta_max);
+      end
+      if (scale_select[1]) begin
+        ratio_low_fail <= scale_product > 32'({amp_ipt, 8'd0});
+      end
+      if (scale_select[2]) begin
+        ratio_high_fail <= 32'({amp_ipt, 8'd0}) > scale_product;
+      end
+      if (busy & (step == STEP_PHASE)) begin
+        phase_fail <= phi_absolute > 17'(cfg_phase_max);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+  assign ratio_fail  = ratio_low_fail | ratio_high_fail;
+  assign sad_fail    = {sad, 8'd0} > 33'(scale_product);
+  assign zero_fp     = (amp_ipt == '0) | (amp_sts == '0);
+  assign input_error = held_ipt_length_error | held_sts_length_error | held_ipt_index_error | held_sts_index_error | held_zero_max | zero_fp;
+  assign attack      = phase_fail | ratio_fail | sad_fail | held_lag_range | delta_fail | held_lag_fail;
+
+  assign verdict[0]     = !input_error & !attack;
+  assign verdict[1]     = attack;
+  assign verdict[2]     = input_error;
+  assign verdict[3]     = phase_fail;
+  assign verdict[4]     = ratio_fail;
+  assign verdict[5]     = sad_fail;
+  assign verdict[6]     = held_lag_range;
+  assign verdict[7]     = delta_fail;
+  assign verdict[8]     = held_lag_fail;
+  assign verdict[9]     = held_ipt_length_error;
+  assign verdict[10]    = held_sts_length_error;
+  assign verdict[11]    = held_ipt_index_error;
+  assign verdict[12]    = held_sts_index_error;
+  assign verdict[13]    = held_zero_max;
+  assign verdict[14]    = zero_fp;
+  assign verdict[15]    = 1'b0;
+  assign verdict[23:16] = held_lag;
+  assign verdict[31:24] = held_sequence;
+  assign verdict[47:32] = phi;
+  assign verdict[51:48] = held_exponent;
+  assign verdict[63:52] = held_delta;
+
+  // ==========================================================================
+  // Verdict port
+  // ==========================================================================
+  // vrd_ready comes from a pin and only selects between two loads, so that it
+  // passes one multiplexer on its way to the port register.
+  assign port_load = vrd_ready ? pending : (pending & !vrd_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (finish) begin
+      pending <= 1'b1;
+    end else if (port_load) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vrd_valid <= 1'b0;
+    end else begin
+      vrd_valid <= vrd_ready ? pending : (pending | vrd_valid);
+    end
+  end
+
+  fpc_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vrd_data <= '0;
+    end else begin
+      vrd_data <= verdict;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle         <= 1'b1;
+      verdict_load <= 1'b0;
+    end else begin
+      verdict_load <= port_load;
+      if (go_accept) begin
+        idle <= 1'b0;
+      end else if (port_load) begin
+        idle <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Metrics
+  // ==========================================================================
+  assign verdict_sad     = sad;
+  assign verdict_amp_ipt = 16'(amp_ipt);
+  assign verdict_amp_sts = 16'(amp_sts);
+  assign verdict_peak    = held_peak;
+
+endmodule
