@@ -52,7 +52,7 @@ module fpc_apb (
 
   localparam logic [31:0] BLOCK_ID          = 32'h4650_4301;
 
-  localparam logic [15:0] RESET_PHASE_MAX    = 16'h0800;
+  localparam logic [15:0] RESET_PHASE_MAX    = 16'h0C00;
   localparam logic [15:0] RESET_RATIO_LO     = 16'h00C0;
   localparam logic [15:0] RESET_RATIO_HI     = 16'h0155;
   localparam logic [15:0] RESET_SAD_LIMIT    = 16'h0800;

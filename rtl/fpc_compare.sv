@@ -21,7 +21,7 @@ module fpc_compare (
   input  logic [3:0]     exponent,
   input  logic [7:0]     refined_lag,
   input  logic           lag_range,
-  input  logic [7:0]     \sequence ,
+  input  logic [7:0]     sequence_number,
   input  logic [23:0]    peak_magnitude,
   input  logic [15:0]    cfg_phase_max,
   input  logic [15:0]    cfg_ratio_lo,
@@ -248,7 +248,7 @@ module fpc_compare (
       held_exponent         <= exponent;
       held_lag              <= refined_lag;
       held_lag_range        <= lag_range;
-      held_sequence         <= \sequence ;
+      held_sequence         <= sequence_number;
       held_peak             <= peak_magnitude;
       held_delta            <= delta;
       held_lag_fail         <= lag_absolute > cfg_lag_max;

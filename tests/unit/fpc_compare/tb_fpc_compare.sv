@@ -81,7 +81,7 @@ module tb_fpc_compare;
     .exponent         (exponent),
     .refined_lag      (refined_lag),
     .lag_range        (lag_range),
-    .\sequence        (sequence_number),
+    .sequence_number  (sequence_number),
     .peak_magnitude   (peak_magnitude),
     .cfg_phase_max    (cfg_phase_max),
     .cfg_ratio_lo     (cfg_ratio_lo),
