@@ -104,7 +104,7 @@ verdict can be presented in the cycle right after that edge. Every verdict is
 delivered exactly once and in pair order. The layout of ``vrd_data`` is given
 in the block specification (section 2.9). A verdict that is not taken holds
 the check engine, and that backpressure reaches the streams through the
-banks: up to two further pairs are accepted while one verdict waits.
+banks: up to three further pairs are accepted while one verdict waits.
 
 4. APB registers
 ================
@@ -247,7 +247,7 @@ Copy landing as a check starts                 The check keeps the older shadow 
 VERDICT_LO read as a verdict arrives           The snapshot holds one whole verdict
 Both streams and the engine on one bank        Cannot occur. A stream writes only a free
                                                bank and the engine reads only a full one
-Verdict stalled while frames arrive            Up to two more pairs are accepted, then each
+Verdict stalled while frames arrive            Up to three more pairs are accepted, then each
                                                stream's ready falls when its next bank is
                                                occupied
 =============================================  ===============================================

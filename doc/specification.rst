@@ -349,25 +349,46 @@ best-lag compare, which closes in one cycle (a 24-bit compare and a select).
 ------------------
 
 The check is counted in ``core_clk`` cycles from the later of the two last
-beats. The engine is busy for E cycles per pair. Because a stream needs 256
-cycles to fill a bank, pairs sent back to back wait for the engine, and the
-worst latency is ``2E - 256`` cycles. The 400-cycle latency limit therefore
-bounds E to 328 cycles, and the sustained interval is ``max(E, 256)`` cycles,
-well inside the 512-cycle limit. The plan for ``LANES = 8`` is as follows.
+beats. The engine works in two halves that overlap across pairs. The front
+half runs the two read passes, and the back half the sweep, the fine lag, the
+fractional shift and the compare. The next pair's first pass starts as soon as
+the current pair's second pass ends, and the banks are released at that point.
+The engine occupancy E, the interval between the starts of two checks when
+pairs queue, is therefore shorter than the check itself.
 
-==============================================  ======
-Step                                            Cycles
-==============================================  ======
-Pass 1, block maximum over 48 + 32 taps         50
-Pass 2, normalize and fill the windows          50
-Lag sweep, 17 lags x 4 cycles, and pipeline     75
-Magnitude interpolation, 15 candidates          22
-Fractional shift of the Ipatov edge             70
-Compare and verdict                             40
-Total                                           307
-==============================================  ======
+A stream needs 256 cycles to fill a bank. With E at or under 256 cycles,
+pairs sent back to back never wait for the engine, the check latency stays at
+its single-pair value, and the sustained interval is 256 cycles. E over 256
+would make pairs queue, and the latency would then grow with every queued
+pair, so the schedule keeps E at or under 256 for every value of ``LANES``.
+The steps for ``LANES = 6``, counted from the start of a check, are as
+follows.
 
-The measured counts are recorded in the runs record of the workload bench.
+===================================================  ======
+Step                                                 Cycles
+===================================================  ======
+Pass 1, block maximum over 48 + 32 taps              48
+Gap and pass 2, normalize and fill the windows       58
+Lag sweep, 17 lags x 6 cycles, pipeline and compare  111
+Fine lag, 15 candidates                              27
+Fractional shift of the Ipatov edge, I and Q         38
+Compare and verdict                                  39
+===================================================  ======
+
+The measured figures of the engine smoke bench (``tests/unit/engine``) are
+given below for each lane count. The back-to-back latency is the worst over
+the edge suite, whose short frames arrive faster than one every 256 cycles.
+
+=====  ==============  ======================  ===========  =============
+LANES  Check latency   Back-to-back latency    Occupancy E  Pair interval
+=====  ==============  ======================  ===========  =============
+6      325             380                     255          256
+7      308             346                     238          256
+8-10   291             312                     221          256
+=====  ==============  ======================  ===========  =============
+
+``LANES`` is set to 6, the value that brings the placed design nearest its
+planned size (section 6).
 
 4. Clocks, resets and test
 ==========================

@@ -178,6 +178,7 @@ module fpc #(
   fpc_bank_ctrl u_bank_ctrl (
     .clk                    (core_clk),
     .rst_n                  (core_rst_sync_n),
+    .scan_en                (scan_en),
     .ipt_frame_start        (ipt_frame_start),
     .ipt_frame_done         (ipt_frame_done),
     .ipt_frame_bank         (ipt_frame_bank),
@@ -648,6 +649,7 @@ module fpc #(
   fpc_apb u_apb (
     .pclk               (pclk),
     .p_rst_n            (apb_rst_sync_n),
+    .scan_en            (scan_en),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),
     .apb_pwrite         (apb_pwrite),

@@ -4,6 +4,7 @@
 module fpc_apb (
   input  logic        pclk,
   input  logic        p_rst_n,
+  input  logic        scan_en,
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
@@ -147,9 +148,21 @@ module fpc_apb (
   // Staging set and control
   // --------------------------------------------------------------------------
 
-  // The port list has no scan enable, so the register banks below hold by a
-  // recirculating enable instead of a clock gate.
   logic        write_strobe;
+  logic        phase_max_load;
+  logic        ratio_lo_load;
+  logic        ratio_hi_load;
+  logic        sad_limit_load;
+  logic        fp_delta_max_load;
+  logic        lag_max_load;
+  logic        origin_load;
+  logic        phase_max_clk;
+  logic        ratio_lo_clk;
+  logic        ratio_hi_clk;
+  logic        sad_limit_clk;
+  logic        fp_delta_max_clk;
+  logic        lag_max_clk;
+  logic        origin_clk;
   logic [15:0] phase_max_q;
   logic [15:0] ratio_lo_q;
   logic [15:0] ratio_hi_q;
@@ -159,40 +172,129 @@ module fpc_apb (
   logic [10:0] origin_q;
   logic        commit_q;
 
-  assign write_strobe = access_write & ~access_error;
+  assign write_strobe      = access_write & ~access_error;
+  assign phase_max_load    = write_strobe & (paddr_q == ADDR_PHASE_MAX);
+  assign ratio_lo_load     = write_strobe & (paddr_q == ADDR_RATIO_LO);
+  assign ratio_hi_load     = write_strobe & (paddr_q == ADDR_RATIO_HI);
+  assign sad_limit_load    = write_strobe & (paddr_q == ADDR_SAD_LIMIT);
+  assign fp_delta_max_load = write_strobe & (paddr_q == ADDR_FP_DELTA_MAX);
+  assign lag_max_load      = write_strobe & (paddr_q == ADDR_LAG_MAX);
+  assign origin_load       = write_strobe & (paddr_q == ADDR_ORIGIN);
 
+  // Threshold clock gates
+  // The reset term in each enable clocks the register during reset, so that
+  // a simulation that starts with the reset already low still clears it.
+  fpc_clock_gate u_phase_max_gate (
+    .clk         (pclk),
+    .enable      (phase_max_load | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (phase_max_clk)
+  );
+
+  fpc_clock_gate u_ratio_lo_gate (
+    .clk         (pclk),
+    .enable      (ratio_lo_load | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ratio_lo_clk)
+  );
+
+  fpc_clock_gate u_ratio_hi_gate (
+    .clk         (pclk),
+    .enable      (ratio_hi_load | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ratio_hi_clk)
+  );
+
+  fpc_clock_gate u_sad_limit_gate (
+    .clk         (pclk),
+    .enable      (sad_limit_load | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sad_limit_clk)
+  );
+
+  fpc_clock_gate u_fp_delta_max_gate (
+    .clk         (pclk),
+    .enable      (fp_delta_max_load | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (fp_delta_max_clk)
+  );
+
+  fpc_clock_gate u_lag_max_gate (
+    .clk         (pclk),
+    .enable      (lag_max_load | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lag_max_clk)
+  );
+
+  fpc_clock_gate u_origin_gate (
+    .clk         (pclk),
+    .enable      (origin_load | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (origin_clk)
+  );
+
+  // Threshold registers
+  always_ff @(posedge phase_max_clk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      phase_max_q <= RESET_PHASE_MAX;
+    end else begin
+      phase_max_q <= pwdata_q[15:0];
+    end
+  end
+
+  always_ff @(posedge ratio_lo_clk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      ratio_lo_q <= RESET_RATIO_LO;
+    end else begin
+      ratio_lo_q <= pwdata_q[15:0];
+    end
+  end
+
+  always_ff @(posedge ratio_hi_clk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      ratio_hi_q <= RESET_RATIO_HI;
+    end else begin
+      ratio_hi_q <= pwdata_q[15:0];
+    end
+  end
+
+  always_ff @(posedge sad_limit_clk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      sad_limit_q <= RESET_SAD_LIMIT;
+    end else begin
+      sad_limit_q <= pwdata_q[15:0];
+    end
+  end
+
+  always_ff @(posedge fp_delta_max_clk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      fp_delta_max_q <= RESET_FP_DELTA_MAX;
+    end else begin
+      fp_delta_max_q <= pwdata_q[9:0];
+    end
+  end
+
+  always_ff @(posedge lag_max_clk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      lag_max_q <= RESET_LAG_MAX;
+    end else begin
+      lag_max_q <= pwdata_q[7:0];
+    end
+  end
+
+  always_ff @(posedge origin_clk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      origin_q <= RESET_ORIGIN;
+    end else begin
+      origin_q <= pwdata_q[10:0];
+    end
+  end
+
+  // Commit pulse
   always_ff @(posedge pclk or negedge p_rst_n) begin
     if (!p_rst_n) begin
-      phase_max_q    <= RESET_PHASE_MAX;
-      ratio_lo_q     <= RESET_RATIO_LO;
-      ratio_hi_q     <= RESET_RATIO_HI;
-      sad_limit_q    <= RESET_SAD_LIMIT;
-      fp_delta_max_q <= RESET_FP_DELTA_MAX;
-      lag_max_q      <= RESET_LAG_MAX;
-      origin_q       <= RESET_ORIGIN;
-      commit_q       <= 1'b0;
+      commit_q <= 1'b0;
     end else begin
-      if (write_strobe & (paddr_q == ADDR_PHASE_MAX)) begin
-        phase_max_q <= pwdata_q[15:0];
-      end
-      if (write_strobe & (paddr_q == ADDR_RATIO_LO)) begin
-        ratio_lo_q <= pwdata_q[15:0];
-      end
-      if (write_strobe & (paddr_q == ADDR_RATIO_HI)) begin
-        ratio_hi_q <= pwdata_q[15:0];
-      end
-      if (write_strobe & (paddr_q == ADDR_SAD_LIMIT)) begin
-        sad_limit_q <= pwdata_q[15:0];
-      end
-      if (write_strobe & (paddr_q == ADDR_FP_DELTA_MAX)) begin
-        fp_delta_max_q <= pwdata_q[9:0];
-      end
-      if (write_strobe & (paddr_q == ADDR_LAG_MAX)) begin
-        lag_max_q <= pwdata_q[7:0];
-      end
-      if (write_strobe & (paddr_q == ADDR_ORIGIN)) begin
-        origin_q <= pwdata_q[10:0];
-      end
       commit_q <= write_strobe & select_control & pwdata_q[0];
     end
   end
@@ -213,6 +315,8 @@ module fpc_apb (
   // metrics_new is high in the first cycle in which metrics_* hold the new
   // verdict, so a VERDICT_LO read in that cycle has taken it and the clear wins.
   logic        snapshot_take;
+  logic        count_clk;
+  logic        snapshot_clk;
   logic        verdict_new_q;
   logic [15:0] verdict_count_q;
   logic [31:0] snapshot_verdict_hi_q;
@@ -225,24 +329,44 @@ module fpc_apb (
 
   always_ff @(posedge pclk or negedge p_rst_n) begin
     if (!p_rst_n) begin
-      verdict_new_q   <= 1'b0;
-      verdict_count_q <= 16'd0;
+      verdict_new_q <= 1'b0;
     end else begin
       verdict_new_q <= (verdict_new_q | metrics_new) & ~snapshot_take;
-      if (metrics_new) begin
-        verdict_count_q <= verdict_count_q + 16'd1;
-      end
     end
   end
 
-  always_ff @(posedge pclk or negedge p_rst_n) begin
+  // Verdict counter
+  fpc_clock_gate u_count_gate (
+    .clk         (pclk),
+    .enable      (metrics_new | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      verdict_count_q <= 16'd0;
+    end else begin
+      verdict_count_q <= verdict_count_q + 16'd1;
+    end
+  end
+
+  // Snapshot registers
+  fpc_clock_gate u_snapshot_gate (
+    .clk         (pclk),
+    .enable      (snapshot_take | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge p_rst_n) begin
     if (!p_rst_n) begin
       snapshot_verdict_hi_q <= 32'd0;
       snapshot_sad_q        <= 25'd0;
       snapshot_amp_ipt_q    <= 16'd0;
       snapshot_amp_sts_q    <= 16'd0;
       snapshot_peak_q       <= 24'd0;
-    end else if (snapshot_take) begin
+    end else begin
       snapshot_verdict_hi_q <= metrics_verdict[63:32];
       snapshot_sad_q        <= metrics_sad;
       snapshot_amp_ipt_q    <= metrics_amp_ipt;

@@ -4,6 +4,7 @@
 module fpc_bank_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        ipt_frame_start,
   input  logic        ipt_frame_done,
@@ -155,15 +156,32 @@ module fpc_bank_ctrl (
     assign sts_bank_free[b] = sts_state_q[b] == BANK_FREE;
 
     // Metadata captured with the last beat
-    // The port list has no scan enable, so these banks hold by a recirculating
-    // enable instead of a clock gate.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The reset term in each enable clocks the registers during reset, so that
+    // a simulation that starts with the reset already low still clears them.
+    logic ipt_meta_clk;
+    logic sts_meta_clk;
+
+    fpc_clock_gate u_ipt_meta_gate (
+      .clk         (clk),
+      .enable      (ipt_completes | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (ipt_meta_clk)
+    );
+
+    fpc_clock_gate u_sts_meta_gate (
+      .clk         (clk),
+      .enable      (sts_completes | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (sts_meta_clk)
+    );
+
+    always_ff @(posedge ipt_meta_clk or negedge rst_n) begin
       if (!rst_n) begin
         ipt_fp_index_q[b]     <= 10'd0;
         ipt_beats_q[b]        <= 9'd0;
         ipt_length_error_q[b] <= 1'b0;
         ipt_index_error_q[b]  <= 1'b0;
-      end else if (ipt_completes) begin
+      end else begin
         ipt_fp_index_q[b]     <= ipt_frame_fp_index;
         ipt_beats_q[b]        <= ipt_frame_beats;
         ipt_length_error_q[b] <= ipt_frame_length_error;
@@ -171,13 +189,13 @@ module fpc_bank_ctrl (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge sts_meta_clk or negedge rst_n) begin
       if (!rst_n) begin
         sts_fp_index_q[b]     <= 10'd0;
         sts_beats_q[b]        <= 9'd0;
         sts_length_error_q[b] <= 1'b0;
         sts_index_error_q[b]  <= 1'b0;
-      end else if (sts_completes) begin
+      end else begin
         sts_fp_index_q[b]     <= sts_frame_fp_index;
         sts_beats_q[b]        <= sts_frame_beats;
         sts_length_error_q[b] <= sts_frame_length_error;

@@ -167,14 +167,26 @@ module fpc_seq #(
   // --------------------------------------------------------------------------
   // Front end: read passes
   // --------------------------------------------------------------------------
+  logic front_pass1_last;
+  logic front_gap_last;
+  logic front_count_enable;
+  logic ipt_count_enable;
+  logic sts_count_enable;
+  logic front_count_clk;
+  logic ipt_count_clk;
+  logic sts_count_clk;
+
+  assign front_pass1_last   = front_state_q == FRONT_PASS1 && front_count_q == 6'(IPT_TAPS - 1);
+  assign front_gap_last     = front_state_q == FRONT_GAP && front_count_q == 6'(PASS_GAP - 1);
+  assign front_count_enable = front_state_q != FRONT_PASS2;
+  assign ipt_count_enable   = front_gap_last || (front_state_q == FRONT_PASS2 && ipt_state_q == STREAM_READ);
+  assign sts_count_enable   = front_gap_last || (front_state_q == FRONT_PASS2 && sts_state_q == STREAM_READ);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       front_state_q   <= FRONT_IDLE;
-      front_count_q   <= '0;
       ipt_state_q     <= STREAM_WAIT;
       sts_state_q     <= STREAM_WAIT;
-      ipt_count_q     <= '0;
-      sts_count_q     <= '0;
       pair_start      <= 1'b0;
       pair_release    <= 1'b0;
       release_guard_q <= 1'b0;
@@ -187,48 +199,36 @@ module fpc_seq #(
 
       case (front_state_q)
         FRONT_IDLE: begin
-          front_count_q <= '0;
           if (start) begin
             front_state_q <= FRONT_PASS1;
           end
         end
 
         FRONT_PASS1: begin
-          front_count_q <= front_count_q + 6'd1;
-          if (front_count_q == 6'(IPT_TAPS - 1)) begin
-            front_count_q <= '0;
+          if (front_pass1_last) begin
             front_state_q <= FRONT_GAP;
           end
         end
 
         FRONT_GAP: begin
-          front_count_q <= front_count_q + 6'd1;
-          if (front_count_q == 6'(PASS_GAP - 1)) begin
+          if (front_gap_last) begin
             front_state_q <= FRONT_PASS2;
             ipt_state_q   <= STREAM_WAIT;
             sts_state_q   <= STREAM_WAIT;
-            ipt_count_q   <= '0;
-            sts_count_q   <= '0;
           end
         end
 
         FRONT_PASS2: begin
           case (ipt_state_q)
             STREAM_WAIT:    if (ipt_window_free) ipt_state_q <= STREAM_READ;
-            STREAM_READ: begin
-              ipt_count_q <= ipt_count_q + 6'd1;
-              if (ipt_count_q == 6'(IPT_TAPS - 1)) ipt_state_q <= STREAM_DONE;
-            end
+            STREAM_READ:    if (ipt_count_q == 6'(IPT_TAPS - 1)) ipt_state_q <= STREAM_DONE;
             STREAM_DONE:    if (ipt_tap_last) ipt_state_q <= STREAM_WRITTEN;
             STREAM_WRITTEN: ;
           endcase
 
           case (sts_state_q)
             STREAM_WAIT:    if (sts_edge_free) sts_state_q <= STREAM_READ;
-            STREAM_READ: begin
-              sts_count_q <= sts_count_q + 5'd1;
-              if (sts_count_q == 5'(STS_TAPS - 1)) sts_state_q <= STREAM_DONE;
-            end
+            STREAM_READ:    if (sts_count_q == 5'(STS_TAPS - 1)) sts_state_q <= STREAM_DONE;
             STREAM_DONE:    if (sts_tap_last) sts_state_q <= STREAM_WRITTEN;
             STREAM_WRITTEN: ;
           endcase
@@ -240,6 +240,60 @@ module fpc_seq #(
 
         default: front_state_q <= FRONT_IDLE;
       endcase
+    end
+  end
+
+  // Pass counters
+  // The reset term in each enable clocks the counter during reset, so that a
+  // simulation that starts with the reset already low still clears it.
+  fpc_clock_gate u_front_count_gate (
+    .clk         (clk),
+    .enable      (front_count_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (front_count_clk)
+  );
+
+  fpc_clock_gate u_ipt_count_gate (
+    .clk         (clk),
+    .enable      (ipt_count_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (ipt_count_clk)
+  );
+
+  fpc_clock_gate u_sts_count_gate (
+    .clk         (clk),
+    .enable      (sts_count_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sts_count_clk)
+  );
+
+  always_ff @(posedge front_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_count_q <= '0;
+    end else if (front_state_q == FRONT_IDLE || front_pass1_last) begin
+      front_count_q <= '0;
+    end else begin
+      front_count_q <= front_count_q + 6'd1;
+    end
+  end
+
+  always_ff @(posedge ipt_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ipt_count_q <= '0;
+    end else if (front_gap_last) begin
+      ipt_count_q <= '0;
+    end else begin
+      ipt_count_q <= ipt_count_q + 6'd1;
+    end
+  end
+
+  always_ff @(posedge sts_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sts_count_q <= '0;
+    end else if (front_gap_last) begin
+      sts_count_q <= '0;
+    end else begin
+      sts_count_q <= sts_count_q + 5'd1;
     end
   end
 
@@ -412,20 +466,37 @@ module fpc_seq #(
   assign fine_rotate   = back_state_q == BACK_FINE && rotate_count_q != 5'd0;
   assign fine_in_range = $signed(best_lag) <= 5'sd6 && $signed(best_lag) >= -5'sd6;
 
+  logic sweep_begin;
+  logic peak_done;
+  logic fine_leave;
+  logic lag_enable;
+  logic cycle_enable;
+  logic back_count_enable;
+  logic rotate_count_enable;
+  logic lag_clk;
+  logic cycle_clk;
+  logic back_count_clk;
+  logic rotate_count_clk;
+  logic best_lag_clk;
+
+  assign sweep_begin         = back_state_q == BACK_IDLE && handoff;
+  assign peak_done           = back_state_q == BACK_PEAK && sweep_done;
+  assign fine_leave          = back_state_q == BACK_FINE && !fine_rotate && !fine_wait_q;
+  assign lag_enable          = sweep_begin || (back_state_q == BACK_SWEEP && cycle_last);
+  assign cycle_enable        = sweep_begin || back_state_q == BACK_SWEEP;
+  assign back_count_enable   = peak_done || fine_leave || (back_state_q == BACK_FINE && fine_issue_q)
+                            || back_state_q == BACK_SHIFT;
+  assign rotate_count_enable = peak_done || fine_rotate;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      back_state_q   <= BACK_IDLE;
-      lag_q          <= '0;
-      cycle_q        <= '0;
-      back_count_q   <= '0;
-      rotate_count_q <= '0;
-      fine_issue_q   <= 1'b0;
-      fine_wait_q    <= 1'b0;
-      best_lag_q     <= '0;
-      go             <= 1'b0;
-      go_guard_q     <= 1'b0;
-      fine_start     <= 1'b0;
-      sweep_start    <= 1'b0;
+      back_state_q <= BACK_IDLE;
+      fine_issue_q <= 1'b0;
+      fine_wait_q  <= 1'b0;
+      go           <= 1'b0;
+      go_guard_q   <= 1'b0;
+      fine_start   <= 1'b0;
+      sweep_start  <= 1'b0;
     end else begin
       go          <= 1'b0;
       go_guard_q  <= go;
@@ -436,55 +507,38 @@ module fpc_seq #(
         BACK_IDLE: begin
           if (handoff) begin
             back_state_q <= BACK_SWEEP;
-            lag_q        <= '0;
-            cycle_q      <= CYCLES'(1);
             sweep_start  <= 1'b1;
           end
         end
 
         BACK_SWEEP: begin
-          cycle_q <= {cycle_q[CYCLES-2:0], cycle_q[CYCLES-1]};
-          if (cycle_last) begin
-            lag_q <= lag_q + 5'd1;
-            if (lag_last) begin
-              back_state_q <= BACK_PEAK;
-            end
+          if (cycle_last && lag_last) begin
+            back_state_q <= BACK_PEAK;
           end
         end
 
         BACK_PEAK: begin
           if (sweep_done) begin
-            back_state_q   <= BACK_FINE;
-            best_lag_q     <= $signed(best_lag);
-            rotate_count_q <= best_lag + 5'd8;
-            fine_start     <= 1'b1;
-            fine_issue_q   <= fine_in_range;
-            fine_wait_q    <= fine_in_range;
-            back_count_q   <= '0;
+            back_state_q <= BACK_FINE;
+            fine_start   <= 1'b1;
+            fine_issue_q <= fine_in_range;
+            fine_wait_q  <= fine_in_range;
           end
         end
 
         BACK_FINE: begin
-          if (fine_rotate) begin
-            rotate_count_q <= rotate_count_q - 5'd1;
-          end
-          if (fine_issue_q) begin
-            back_count_q <= back_count_q + 5'd1;
-            if (back_count_q == 5'(FINE_LAST)) begin
-              fine_issue_q <= 1'b0;
-            end
+          if (fine_issue_q && back_count_q == 5'(FINE_LAST)) begin
+            fine_issue_q <= 1'b0;
           end
           if (fine_done) begin
             fine_wait_q <= 1'b0;
           end
           if (!fine_rotate && !fine_wait_q) begin
             back_state_q <= BACK_SHIFT;
-            back_count_q <= '0;
           end
         end
 
         BACK_SHIFT: begin
-          back_count_q <= back_count_q + 5'd1;
           if (back_count_q == 5'(SAMPLES - 1)) begin
             back_state_q <= BACK_DRAIN;
           end
@@ -505,6 +559,93 @@ module fpc_seq #(
 
         default: back_state_q <= BACK_IDLE;
       endcase
+    end
+  end
+
+  // Sweep and fine-lag counters
+  // The reset term in each enable clocks the counter during reset, so that a
+  // simulation that starts with the reset already low still clears it.
+  fpc_clock_gate u_lag_gate (
+    .clk         (clk),
+    .enable      (lag_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (lag_clk)
+  );
+
+  fpc_clock_gate u_cycle_gate (
+    .clk         (clk),
+    .enable      (cycle_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (cycle_clk)
+  );
+
+  fpc_clock_gate u_back_count_gate (
+    .clk         (clk),
+    .enable      (back_count_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (back_count_clk)
+  );
+
+  fpc_clock_gate u_rotate_count_gate (
+    .clk         (clk),
+    .enable      (rotate_count_enable || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_count_clk)
+  );
+
+  fpc_clock_gate u_best_lag_gate (
+    .clk         (clk),
+    .enable      (peak_done || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (best_lag_clk)
+  );
+
+  always_ff @(posedge lag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_q <= '0;
+    end else if (sweep_begin) begin
+      lag_q <= '0;
+    end else begin
+      lag_q <= lag_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge cycle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_q <= '0;
+    end else if (sweep_begin) begin
+      cycle_q <= CYCLES'(1);
+    end else begin
+      cycle_q <= {cycle_q[CYCLES-2:0], cycle_q[CYCLES-1]};
+    end
+  end
+
+  // Leaving the fine state clears the count even when it issues in that cycle.
+  always_ff @(posedge back_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_count_q <= '0;
+    end else if (peak_done || fine_leave) begin
+      back_count_q <= '0;
+    end else begin
+      back_count_q <= back_count_q + 5'd1;
+    end
+  end
+
+  always_ff @(posedge rotate_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotate_count_q <= '0;
+    end else if (peak_done) begin
+      rotate_count_q <= best_lag + 5'd8;
+    end else begin
+      rotate_count_q <= rotate_count_q - 5'd1;
+    end
+  end
+
+  always_ff @(posedge best_lag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_lag_q <= '0;
+    end else begin
+      best_lag_q <= $signed(best_lag);
     end
   end
 

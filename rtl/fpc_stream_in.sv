@@ -44,6 +44,7 @@ module fpc_stream_in (
   logic [9:0]  skid_fp_index_q;
   logic        skid_load;
   logic        skid_clk;
+  logic        count_clk;
 
   logic        write_enable_q;
   logic        write_bank_q;
@@ -140,16 +141,10 @@ module fpc_stream_in (
     if (!rst_n) begin
       in_frame_q   <= 1'b0;
       bank_q       <= 1'b0;
-      count_q      <= 9'd0;
-      overflow_q   <= 1'b0;
       skid_valid_q <= 1'b0;
       skid_last_q  <= 1'b0;
       ready_q      <= 1'b0;
     end else begin
-      if (take) begin
-        count_q    <= count_next;
-        overflow_q <= overflow_next;
-      end
       in_frame_q   <= in_frame_next;
       bank_q       <= bank_next;
       skid_valid_q <= hold;
@@ -157,6 +152,26 @@ module fpc_stream_in (
         skid_last_q <= candidate_last;
       end
       ready_q <= ready_next;
+    end
+  end
+
+  // Beat count
+  // The reset term clocks the count during reset, so that a simulation that
+  // starts with the reset already low still clears it.
+  fpc_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_q    <= 9'd0;
+      overflow_q <= 1'b0;
+    end else begin
+      count_q    <= count_next;
+      overflow_q <= overflow_next;
     end
   end
 

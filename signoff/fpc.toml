@@ -7,9 +7,9 @@ design   = "design.json"
 patience = 4
 
 [files]
-synth = "build/fpc/synth/fpc_synth.v"
-odb   = "build/fpc/final/fpc_final.odb"
-gds   = "build/fpc/final/fpc_final.gds"
+synth = "build/fpc/synth/fpc.v"
+odb   = "build/fpc/6_final.odb"
+gds   = "build/fpc/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -20,13 +20,40 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc  = ["flow/fpc/fpc.sdc"]
-vars = { FPC_MODE = "func" }
+sdc  = ["flow/fpc.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["flow/fpc/fpc.sdc"]
-vars = { FPC_MODE = "shift" }
+sdc  = ["flow/fpc.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets not in the specification's limits
+# ----------------------------------------------------------------------------
+
+# Scan ports are idle in func but still carry a delay of a quarter period.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 1.785]
+output_ns = [0.0, 1.785]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+# Clocks, resets and test pins
+[[timing.port]]
+name    = "*"
+modes   = ["func"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# Tester budget in scan shift
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
 
 # ----------------------------------------------------------------------------
 # Clock-domain crossings

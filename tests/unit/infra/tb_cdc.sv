@@ -73,6 +73,7 @@ module tb_cdc;
   fpc_apb u_apb (
     .pclk               (pclk),
     .p_rst_n            (p_rst_n),
+    .scan_en            (1'b0),
     .apb_psel           (psel),
     .apb_penable        (penable),
     .apb_pwrite         (pwrite),
@@ -144,7 +145,7 @@ module tb_cdc;
   typedef logic [92:0] config_t;
   typedef logic [144:0] metrics_t;
 
-  localparam config_t RESET_SET = {16'h0800, 16'h00C0, 16'h0155, 16'h0800, 10'h002, 8'h0C, 11'h000};
+  localparam config_t RESET_SET = {16'h0C00, 16'h00C0, 16'h0155, 16'h0800, 10'h002, 8'h0C, 11'h000};
 
   config_t shadow;
   metrics_t metrics_now;
@@ -434,7 +435,7 @@ module tb_cdc;
     if (last_waits != 1)
       fail($sformatf("access took %0d wait states", last_waits));
     apb_check(12'h004, 32'd0);
-    apb_check(12'h010, 32'h0800);
+    apb_check(12'h010, 32'h0C00);
     apb_check(12'h014, 32'h00C0);
     apb_check(12'h018, 32'h0155);
     apb_check(12'h01C, 32'h0800);

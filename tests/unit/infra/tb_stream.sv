@@ -89,6 +89,7 @@ module tb_stream;
   fpc_bank_ctrl u_bank_ctrl (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (1'b0),
     .ipt_frame_start        (frame_start[0]),
     .ipt_frame_done         (frame_done[0]),
     .ipt_frame_bank         (frame_bank[0]),

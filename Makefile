@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------------
+# Makefile  Implementation flow of the fpc block
+# ----------------------------------------------------------------------------
+TOP          := fpc
+BUILD        ?= build/$(TOP)
+THREADS      ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+RTL_FILES    := $(sort $(wildcard rtl/*.sv))
+SDC_FILE     := flow/fpc.sdc
+
+export TOP BUILD THREADS PLATFORM_DIR SRAM_DIR SDC_FILE
+export RTL_FILES := $(RTL_FILES)
+export SYNTH_DIR := $(BUILD)/synth
+export TMPDIR    := /tmp
+
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+STAGE     = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
+
+# ============================================================================
+# Stages
+# ============================================================================
+.PHONY: synth floorplan place cts ci-flow check-floorplan check-floorplan-bad clean-flow
+
+synth: $(SYNTH_DIR)/$(TOP).v
+floorplan: $(BUILD)/2_5_pdn.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) flow/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	CLOCK_PERIOD_PS=7140 yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
+
+$(BUILD)/2_1_scan.odb: $(SYNTH_DIR)/$(TOP).v flow/setup.tcl flow/scan_replace.tcl $(SDC_FILE)
+	$(call STAGE,scan_replace)
+
+$(BUILD)/2_2_floorplan.odb: $(BUILD)/2_1_scan.odb flow/floorplan.tcl
+	$(call STAGE,floorplan)
+
+$(BUILD)/2_3_macros.odb: $(BUILD)/2_2_floorplan.odb flow/macros.tcl
+	$(call STAGE,macros)
+
+$(BUILD)/2_4_pins.odb: $(BUILD)/2_3_macros.odb flow/pins.tcl
+	$(call STAGE,pins)
+
+$(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_pins.odb flow/pdn.tcl
+	$(call STAGE,pdn)
+
+$(BUILD)/3_place.odb: $(BUILD)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+	$(call STAGE,place)
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/3_place.def -rd out=runs/fpc_place.png \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/clock.tcl
+	$(call STAGE,clock)
+
+# ============================================================================
+# Checks
+# ============================================================================
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) -python scripts/check_floorplan.py --floorplan $(BUILD)/2_5_pdn.odb \
+	    --global-placement $(BUILD)/3_1_gpl.odb --placed $(BUILD)/3_place.odb
+
+ci-flow: check-floorplan check-floorplan-bad
+	$(OPENROAD) -log $(BUILD)/logs/ci_checks.log flow/ci_checks.tcl
+
+# The checker must reject a placed block with known faults.
+check-floorplan-bad: $(BUILD)/3_place.odb
+	mkdir -p $(BUILD)/floorplan_bad
+	PLACED_ODB=$(BUILD)/3_place.odb BAD_ODB=$(BUILD)/floorplan_bad/3_place.odb \
+	    $(OPENROAD) tests/cases/floorplan_bad/mutate.tcl
+	if $(OPENROAD) -python scripts/check_floorplan.py --floorplan $(BUILD)/2_5_pdn.odb \
+	    --global-placement $(BUILD)/3_1_gpl.odb --placed $(BUILD)/floorplan_bad/3_place.odb \
+	    > $(BUILD)/floorplan_bad/check.log; then \
+	    echo "check_floorplan passed a faulty floorplan"; exit 1; fi
+	grep -q "u_sts_ram1/u_macro is R0" $(BUILD)/floorplan_bad/check.log
+	grep -q "pin sts_valid is not on the notch edge" $(BUILD)/floorplan_bad/check.log
+	grep -q "scan flops in no chain" $(BUILD)/floorplan_bad/check.log
+	echo "check_floorplan rejects the faulty floorplan"
+
+clean-flow:
+	rm -rf $(BUILD)

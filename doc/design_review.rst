@@ -1,0 +1,92 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst  Design review findings and their coverage
+.. ----------------------------------------------------------------------------
+
+=====================
+Design review record
+=====================
+
+1. Scope
+========
+
+The plan was reviewed twice before design work by reviewers who had only the
+requirements and the plan, and who worked concrete cases through it. Each
+finding below names the failing case, its severity, the fix in the design and
+the test or run that covers it. Bench runs are the runs of ``tb/fpc_tb.sv``
+named by their ``+test`` argument. Unit benches are under ``tests/unit``.
+
+2. First review
+===============
+
+The findings of the first review are listed below.
+
+=====  ========  ==========================================  =============================================  ==============================================
+Id     Severity  Failing case                                Fix                                            Covered by
+=====  ========  ==========================================  =============================================  ==============================================
+DR-1   high      ``vrd_valid`` and ``vrd_ready`` both        ``vrd_ready`` drives the load enable of the    Bench ``backpressure`` (each verdict exactly
+                 registered. With ready held high, a         verdict port register through one mux          once, in order); unit bench ``fpc_compare``
+                 verdict taken at cycle 100 is presented
+                 again at cycle 101
+DR-2   high      A core reset alone in mid-frame leaves a    Frames end at ``last``. The integration notes  Bench ``reset_core`` (sources restart at a
+                 fragment that pairs with the next frame,    restrict a core reset alone, and the verdict   frame boundary, sequence restarts at 0); edge
+                 and every later verdict compares two        carries a sequence number                      suite short and long frames on each stream
+                 different frames
+DR-3   high      All taps zero: the tie rule picks lag -8,   A zero block maximum or a zero first-path      Edge suite, three zero-energy pairs (Ipatov,
+                 the ratio test passes vacuously and the     amplitude is an input error (``zero_max``,     STS, both) and a first path that normalizes
+                 pair passes                                 ``zero_fp``)                                   to zero; bench ``edge``
+DR-4   high      The south-west quadrant was to hold about   Only the windows, lanes, tree and peak stay    ``scripts/check_floorplan.py`` (density per
+                 0.5 mm2 of logic, 93% density               in the quadrant. The rest moves to the arms,   region at global placement); placement
+                                                             each region held to about 60%                  congestion map
+DR-5   medium    Back-to-back pairs at E = 310 give a        The engine overlaps the next pair's passes     Bench ``workload`` (``FIGURE
+                 latency of 364, and 432 at 6 lanes          with the current back half, so E stays at or   check_latency_cycles``); engine smoke bench
+                                                             under 256 and pairs never queue                at each LANES
+DR-6   medium    Best lag +8: the fine candidates need       For ``|l*| >= 7`` the fraction is 0 and        Edge suite pairs at lags -8, -7, -6, +6, +7,
+                 magnitudes at lags 9 and 10 and the shift   ``lag_range`` fails the frame                  +8; bench ``edge``
+                 needs taps beyond the window
+DR-7   medium    6 or 7 lanes give 36 or 35 slots per lag,   Slots with k >= 32 multiply zero operands      Unit bench ``fpc_reduce`` at LANES 6 to 10;
+                 adding products of taps that do not exist                                                  engine smoke bench at LANES 6, 7, 8, 9, 10
+DR-8   medium    A macro clock offset of 0.4 ns and 0.25 ns  No macro clock offset. Macro clock pins        Skew measurement over all core sinks at each
+                 of flip-flop skew exceed the 0.6 ns skew    count in the skew figure, and macro input      corner (after clock tree synthesis); hold
+                 target                                      hold is met with delay cells                   buffer area measurement
+DR-9   medium    A strap pitch of 75.6 um misses the         The macro grid places Metal5 straps over the   ``scripts/check_floorplan.py``; sign-off
+                 38.8 um span of a macro's VDD! pins at      VDD!, VDDARRAY! and VSS! shapes found by       checks ``macros`` and ``grid``
+                 about half the positions                    query
+DR-10  medium    Both STS macros in R0: the upper macro's    Each pair faces each other across one shared   ``scripts/check_floorplan.py`` (orientation
+                 pin channel is closed by the lower macro    channel opening toward the logic, upper R0,    and channel width); global route congestion
+                                                             lower MX
+DR-11  medium    A core reset alone returns the shadow       A copy starts when the APB reset ends and      Unit bench ``tb_cdc`` (reset sweeps across
+                 thresholds to reset values while APB reads  whenever the core holds no valid set. No       every cycle of a copy); bench ``reset_core``,
+                 back the written ones                       check starts before the first copy lands       ``reset_apb``, ``reset_both``
+=====  ========  ==========================================  =============================================  ==============================================
+
+3. Second review
+================
+
+The second review found the cases below. Each held for the plan.
+
+=====  ========  ==========================================  =============================================  ==============================================
+Id     Severity  Failing case                                Fix                                            Covered by
+=====  ========  ==========================================  =============================================  ==============================================
+R2-1   high      The STS response is the Ipatov response     Both streams share one time base with a        Attack suite (shift of 20 taps with its index,
+                 20 taps earlier with its index moved too.   programmable ORIGIN. ``delta_fail`` bounds     residual lag of 3 taps, ORIGIN matching and
+                 Each window is cut at its own index, so     the index difference and ``lag_fail`` the      not); bench ``attack``
+                 the sweep sees lag 0 and the pair passes    refined lag
+R2-2   high      A core reset between the Ipatov and the     The integration notes permit a core reset      Bench ``reset_core`` (reset between the two
+                 STS frame of one ranging frame loses the    alone only with both streams idle and equal    responses of a pair)
+                 Ipatov frame, and every later verdict       frame counts. The offset that follows a
+                 compares frames of different ranging        violation is stated
+                 frames
+R2-3   medium    ``max + min/2`` reads up to 11.8% high,     Four tangent lines, error within -0.40% and    ``model/check_model.py`` (magnitude error over
+                 so identical responses with a phase step    +0.44%                                         all phases, best lag of the phase-step case);
+                 of 26.6 degrees per tap pick lag -1                                                        unit bench ``fpc_peak``
+R2-4   medium    The two verdict words, or two threshold     A read of VERDICT_LO takes a snapshot of the   Unit bench ``tb_cdc`` (snapshot reads racing
+                 registers, change between two APB           rest. Thresholds are staged and sent only by  verdict arrivals, COMMIT during a copy);
+                 accesses, and software sees a mixture       COMMIT                                         bench ``apb``
+R2-5   medium    A capture pulse on both clocks lets a       The integration notes require each capture     Not testable in the block: there is no ATPG
+                 pclk register launch into a core register   cycle to pulse only one clock, and the ATPG    flow in the project. The rule stands in the
+                 on one edge, untimed in either mode         setup to define them as separate clocks        integration notes and the interface
+                                                                                                            specification
+R2-6   medium    ``presetn`` falls on the edge at which the  The transfer set has no reset and changes     Unit bench ``tb_cdc`` (``presetn`` asserted in
+                 core loads the shadow, so the core takes    only while no copy is in flight. The reset     each cycle of a copy; the shadow is always one
+                 a mixture of old and reset values           values follow after release                    whole set)
+=====  ========  ==========================================  =============================================  ==============================================

@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# place.tcl  Global placement, scan stitching and legalization
+# ----------------------------------------------------------------------------
+source flow/setup.tcl
+load_stage 2_5_pdn
+
+set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
+
+# ============================================================================
+# Global placement
+# ============================================================================
+# Placement is not timing driven here: timing is repaired once the scan
+# chains are stitched.
+global_placement -density 0.60 -pad_left 1 -pad_right 1
+save_stage 3_1_gpl
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+source flow/scan_stitch.tcl
+save_stage 3_2_scan
+
+# ============================================================================
+# Electrical repair
+# ============================================================================
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+optimize_mirroring
+
+# Buffers, lockup latches and their tie cells join the supplies.
+global_connect
+check_placement -verbose
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -placement
+# Setup binds at the slow corner and hold at the fast one.
+set timing $reports/place_timing.rpt
+tee -quiet -file $timing {report_worst_slack -max}
+tee -quiet -append -file $timing {report_tns -max}
+tee -quiet -append -file $timing {report_worst_slack -min}
+tee -quiet -append -file $timing {report_tns -min}
+tee -quiet -append -file $timing {report_checks -path_delay max -scenes slow -group_path_count 5}
+tee -quiet -append -file $timing {report_checks -path_delay min -scenes fast -group_path_count 5}
+tee -quiet -file $reports/place_area.rpt {report_design_area}
+tee -quiet -file $reports/place_check_setup.rpt {check_setup -verbose}
+
+save_stage 3_place
+write_def $build/3_place.def

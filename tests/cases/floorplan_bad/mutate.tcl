@@ -1,0 +1,29 @@
+# ----------------------------------------------------------------------------
+# mutate.tcl  Placed block with three floorplan faults
+# ----------------------------------------------------------------------------
+read_db $::env(PLACED_ODB)
+set block [ord::get_db_block]
+
+# Lower STS macro turned to R0, so its pins face away from the channel
+set macro [$block findInst u_sts_ram1/u_macro]
+$macro setPlacementStatus PLACED
+$macro setOrient R0
+$macro setPlacementStatus FIRM
+
+# An STS pin moved to the west edge
+set pin [lindex [[$block findBTerm sts_valid] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer 0 800000 1000 800200
+
+# One chain cut at a scan data pin
+foreach inst [$block getInsts] {
+    set scan_data [$inst findITerm SCD]
+    if {$scan_data ne "NULL" && [$scan_data getNet] ne "NULL"} {
+        $scan_data disconnect
+        break
+    }
+}
+
+write_db $::env(BAD_ODB)
