@@ -485,10 +485,12 @@ README = """\
 Test cases
 ==========
 
-Every file below this folder is written by {generator} from the reference
-model, with fixed seeds. Each suite has its own folder, and each pair is one
-Ipatov frame and one STS frame with the configuration of its check. The
-files are read with ``$readmemh``, and each starts with one comment line.
+The suites workload, edge, attack and random are written by {generator}
+from the reference model, with fixed seeds. Each suite has its own folder,
+and each pair is one Ipatov frame and one STS frame with the configuration of
+its check. The files are read with ``$readmemh``, and each starts with one
+comment line. The folders floorplan_bad, gating_bad, gating_good and scan_bad
+hold hand-written bad and good inputs of the project's own checks.
 
 ============  =============  =====================================================
 File          Lines          Content

@@ -45,13 +45,17 @@ module fpc_compare (
   localparam int FIRST_PATH = 8;
 
   // Schedule, in cycles after go
-  localparam logic [5:0] STEP_ISSUE_LAST = 6'd32;
-  localparam logic [5:0] STEP_AMPLITUDE  = 6'd3;
-  localparam logic [5:0] STEP_CORDIC     = 6'd3;
-  localparam logic [5:0] STEP_CORDIC_END = 6'd15;
-  localparam logic [5:0] STEP_PHASE      = 6'd16;
-  localparam logic [5:0] STEP_SAD_FIRST  = 6'd6;
-  localparam logic [5:0] STEP_SAD_LAST   = 6'd37;
+  localparam logic [5:0] STEP_ISSUE_LAST  = 6'd31;
+  localparam logic [5:0] STEP_AMPLITUDE   = 6'd3;
+  localparam logic [5:0] STEP_ZR_FIRST    = 6'd3;
+  localparam logic [5:0] STEP_ZR_LAST     = 6'd4;
+  localparam logic [5:0] STEP_ZI_FIRST    = 6'd5;
+  localparam logic [5:0] STEP_ZI_LAST     = 6'd6;
+  localparam logic [5:0] STEP_CORDIC      = 6'd7;
+  localparam logic [5:0] STEP_CORDIC_END  = 6'd31;
+  localparam logic [5:0] STEP_PHASE       = 6'd32;
+  localparam logic [5:0] STEP_SAD_FIRST   = 6'd6;
+  localparam logic [5:0] STEP_SAD_LAST    = 6'd37;
 
   // ==========================================================================
   // Declarations
@@ -88,11 +92,15 @@ module fpc_compare (
 
   logic               tap_enable;
   logic               tap_clk;
-  logic [4:0]         tap;
+  logic [TAPS-1:0]    tap_select;
+  logic [33:0]        tap_word;
+  logic [33:0]        selected;
   logic signed [8:0]  select_i [2];
   logic signed [8:0]  select_q [2];
   logic [7:0]         absolute_i [2];
   logic [7:0]         absolute_q [2];
+  logic [7:0]         high_next [2];
+  logic [7:0]         low_next  [2];
   logic [7:0]         high [2];
   logic [7:0]         low  [2];
   logic [17:0]        high_wide [2];
@@ -118,29 +126,43 @@ module fpc_compare (
   logic signed [8:0]  first_ipt_q;
   logic signed [7:0]  first_sts_i;
   logic signed [7:0]  first_sts_q;
-  logic signed [16:0] product_ii;
-  logic signed [16:0] product_qq;
-  logic signed [16:0] product_qi;
-  logic signed [16:0] product_iq;
+  logic signed [8:0]  first_operand_ipt;
+  logic signed [7:0]  first_operand_sts;
+  logic signed [12:0] first_partial_low;
+  logic signed [12:0] first_partial_high;
+  logic signed [16:0] first_product;
+  logic               zr_enable;
+  logic               zr_clk;
+  logic               zi_enable;
+  logic               zi_clk;
   logic signed [17:0] zr;
   logic signed [17:0] zi;
+  logic               cordic_window;
   logic               cordic_init;
-  logic               cordic_enable;
-  logic               cordic_clk;
+  logic               shift_enable;
+  logic               shift_clk;
+  logic               rotate_enable;
+  logic               rotate_clk;
   logic [3:0]         iteration;
   logic signed [20:0] x;
   logic signed [20:0] y;
   logic signed [15:0] phi;
+  logic               y_negative;
   logic signed [20:0] x_shifted;
   logic signed [20:0] y_shifted;
+  logic signed [15:0] angle_next;
   logic signed [15:0] angle;
   logic [16:0]        phi_absolute;
 
-  logic [3:0]         scale_select;
+  logic [7:0]         scale_select;
   logic               scale_enable;
   logic               scale_clk;
+  logic [23:0]        scale_operand_next;
+  logic [7:0]         scale_amplitude_next;
   logic [23:0]        scale_operand;
   logic [7:0]         scale_amplitude;
+  logic [27:0]        scale_partial_low;
+  logic [27:0]        scale_partial_high;
   logic [31:0]        scale_product;
 
   logic               delta_fail;
@@ -259,8 +281,10 @@ module fpc_compare (
   // Tap issue
   // ==========================================================================
   // The first-path tap goes first, so that its magnitudes are the amplitudes
-  // for every later tap. The counter wraps and returns to the first path.
-  assign tap_enable = go_accept | (busy & (step <= STEP_ISSUE_LAST));
+  // for every later tap. The select is one-hot, which keeps its decode out of
+  // the wide multiplexer. It is set to the first path in every idle cycle,
+  // so that this tap is taken with go.
+  assign tap_enable = !busy | (step <= STEP_ISSUE_LAST);
 
   fpc_clock_gate u_tap_gate (
     .clk         (clk),
@@ -271,42 +295,65 @@ module fpc_compare (
 
   always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap <= 5'(FIRST_PATH);
+      tap_select <= TAPS'(1) << FIRST_PATH;
     end else if (go_accept) begin
-      tap <= 5'(FIRST_PATH);
+      tap_select <= TAPS'(1) << (FIRST_PATH + 1);
+    end else if (!busy) begin
+      tap_select <= TAPS'(1) << FIRST_PATH;
     end else begin
-      tap <= tap + 5'd1;
+      tap_select <= {tap_select[TAPS-2:0], tap_select[TAPS-1]};
     end
   end
 
   // ==========================================================================
-  // Edge magnitudes, stage 1: tap select and absolute values
+  // Edge magnitudes, stage 1: tap select
+  // ==========================================================================
+  always_comb begin
+    tap_word = '0;
+    for (int k = 0; k < TAPS; k++) begin
+      tap_word = tap_word | ({34{tap_select[k]}} & {sts_edge[16*k +: 16], buffer[k]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    selected <= tap_word;
+  end
+
+  // ==========================================================================
+  // Edge magnitudes, stage 2: absolute values, larger and smaller
   // ==========================================================================
   // Path 0 is the aligned Ipatov edge, path 1 the STS edge.
-  assign select_i[0] = buffer[tap][8:0];
-  assign select_q[0] = buffer[tap][17:9];
-  assign select_i[1] = 9'($signed(sts_edge[16*tap +: 8]));
-  assign select_q[1] = 9'($signed(sts_edge[16*tap+8 +: 8]));
+  assign select_i[0] = selected[8:0];
+  assign select_q[0] = selected[17:9];
+  assign select_i[1] = 9'($signed(selected[25:18]));
+  assign select_q[1] = 9'($signed(selected[33:26]));
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      absolute_i[p] = select_i[p][8] ? 8'(-select_i[p]) : 8'(select_i[p]);
+      absolute_q[p] = select_q[p][8] ? 8'(-select_q[p]) : 8'(select_q[p]);
+      if (absolute_i[p] >= absolute_q[p]) begin
+        high_next[p] = absolute_i[p];
+        low_next[p]  = absolute_q[p];
+      end else begin
+        high_next[p] = absolute_q[p];
+        low_next[p]  = absolute_i[p];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      absolute_i[p] <= select_i[p][8] ? 8'(-select_i[p]) : 8'(select_i[p]);
-      absolute_q[p] <= select_q[p][8] ? 8'(-select_q[p]) : 8'(select_q[p]);
+      high[p] <= high_next[p];
+      low[p]  <= low_next[p];
     end
   end
 
   // ==========================================================================
-  // Edge magnitudes, stage 2: tangent lines
+  // Edge magnitudes, stage 3: tangent lines
   // ==========================================================================
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      if (absolute_i[p] >= absolute_q[p]) begin
-        high[p] = absolute_i[p];
-        low[p]  = absolute_q[p];
-      end else begin
-        high[p] = absolute_q[p];
-        low[p]  = absolute_i[p];
-      end
       high_wide[p]   = 18'(high[p]);
       low_wide[p]    = 18'(low[p]);
       line_sum[p][0] = (high_wide[p] << 10) - (high_wide[p] << 2) + (low_wide[p] << 7);
@@ -325,7 +372,7 @@ module fpc_compare (
   end
 
   // ==========================================================================
-  // Edge magnitudes, stage 3: largest line
+  // Edge magnitudes, stage 4: largest line
   // ==========================================================================
   always_comb begin
     for (int p = 0; p < 2; p++) begin
@@ -370,7 +417,7 @@ module fpc_compare (
     difference <= (scaled_ipt >= scaled_sts) ? scaled_ipt - scaled_sts : scaled_sts - scaled_ipt;
   end
 
-  assign sad_enable = go_accept | (busy & (step >= STEP_SAD_FIRST));
+  assign sad_enable = go_accept | (busy & (step >= STEP_SAD_FIRST) & (step <= STEP_SAD_LAST));
 
   fpc_clock_gate u_sad_gate (
     .clk         (clk),
@@ -390,58 +437,108 @@ module fpc_compare (
   // ==========================================================================
   // First-path product
   // ==========================================================================
+  // One multiplier forms Pi*Ei, Pq*Eq, Pq*Ei and Pi*Eq in steps 1 to 4, each
+  // from a signed high and an unsigned low nibble of the STS operand.
   assign first_ipt_i = buffer[FIRST_PATH][8:0];
   assign first_ipt_q = buffer[FIRST_PATH][17:9];
   assign first_sts_i = sts_edge[16*FIRST_PATH +: 8];
   assign first_sts_q = sts_edge[16*FIRST_PATH+8 +: 8];
 
   always_ff @(posedge clk) begin
-    product_ii <= first_ipt_i * first_sts_i;
-    product_qq <= first_ipt_q * first_sts_q;
-    product_qi <= first_ipt_q * first_sts_i;
-    product_iq <= first_ipt_i * first_sts_q;
+    first_operand_ipt <= step[1] ? first_ipt_q : first_ipt_i;
+    first_operand_sts <= step[0] ? first_sts_i : first_sts_q;
   end
 
   always_ff @(posedge clk) begin
-    zr <= 18'(product_ii) + 18'(product_qq);
-    zi <= 18'(product_qi) - 18'(product_iq);
+    first_partial_low  <= first_operand_ipt * $signed({1'b0, first_operand_sts[3:0]});
+    first_partial_high <= first_operand_ipt * $signed(first_operand_sts[7:4]);
+  end
+
+  assign first_product = 17'(first_partial_low) + (17'(first_partial_high) <<< 4);
+  assign zr_enable     = busy & (step >= STEP_ZR_FIRST) & (step <= STEP_ZR_LAST);
+  assign zi_enable     = busy & (step >= STEP_ZI_FIRST) & (step <= STEP_ZI_LAST);
+
+  fpc_clock_gate u_zr_gate (
+    .clk         (clk),
+    .enable      (zr_enable),
+    .test_enable (scan_en),
+    .gated_clk   (zr_clk)
+  );
+
+  fpc_clock_gate u_zi_gate (
+    .clk         (clk),
+    .enable      (zi_enable),
+    .test_enable (scan_en),
+    .gated_clk   (zi_clk)
+  );
+
+  always_ff @(posedge zr_clk) begin
+    if (step == STEP_ZR_FIRST) begin
+      zr <= 18'(first_product);
+    end else begin
+      zr <= zr + 18'(first_product);
+    end
+  end
+
+  always_ff @(posedge zi_clk) begin
+    if (step == STEP_ZI_FIRST) begin
+      zi <= 18'(first_product);
+    end else begin
+      zi <= zi - 18'(first_product);
+    end
   end
 
   // ==========================================================================
   // CORDIC phase
   // ==========================================================================
+  // Each iteration takes two steps: even steps register the shifted values
+  // and the angle, odd steps add them.
+  assign cordic_window = busy & (step > STEP_CORDIC) & (step <= STEP_CORDIC_END);
   assign cordic_init   = busy & (step == STEP_CORDIC);
-  assign cordic_enable = busy & (step >= STEP_CORDIC) & (step <= STEP_CORDIC_END);
-  assign iteration     = step[3:0] - 4'd4;
-  assign x_shifted     = x >>> iteration;
-  assign y_shifted     = y >>> iteration;
+  assign shift_enable  = cordic_window & !step[0];
+  assign rotate_enable = cordic_init | (cordic_window & step[0]);
+  assign iteration     = step[4:1] - 4'd4;
 
   always_comb begin
     case (iteration)
-      4'd0:    angle = 16'sd8192;
-      4'd1:    angle = 16'sd4836;
-      4'd2:    angle = 16'sd2555;
-      4'd3:    angle = 16'sd1297;
-      4'd4:    angle = 16'sd651;
-      4'd5:    angle = 16'sd326;
-      4'd6:    angle = 16'sd163;
-      4'd7:    angle = 16'sd81;
-      4'd8:    angle = 16'sd41;
-      4'd9:    angle = 16'sd20;
-      4'd10:   angle = 16'sd10;
-      default: angle = 16'sd5;
+      4'd0:    angle_next = 16'sd8192;
+      4'd1:    angle_next = 16'sd4836;
+      4'd2:    angle_next = 16'sd2555;
+      4'd3:    angle_next = 16'sd1297;
+      4'd4:    angle_next = 16'sd651;
+      4'd5:    angle_next = 16'sd326;
+      4'd6:    angle_next = 16'sd163;
+      4'd7:    angle_next = 16'sd81;
+      4'd8:    angle_next = 16'sd41;
+      4'd9:    angle_next = 16'sd20;
+      4'd10:   angle_next = 16'sd10;
+      default: angle_next = 16'sd5;
     endcase
   end
 
-  fpc_clock_gate u_cordic_gate (
+  fpc_clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (cordic_enable),
+    .enable      (shift_enable),
     .test_enable (scan_en),
-    .gated_clk   (cordic_clk)
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk) begin
+    x_shifted  <= x >>> iteration;
+    y_shifted  <= y >>> iteration;
+    angle      <= angle_next;
+    y_negative <= y[20];
+  end
+
+  fpc_clock_gate u_rotate_gate (
+    .clk         (clk),
+    .enable      (rotate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (rotate_clk)
   );
 
   // The angle wraps in 16 bits, which is the wrap of the phase difference.
-  always_ff @(posedge cordic_clk) begin
+  always_ff @(posedge rotate_clk) begin
     if (cordic_init) begin
       if (!zr[17]) begin
         x   <= 21'(zr);
@@ -456,7 +553,7 @@ module fpc_compare (
         y   <= 21'(zr);
         phi <= -16'sd16384;
       end
-    end else if (!y[20]) begin
+    end else if (!y_negative) begin
       x   <= x + y_shifted;
       y   <= y - x_shifted;
       phi <= phi + angle;
@@ -472,38 +569,49 @@ module fpc_compare (
   // ==========================================================================
   // Amplitude ratio and edge limit
   // ==========================================================================
-  // One multiplier forms RATIO_LO*amp_sts, RATIO_HI*amp_sts and then
-  // SAD_LIMIT*amp_ipt*amp_sts in two steps, one product per cycle.
+  // One pipelined multiplier forms RATIO_LO*amp_sts, RATIO_HI*amp_sts and
+  // then SAD_LIMIT*amp_ipt*amp_sts in two steps. A product issued with
+  // scale_select[n] is in scale_product with scale_select[n+3].
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_select <= '0;
     end else begin
-      scale_select <= {scale_select[2:0], amplitude_enable};
+      scale_select <= {scale_select[6:0], amplitude_enable};
     end
   end
 
   always_comb begin
-    scale_operand   = '0;
-    scale_amplitude = '0;
+    scale_operand_next   = '0;
+    scale_amplitude_next = '0;
     if (scale_select[0]) begin
-      scale_operand   = 24'(cfg_ratio_lo);
-      scale_amplitude = amp_sts;
+      scale_operand_next   = 24'(cfg_ratio_lo);
+      scale_amplitude_next = amp_sts;
     end
     if (scale_select[1]) begin
-      scale_operand   = 24'(cfg_ratio_hi);
-      scale_amplitude = amp_sts;
+      scale_operand_next   = 24'(cfg_ratio_hi);
+      scale_amplitude_next = amp_sts;
     end
     if (scale_select[2]) begin
-      scale_operand   = 24'(cfg_sad_limit);
-      scale_amplitude = amp_ipt;
+      scale_operand_next   = 24'(cfg_sad_limit);
+      scale_amplitude_next = amp_ipt;
     end
-    if (scale_select[3]) begin
-      scale_operand   = scale_product[23:0];
-      scale_amplitude = amp_sts;
+    if (scale_select[5]) begin
+      scale_operand_next   = scale_product[23:0];
+      scale_amplitude_next = amp_sts;
     end
   end
 
-  assign scale_enable = |scale_select;
+  always_ff @(posedge clk) begin
+    scale_operand   <= scale_operand_next;
+    scale_amplitude <= scale_amplitude_next;
+  end
+
+  always_ff @(posedge clk) begin
+    scale_partial_low  <= scale_operand * scale_amplitude[3:0];
+    scale_partial_high <= scale_operand * scale_amplitude[7:4];
+  end
+
+  assign scale_enable = scale_select[2] | scale_select[3] | scale_select[4] | scale_select[7];
 
   fpc_clock_gate u_scale_gate (
     .clk         (clk),
@@ -513,7 +621,7 @@ module fpc_compare (
   );
 
   always_ff @(posedge scale_clk) begin
-    scale_product <= 32'(scale_operand) * 32'(scale_amplitude);
+    scale_product <= 32'(scale_partial_low) + (32'(scale_partial_high) << 4);
   end
 
   // ==========================================================================
@@ -529,10 +637,10 @@ module fpc_compare (
       if (busy & (step == 6'd1)) begin
         delta_fail <= (held_delta[11] ? 12'(-held_delta) : 12'(held_delta)) > 12'(cfg_fp_delta_max);
       end
-      if (scale_select[1]) begin
+      if (scale_select[3]) begin
         ratio_low_fail <= scale_product > 32'({amp_ipt, 8'd0});
       end
-      if (scale_select[2]) begin
+      if (scale_select[4]) begin
         ratio_high_fail <= 32'({amp_ipt, 8'd0}) > scale_product;
       end
       if (busy & (step == STEP_PHASE)) begin

@@ -27,11 +27,14 @@ module fpc_peak (
   logic [21:0]         low;
   logic [31:0]         high_wide;
   logic [31:0]         low_wide;
-  logic [31:0]         line_sum [4];
-  logic [21:0]         line     [4];
-  logic [21:0]         max_01;
-  logic [21:0]         max_23;
-  logic [21:0]         line_max;
+  logic [31:0]         high_sum [4];
+  logic [31:0]         low_sum  [4];
+  logic [31:0]         high_part [4];
+  logic [31:0]         low_part  [4];
+  logic [2:0]          above_next;
+  logic [2:0]          above;
+  logic [1:0]          line_index;
+  logic [31:0]         line_sum;
   logic [23:0]         magnitude;
   logic [2:0]          valid_delay;
   logic                magnitude_valid;
@@ -70,42 +73,59 @@ module fpc_peak (
   end
 
   // ==========================================================================
-  // Magnitude stage 2: tangent lines
+  // Magnitude stage 2: slope products and line order
   // ==========================================================================
-  // The slopes are written in canonical signed digits, which needs at most
-  // nine adder rows per line against eleven for the plain constant product.
-  // Each line is truncated before the maximum is taken, which gives the same
-  // result because the shift is monotonic.
+  // The slopes are written in canonical signed digits, at most five adder
+  // rows for each product.
   assign high_wide = 32'(high);
   assign low_wide  = 32'(low);
 
   // 1020 hi + 128 lo
-  assign line_sum[0] = (high_wide << 10) - (high_wide << 2) + (low_wide << 7);
+  assign high_sum[0] = (high_wide << 10) - (high_wide << 2);
+  assign low_sum[0]  = low_wide << 7;
 
   // 963 hi + 361 lo
-  assign line_sum[1] = (high_wide << 10) - (high_wide << 6) + (high_wide << 2) - high_wide + (low_wide << 8) + (low_wide << 7) - (low_wide << 4) - (low_wide << 3) + low_wide;
+  assign high_sum[1] = (high_wide << 10) - (high_wide << 6) + (high_wide << 2) - high_wide;
+  assign low_sum[1]  = (low_wide << 8) + (low_wide << 7) - (low_wide << 4) - (low_wide << 3) + low_wide;
 
   // 872 hi + 545 lo
-  assign line_sum[2] = (high_wide << 10) - (high_wide << 7) - (high_wide << 5) + (high_wide << 3) + (low_wide << 9) + (low_wide << 5) + low_wide;
+  assign high_sum[2] = (high_wide << 10) - (high_wide << 7) - (high_wide << 5) + (high_wide << 3);
+  assign low_sum[2]  = (low_wide << 9) + (low_wide << 5) + low_wide;
 
   // 774 hi + 677 lo
-  assign line_sum[3] = (high_wide << 10) - (high_wide << 8) + (high_wide << 2) + (high_wide << 1) + (low_wide << 9) + (low_wide << 7) + (low_wide << 5) + (low_wide << 2) + low_wide;
+  assign high_sum[3] = (high_wide << 10) - (high_wide << 8) + (high_wide << 2) + (high_wide << 1);
+  assign low_sum[3]  = (low_wide << 9) + (low_wide << 7) + (low_wide << 5) + (low_wide << 2) + low_wide;
+
+  // The lines are tangents of one convex curve with rising slopes, so line
+  // i+1 lies above line i exactly when lo/hi is past their crossing, and the
+  // crossings 57/233 < 91/184 < 98/132 are in order. The count of crossings
+  // passed is the index of the largest line. A tie has equal values.
+  // 233 lo > 57 hi
+  assign above_next[0] = (low_wide << 8) - (low_wide << 4) - (low_wide << 3) + low_wide > (high_wide << 6) - (high_wide << 3) + high_wide;
+
+  // 184 lo > 91 hi
+  assign above_next[1] = (low_wide << 7) + (low_wide << 6) - (low_wide << 3) > (high_wide << 6) + (high_wide << 5) - (high_wide << 2) - high_wide;
+
+  // 132 lo > 98 hi
+  assign above_next[2] = (low_wide << 7) + (low_wide << 2) > (high_wide << 6) + (high_wide << 5) + (high_wide << 1);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
-      line[i] <= line_sum[i][31:10];
+      high_part[i] <= high_sum[i];
+      low_part[i]  <= low_sum[i];
     end
+    above <= above_next;
   end
 
   // ==========================================================================
   // Magnitude stage 3: largest line
   // ==========================================================================
-  assign max_01   = (line[0] >= line[1]) ? line[0] : line[1];
-  assign max_23   = (line[2] >= line[3]) ? line[2] : line[3];
-  assign line_max = (max_01 >= max_23) ? max_01 : max_23;
+  // The line is truncated after the sum, as in the definition.
+  assign line_index = 2'(above[0]) + 2'(above[1]) + 2'(above[2]);
+  assign line_sum   = high_part[line_index] + low_part[line_index];
 
   always_ff @(posedge clk) begin
-    magnitude <= 24'(line_max);
+    magnitude <= 24'(line_sum[31:10]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
