@@ -368,7 +368,7 @@ follows.
 Step                                                 Cycles
 ===================================================  ======
 Pass 1, block maximum over 48 + 32 taps              48
-Gap and pass 2, normalize and fill the windows       58
+Gap and pass 2, normalize and fill the windows       57
 Lag sweep, 17 lags x 6 cycles, pipeline and compare  111
 Fine lag, 15 candidates                              27
 Fractional shift of the Ipatov edge, I and Q         38
@@ -382,9 +382,9 @@ the edge suite, whose short frames arrive faster than one every 256 cycles.
 =====  ==============  ======================  ===========  =============
 LANES  Check latency   Back-to-back latency    Occupancy E  Pair interval
 =====  ==============  ======================  ===========  =============
-6      325             380                     255          256
-7      308             346                     238          256
-8-10   291             312                     221          256
+6      324             379                     255          256
+7      307             345                     238          256
+8-10   290             311                     221          256
 =====  ==============  ======================  ===========  =============
 
 ``LANES`` is set to 6, the value that brings the placed design nearest its

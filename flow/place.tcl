@@ -25,6 +25,10 @@ save_stage 3_2_scan
 # ============================================================================
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# Setup repair at the slow corner. Without it the fanout trees that
+# repair_design builds from small buffers double the depth of the datapath.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
 detailed_placement
 optimize_mirroring
 

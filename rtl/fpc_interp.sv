@@ -49,7 +49,7 @@ module fpc_interp (
   logic               magnitude_clk;
   logic [23:0]        magnitude_selected;
   logic [25:0]        source [5];
-  logic               negative_offset;
+  logic               magnitude_mode_q;
   logic [3:0]         offset;
   logic [3:0]         fine_offset_q;
   logic signed [4:0]  best_lag_q;
@@ -83,22 +83,34 @@ module fpc_interp (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 0: tap select
+  // Stage 0: operand register
   // --------------------------------------------------------------------------
+  // Each candidate follows a magnitude load or another candidate, and a
+  // sample never does, so this flag marks the candidates one cycle ahead. It
+  // selects the operands instead of candidate_valid, which comes late from
+  // the sequencer counters.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      magnitude_mode_q <= 1'b0;
+    end else begin
+      magnitude_mode_q <= magnitude_load || candidate_valid;
+    end
+  end
+
   for (genvar i = 0; i < 5; i++) begin : gen_source
     logic [7:0] tap_i;
     logic [7:0] tap_q;
 
     assign tap_i     = window_taps[16*i +: 8];
     assign tap_q     = window_taps[16*i + 8 +: 8];
-    assign source[i] = candidate_valid ? {2'b00, magnitude_q[i]}
-                                       : {tap_q[7], tap_q, 9'd0, ~tap_i[7], tap_i[6:0]};
+    assign source[i] = magnitude_mode_q ? {2'b00, magnitude_q[i]}
+                                        : {tap_q[7], tap_q, 9'd0, ~tap_i[7], tap_i[6:0]};
   end
 
-  assign offset          = candidate_valid ? candidate_offset : fine_offset_q;
-  assign negative_offset = offset[3];
+  assign offset = magnitude_mode_q ? candidate_offset : fine_offset_q;
 
-  logic        [25:0] tap0_q [4];
+  logic        [25:0] source0_q [5];
+  logic               negative0_q;
   logic        [2:0]  phase0_q;
   logic               fine0_q;
   logic               frac0_q;
@@ -113,11 +125,10 @@ module fpc_interp (
   );
 
   always_ff @(posedge input_clk) begin
-    for (int t = 0; t < 4; t++) begin
-      tap0_q[t] <= negative_offset ? source[t] : source[t + 1];
-    end
-    phase0_q <= offset[2:0];
-    index0_q <= candidate_valid ? {1'b0, candidate_offset} : sample_index;
+    source0_q   <= source;
+    negative0_q <= offset[3];
+    phase0_q    <= offset[2:0];
+    index0_q    <= magnitude_mode_q ? {1'b0, candidate_offset} : sample_index;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -133,44 +144,49 @@ module fpc_interp (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1: differences to the centre tap
-  // --------------------------------------------------------------------------
-  logic signed [25:0] centre1_q;
-  logic signed [25:0] before1_q;
-  logic signed [25:0] after1_q;
-  logic signed [25:0] second1_q;
-  logic        [2:0]  phase1_q;
-
-  always_ff @(posedge clk) begin
-    centre1_q <= $signed(tap0_q[1]);
-    before1_q <= $signed(tap0_q[0]) - $signed(tap0_q[1]);
-    after1_q  <= $signed(tap0_q[2]) - $signed(tap0_q[1]);
-    second1_q <= $signed(tap0_q[3]) - $signed(tap0_q[1]);
-    phase1_q  <= phase0_q;
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 2: coefficient products
+  // Stage 1: tap select and differences to the centre tap
   // --------------------------------------------------------------------------
   // kernel magnitudes |h[p][-1]|, h[p][1] and |h[p][2]| by phase p
   localparam logic [4:0] BEFORE_GAIN [8] = '{5'd0, 5'd12, 5'd18,  5'd19,  5'd16,  5'd11,  5'd6,   5'd2};
   localparam logic [7:0] AFTER_GAIN  [8] = '{8'd0, 8'd23, 8'd58,  8'd100, 8'd144, 8'd186, 8'd222, 8'd247};
   localparam logic [4:0] SECOND_GAIN [8] = '{5'd0, 5'd2,  5'd6,   5'd11,  5'd16,  5'd19,  5'd18,  5'd12};
 
-  logic [4:0] before_gain;
-  logic [7:0] after_gain;
-  logic [4:0] second_gain;
+  logic signed [25:0] tap [4];
+  logic signed [25:0] centre1_q;
+  logic signed [25:0] before1_q;
+  logic signed [25:0] after1_q;
+  logic signed [25:0] second1_q;
+  logic        [4:0]  before_gain1_q;
+  logic        [7:0]  after_gain1_q;
+  logic        [4:0]  second_gain1_q;
 
-  assign before_gain = BEFORE_GAIN[phase1_q];
-  assign after_gain  = AFTER_GAIN[phase1_q];
-  assign second_gain = SECOND_GAIN[phase1_q];
-
-  logic signed [34:0] positive2_q;
-  logic signed [31:0] negative2_q;
+  for (genvar t = 0; t < 4; t++) begin : gen_tap
+    assign tap[t] = negative0_q ? source0_q[t] : source0_q[t + 1];
+  end
 
   always_ff @(posedge clk) begin
-    positive2_q <= (35'(centre1_q) <<< 8) + 35'(after1_q) * $signed({1'b0, after_gain}) + ROUNDING;
-    negative2_q <= 32'(before1_q) * $signed({1'b0, before_gain}) + 32'(second1_q) * $signed({1'b0, second_gain});
+    centre1_q      <= tap[1];
+    before1_q      <= tap[0] - tap[1];
+    after1_q       <= tap[2] - tap[1];
+    second1_q      <= tap[3] - tap[1];
+    before_gain1_q <= BEFORE_GAIN[phase0_q];
+    after_gain1_q  <= AFTER_GAIN[phase0_q];
+    second_gain1_q <= SECOND_GAIN[phase0_q];
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage 2: coefficient products
+  // --------------------------------------------------------------------------
+  logic signed [34:0] centre2_q;
+  logic signed [34:0] after2_q;
+  logic signed [31:0] before2_q;
+  logic signed [31:0] second2_q;
+
+  always_ff @(posedge clk) begin
+    centre2_q <= (35'(centre1_q) <<< 8) + ROUNDING;
+    after2_q  <= 35'(after1_q) * $signed({1'b0, after_gain1_q});
+    before2_q <= 32'(before1_q) * $signed({1'b0, before_gain1_q});
+    second2_q <= 32'(second1_q) * $signed({1'b0, second_gain1_q});
   end
 
   // --------------------------------------------------------------------------
@@ -179,7 +195,7 @@ module fpc_interp (
   logic signed [34:0] sum3_q;
 
   always_ff @(posedge clk) begin
-    sum3_q <= positive2_q - 35'(negative2_q);
+    sum3_q <= centre2_q + after2_q - 35'(before2_q) - 35'(second2_q);
   end
 
   // tags for stages 1 to 3

@@ -99,11 +99,13 @@ module fpc_seq #(
   // --------------------------------------------------------------------------
   // Schedule constants
   // --------------------------------------------------------------------------
-  // PASS_GAP idle cycles between the passes let the exponent of the last
-  // pass-1 tap settle before the first pass-2 tap is rounded.
+  // PASS_GAP idle cycles between the passes let the rounding constants of
+  // the last pass-1 tap settle before the first pass-2 tap is rounded. One
+  // cycle is exactly enough, because the window loader registers the
+  // constants straight from the block maximum.
   localparam int IPT_TAPS  = 48;
   localparam int STS_TAPS  = 32;
-  localparam int PASS_GAP  = 2;
+  localparam int PASS_GAP  = 1;
   localparam int LAGS      = 17;
   localparam int LOADS     = 5;
   localparam int FINE_LAST = LOADS + 15 - 1;
@@ -148,6 +150,8 @@ module fpc_seq #(
   logic       compare_free;
   logic       ipt_window_free;
   logic       sts_edge_free;
+  logic       ipt_written;
+  logic       sts_written;
 
   // --------------------------------------------------------------------------
   // Check start
@@ -161,8 +165,10 @@ module fpc_seq #(
   assign compare_free    = compare_idle && !go && !go_guard_q;
   assign ipt_window_free = back_state_q == BACK_DRAIN || back_state_q == BACK_GO || back_state_q == BACK_IDLE;
   assign sts_edge_free   = back_state_q == BACK_IDLE && compare_free;
-  assign handoff         = front_state_q == FRONT_PASS2 && ipt_state_q == STREAM_WRITTEN
-                        && sts_state_q == STREAM_WRITTEN;
+  // A window counts as written in the cycle its last tap enters the shifter.
+  assign ipt_written     = ipt_state_q == STREAM_WRITTEN || (ipt_state_q == STREAM_DONE && ipt_tap_last);
+  assign sts_written     = sts_state_q == STREAM_WRITTEN || (sts_state_q == STREAM_DONE && sts_tap_last);
+  assign handoff         = front_state_q == FRONT_PASS2 && ipt_written && sts_written;
 
   // --------------------------------------------------------------------------
   // Front end: read passes

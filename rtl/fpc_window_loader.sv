@@ -45,7 +45,7 @@ module fpc_window_loader (
 
   logic [9:0]  fp_index [STREAMS];
   logic [8:0]  beats    [STREAMS];
-  logic [11:0] offset [STREAMS];
+  logic [11:0] offset   [STREAMS];
   logic        request  [STREAMS];
   logic        pass2    [STREAMS];
   logic        last     [STREAMS];
@@ -56,8 +56,8 @@ module fpc_window_loader (
   assign fp_index[1]  = sts_fp_index;
   assign beats[0]     = ipt_beats;
   assign beats[1]     = sts_beats;
-  assign offset[0]  = 12'd16;
-  assign offset[1]  = 12'd8;
+  assign offset[0]    = 12'd16;
+  assign offset[1]    = 12'd8;
   assign request[0]   = ipt_request;
   assign request[1]   = sts_request;
   assign pass2[0]     = ipt_request_pass2;
@@ -70,113 +70,21 @@ module fpc_window_loader (
   assign read_data[1] = sts_read_data;
 
   // --------------------------------------------------------------------------
-  // Per-stream pipeline
-  // --------------------------------------------------------------------------
-  // Request in cycle t, bank read in t+1, read data in t+3, sample register
-  // in t+4, rounding add in t+5, normalized tap or block maximum in t+6.
-  logic [11:0] tap_number   [STREAMS];
-  logic        in_range     [STREAMS];
-  logic        read_enable_q[STREAMS];
-  logic [7:0]  read_address_q[STREAMS];
-  logic [2:0]  tag_q        [STREAMS][1:5];   // {last, pass2, valid}
-  logic        range_q      [STREAMS][2:3];
-  logic [15:0] sample_q     [STREAMS][2];     // I, Q
-  logic [16:0] rounded_q    [STREAMS][2];
-  logic [15:0] magnitude    [STREAMS][2];
-  logic [15:0] maximum_bits;
-  logic [15:0] maximum_q;
-  logic [7:0]  normalized   [STREAMS][2];
-  logic [15:0] tap_q        [STREAMS];
-  logic        tap_valid_q  [STREAMS];
-  logic        tap_last_q   [STREAMS];
-
-  for (genvar s = 0; s < STREAMS; s++) begin : gen_stream
-
-    // address and zero substitution
-    assign tap_number[s] = {2'b00, fp_index[s]} - offset[s] + {6'd0, element[s]};
-    assign in_range[s]   = !tap_number[s][11] && (tap_number[s][10:0] < {2'b00, beats[s]});
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_enable_q[s]  <= 1'b0;
-        read_address_q[s] <= '0;
-        tag_q[s][1]       <= '0;
-        tag_q[s][2]       <= '0;
-        tag_q[s][3]       <= '0;
-        tag_q[s][4]       <= '0;
-        tag_q[s][5]       <= '0;
-        range_q[s][2]     <= 1'b0;
-        range_q[s][3]     <= 1'b0;
-      end else begin
-        read_enable_q[s]  <= request[s] && in_range[s];
-        read_address_q[s] <= tap_number[s][7:0];
-        tag_q[s][1]       <= {last[s], pass2[s], request[s]};
-        tag_q[s][2]       <= tag_q[s][1];
-        tag_q[s][3]       <= tag_q[s][2];
-        tag_q[s][4]       <= tag_q[s][3];
-        tag_q[s][5]       <= tag_q[s][4];
-        range_q[s][2]     <= read_enable_q[s];
-        range_q[s][3]     <= range_q[s][2];
-      end
-    end
-
-    // sample register
-    always_ff @(posedge clk) begin
-      sample_q[s][0] <= range_q[s][3] ? read_data[s][15:0]  : 16'd0;
-      sample_q[s][1] <= range_q[s][3] ? read_data[s][31:16] : 16'd0;
-    end
-
-    // magnitude in pass 1, rounding add in pass 2
-    for (genvar c = 0; c < 2; c++) begin : gen_component
-      logic [15:0] absolute;
-      logic [16:0] round_constant;
-
-      assign absolute = sample_q[s][c][15] ? 16'(-sample_q[s][c]) : sample_q[s][c];
-
-      // (x + 2^(s-1) - [x<0]) >> s equals the magnitude rounded half away from zero
-      always_comb begin
-        round_constant = '0;
-        if (exponent != 4'd0) begin
-          round_constant = 17'(17'd1 << (exponent - 4'd1)) - 17'(sample_q[s][c][15]);
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (tag_q[s][4][1]) begin
-          rounded_q[s][c] <= {sample_q[s][c][15], sample_q[s][c]} + round_constant;
-        end else begin
-          rounded_q[s][c] <= {1'b0, absolute};
-        end
-      end
-
-      assign magnitude[s][c] = (tag_q[s][5][0] && !tag_q[s][5][1]) ? rounded_q[s][c][15:0] : 16'd0;
-
-      // shift and saturate; only +128 can overflow
-      logic signed [16:0] shifted;
-      assign shifted = $signed(rounded_q[s][c]) >>> exponent;
-      assign normalized[s][c] = (shifted > 17'sd127) ? 8'sd127 : shifted[7:0];
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        tap_valid_q[s] <= 1'b0;
-        tap_last_q[s]  <= 1'b0;
-      end else begin
-        tap_valid_q[s] <= tag_q[s][5][0] && tag_q[s][5][1];
-        tap_last_q[s]  <= tag_q[s][5][0] && tag_q[s][5][1] && tag_q[s][5][2];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      tap_q[s] <= {normalized[s][1], normalized[s][0]};
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Block maximum and exponent
   // --------------------------------------------------------------------------
   // The exponent depends only on the bit length of M, so the magnitudes are
-  // ORed instead of compared.
+  // ORed instead of compared. The rounding constants and shift amounts are
+  // registered beside the exponent, which keeps its decode off the rounding
+  // and normalization paths.
+  logic [15:0] magnitude [STREAMS][2];
+  logic [15:0] maximum_bits;
+  logic [15:0] maximum_q;
+  logic [3:0]  exponent_next;
+  logic [8:0]  round_half;
+  logic [8:0]  round_up_q;
+  logic [8:0]  round_down_q;
+  logic [3:0]  shift_q [STREAMS];
+
   assign maximum_bits = magnitude[0][0] | magnitude[0][1] | magnitude[1][0] | magnitude[1][1];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -189,22 +97,158 @@ module fpc_window_loader (
     end
   end
 
+  always_comb begin
+    if      (maximum_q[15]) exponent_next = 4'd9;
+    else if (maximum_q[14]) exponent_next = 4'd8;
+    else if (maximum_q[13]) exponent_next = 4'd7;
+    else if (maximum_q[12]) exponent_next = 4'd6;
+    else if (maximum_q[11]) exponent_next = 4'd5;
+    else if (maximum_q[10]) exponent_next = 4'd4;
+    else if (maximum_q[9])  exponent_next = 4'd3;
+    else if (maximum_q[8])  exponent_next = 4'd2;
+    else if (maximum_q[7])  exponent_next = 4'd1;
+    else                    exponent_next = 4'd0;
+  end
+
+  assign round_half = (exponent_next == 4'd0) ? 9'd0 : 9'(9'd1 << (exponent_next - 4'd1));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      exponent <= '0;
-      zero_max <= 1'b0;
+      exponent     <= '0;
+      zero_max     <= 1'b0;
+      round_up_q   <= '0;
+      round_down_q <= '0;
+      shift_q[0]   <= '0;
+      shift_q[1]   <= '0;
     end else begin
-      zero_max <= maximum_q == 16'd0;
-      if      (maximum_q[15]) exponent <= 4'd9;
-      else if (maximum_q[14]) exponent <= 4'd8;
-      else if (maximum_q[13]) exponent <= 4'd7;
-      else if (maximum_q[12]) exponent <= 4'd6;
-      else if (maximum_q[11]) exponent <= 4'd5;
-      else if (maximum_q[10]) exponent <= 4'd4;
-      else if (maximum_q[9])  exponent <= 4'd3;
-      else if (maximum_q[8])  exponent <= 4'd2;
-      else if (maximum_q[7])  exponent <= 4'd1;
-      else                    exponent <= 4'd0;
+      exponent     <= exponent_next;
+      zero_max     <= maximum_q == 16'd0;
+      round_up_q   <= round_half;
+      round_down_q <= (exponent_next == 4'd0) ? 9'd0 : round_half - 9'd1;
+      shift_q[0]   <= exponent_next;
+      shift_q[1]   <= exponent_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Per-stream pipeline
+  // --------------------------------------------------------------------------
+  // Request in cycle t, request register in t+1, bank read in t+2, read data
+  // in t+4, sample register in t+5, rounding add in t+6, normalized tap or
+  // block maximum in t+7.
+  logic [11:0] first_tap_q   [STREAMS];
+  logic [12:0] lower_q       [STREAMS];
+  logic [12:0] upper_q       [STREAMS];
+  logic [5:0]  element_q     [STREAMS];
+  logic        in_range      [STREAMS];
+  logic        read_enable_q [STREAMS];
+  logic [7:0]  read_address_q[STREAMS];
+  logic [2:0]  tag_q         [STREAMS][1:6];   // {last, pass2, valid}
+  logic        range_q       [STREAMS][3:4];
+  logic [15:0] sample_q      [STREAMS][2];     // I, Q
+  logic [16:0] rounded_q     [STREAMS][2];
+  logic [7:0]  normalized    [STREAMS][2];
+  logic [15:0] tap_q         [STREAMS];
+  logic        tap_valid_q   [STREAMS];
+  logic        tap_last_q    [STREAMS];
+
+  for (genvar s = 0; s < STREAMS; s++) begin : gen_stream
+
+    // window bounds of the pair
+    // Tap fp - offset + element is read when it lies in 0 to beats - 1,
+    // which holds when element lies in -first to beats - first - 1.
+    logic [11:0] first_tap;
+
+    assign first_tap = {2'b00, fp_index[s]} - offset[s];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_tap_q[s] <= '0;
+        lower_q[s]     <= '0;
+        upper_q[s]     <= '0;
+      end else begin
+        first_tap_q[s] <= first_tap;
+        lower_q[s]     <= 13'd0 - {first_tap[11], first_tap};
+        upper_q[s]     <= {4'd0, beats[s]} - {first_tap[11], first_tap};
+      end
+    end
+
+    // address and zero substitution
+    assign in_range[s] = $signed({7'd0, element_q[s]}) >= $signed(lower_q[s])
+                      && $signed({7'd0, element_q[s]}) < $signed(upper_q[s]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        element_q[s]      <= '0;
+        read_enable_q[s]  <= 1'b0;
+        read_address_q[s] <= '0;
+        tag_q[s][1]       <= '0;
+        tag_q[s][2]       <= '0;
+        tag_q[s][3]       <= '0;
+        tag_q[s][4]       <= '0;
+        tag_q[s][5]       <= '0;
+        tag_q[s][6]       <= '0;
+        range_q[s][3]     <= 1'b0;
+        range_q[s][4]     <= 1'b0;
+      end else begin
+        element_q[s]      <= element[s];
+        read_enable_q[s]  <= tag_q[s][1][0] && in_range[s];
+        read_address_q[s] <= first_tap_q[s][7:0] + {2'd0, element_q[s]};
+        tag_q[s][1]       <= {last[s], pass2[s], request[s]};
+        tag_q[s][2]       <= tag_q[s][1];
+        tag_q[s][3]       <= tag_q[s][2];
+        tag_q[s][4]       <= tag_q[s][3];
+        tag_q[s][5]       <= tag_q[s][4];
+        tag_q[s][6]       <= tag_q[s][5];
+        range_q[s][3]     <= read_enable_q[s];
+        range_q[s][4]     <= range_q[s][3];
+      end
+    end
+
+    // sample register
+    always_ff @(posedge clk) begin
+      sample_q[s][0] <= range_q[s][4] ? read_data[s][15:0]  : 16'd0;
+      sample_q[s][1] <= range_q[s][4] ? read_data[s][31:16] : 16'd0;
+    end
+
+    // magnitude in pass 1, rounding add in pass 2
+    for (genvar c = 0; c < 2; c++) begin : gen_component
+      logic [15:0] absolute;
+      logic [8:0]  round_constant;
+
+      assign absolute = sample_q[s][c][15] ? 16'(-sample_q[s][c]) : sample_q[s][c];
+
+      // (x + 2^(s-1) - [x<0]) >> s equals the magnitude rounded half away from zero
+      assign round_constant = sample_q[s][c][15] ? round_down_q : round_up_q;
+
+      always_ff @(posedge clk) begin
+        if (tag_q[s][5][1]) begin
+          rounded_q[s][c] <= {sample_q[s][c][15], sample_q[s][c]} + {8'd0, round_constant};
+        end else begin
+          rounded_q[s][c] <= {1'b0, absolute};
+        end
+      end
+
+      assign magnitude[s][c] = (tag_q[s][6][0] && !tag_q[s][6][1]) ? rounded_q[s][c][15:0] : 16'd0;
+
+      // shift and saturate; only +128 can overflow
+      logic signed [16:0] shifted;
+      assign shifted = $signed(rounded_q[s][c]) >>> shift_q[s];
+      assign normalized[s][c] = (shifted > 17'sd127) ? 8'sd127 : shifted[7:0];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tap_valid_q[s] <= 1'b0;
+        tap_last_q[s]  <= 1'b0;
+      end else begin
+        tap_valid_q[s] <= tag_q[s][6][0] && tag_q[s][6][1];
+        tap_last_q[s]  <= tag_q[s][6][0] && tag_q[s][6][1] && tag_q[s][6][2];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tap_q[s] <= {normalized[s][1], normalized[s][0]};
     end
   end
 
