@@ -46,16 +46,21 @@
   ],
   "bench": {
     "top": "fpc_tb",
-    "files": [
-      "tb/fpc_tb.sv"
-    ],
+    "files": ["tb/fpc_tb.sv"],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
+    "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3",
+      "+test=apb +seed=4",
+      "+test=reset_core +seed=5",
+      "+test=reset_apb +seed=6",
+      "+test=reset_both +seed=7",
+      "+test=edge +seed=8",
+      "+test=attack +seed=9",
+      "+test=random +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

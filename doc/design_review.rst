@@ -80,13 +80,13 @@ R2-3   medium    ``max + min/2`` reads up to 11.8% high,     Four tangent lines,
                  so identical responses with a phase step    +0.44%                                         all phases, best lag of the phase-step case);
                  of 26.6 degrees per tap pick lag -1                                                        unit bench ``fpc_peak``
 R2-4   medium    The two verdict words, or two threshold     A read of VERDICT_LO takes a snapshot of the   Unit bench ``tb_cdc`` (snapshot reads racing
-                 registers, change between two APB           rest. Thresholds are staged and sent only by  verdict arrivals, COMMIT during a copy);
+                 registers, change between two APB           rest. Thresholds are staged and sent only by   verdict arrivals, COMMIT during a copy);
                  accesses, and software sees a mixture       COMMIT                                         bench ``apb``
 R2-5   medium    A capture pulse on both clocks lets a       The integration notes require each capture     Not testable in the block: there is no ATPG
                  pclk register launch into a core register   cycle to pulse only one clock, and the ATPG    flow in the project. The rule stands in the
                  on one edge, untimed in either mode         setup to define them as separate clocks        integration notes and the interface
                                                                                                             specification
-R2-6   medium    ``presetn`` falls on the edge at which the  The transfer set has no reset and changes     Unit bench ``tb_cdc`` (``presetn`` asserted in
+R2-6   medium    ``presetn`` falls on the edge at which the  The transfer set has no reset and changes      Unit bench ``tb_cdc`` (``presetn`` asserted in
                  core loads the shadow, so the core takes    only while no copy is in flight. The reset     each cycle of a copy; the shadow is always one
                  a mixture of old and reset values           values follow after release                    whole set)
 =====  ========  ==========================================  =============================================  ==============================================

@@ -48,12 +48,12 @@ is the 10-bit value sampled with the last beat.
 
 The Ipatov window holds 48 taps and the STS edge holds 32 taps.
 
-====================  ==========================  ===========
-Array                 Element j                   Range of j
-====================  ==========================  ===========
-Ipatov window ``W``   Ipatov tap ``ipt_fp - 16 + j``  0 to 47
-STS edge ``S``        STS tap ``sts_fp - 8 + j``      0 to 31
-====================  ==========================  ===========
+====================  ================================  ===========
+Array                 Element j                         Range of j
+====================  ================================  ===========
+Ipatov window ``W``   Ipatov tap ``ipt_fp - 16 + j``    0 to 47
+STS edge ``S``        STS tap ``sts_fp - 8 + j``        0 to 31
+====================  ================================  ===========
 
 An index that is out of range (``fp`` above 255) still cuts its window by this
 rule, and the frame is reported as an input error.
@@ -308,31 +308,54 @@ ahead in every trial, and a gain change of two in every trial.
 Each unit is one module in one file. The sizing parameter is ``LANES`` (6 to
 10, default 8), and a lag takes ``ceil(32/LANES)`` cycles.
 
-=========================  ===================  ==============================================
-Instance                   Module               Function
-=========================  ===================  ==============================================
-``u_ipt_in``, ``u_sts_in`` ``fpc_stream_in``    Port registers, beat counting, bank writes,
-                                                frame meta and errors
-``u_bank_ctrl``            ``fpc_bank_ctrl``    Bank states, pairing in arrival order, SRAM
-                                                port multiplexing
-``u_ipt_ram0/1``,          ``fpc_sram``         One 256x32 macro each, read data registered at
-``u_sts_ram0/1``                                the macro
-``u_window_loader``        ``fpc_window_loader``  Pass 1 (block maximum, exponent) and pass 2
-                                                (normalization)
-``u_lag_shifter``          ``fpc_lag_shifter``  Ipatov window and STS edge shift registers,
-                                                lane operand select
-``gen_lane[j].u_lane``     ``fpc_lane``         Complex multiply against the conjugated STS tap
-``u_reduce``               ``fpc_reduce``       Adder tree and 24-bit accumulators
-``u_peak``                 ``fpc_peak``         Magnitude, magnitude store, best lag
-``u_interp``               ``fpc_interp``       Fine lag and fractional shift of the Ipatov edge
-``u_compare``              ``fpc_compare``      Edge buffer, CORDIC, ratio, edge difference,
-                                                position checks, verdict port register
-``u_seq``                  ``fpc_seq``          Check state machine and cycle counters
-``u_apb``                  ``fpc_apb``          APB3 register file (pclk)
-``u_cdc``                  ``fpc_cdc``          Configuration and verdict copies between clocks
-``u_core_reset_sync``,     ``fpc_reset_sync``   Reset synchronizers with test bypass
-``u_apb_reset_sync``
-=========================  ===================  ==============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_ipt_in``, ``u_sts_in``
+     - ``fpc_stream_in``
+     - Port registers, beat counting, bank writes, frame meta and errors
+   * - ``u_bank_ctrl``
+     - ``fpc_bank_ctrl``
+     - Bank states, pairing in arrival order, SRAM port multiplexing
+   * - ``u_ipt_ram0/1``, ``u_sts_ram0/1``
+     - ``fpc_sram``
+     - One 256x32 macro each, read data registered at the macro
+   * - ``u_window_loader``
+     - ``fpc_window_loader``
+     - Pass 1 (block maximum, exponent) and pass 2 (normalization)
+   * - ``u_lag_shifter``
+     - ``fpc_lag_shifter``
+     - Ipatov window and STS edge shift registers, lane operand select
+   * - ``gen_lane[j].u_lane``
+     - ``fpc_lane``
+     - Complex multiply against the conjugated STS tap
+   * - ``u_reduce``
+     - ``fpc_reduce``
+     - Adder tree and 24-bit accumulators
+   * - ``u_peak``
+     - ``fpc_peak``
+     - Magnitude, magnitude store, best lag
+   * - ``u_interp``
+     - ``fpc_interp``
+     - Fine lag and fractional shift of the Ipatov edge
+   * - ``u_compare``
+     - ``fpc_compare``
+     - Edge buffer, CORDIC, ratio, edge difference, position checks, verdict port register
+   * - ``u_seq``
+     - ``fpc_seq``
+     - Check state machine and cycle counters
+   * - ``u_apb``
+     - ``fpc_apb``
+     - APB3 register file (pclk)
+   * - ``u_cdc``
+     - ``fpc_cdc``
+     - Configuration and verdict copies between clocks
+   * - ``u_core_reset_sync``, ``u_apb_reset_sync``
+     - ``fpc_reset_sync``
+     - Reset synchronizers with test bypass
 
 The wrappers ``fpc_sram``, ``fpc_clock_gate`` (sg13g2_slgcp_1) and ``fpc_sync``
 (two flip-flops) hold every SRAM, clock gate and synchronizer.
@@ -427,17 +450,17 @@ The outline is an L: the bounding rectangle less its north-east quarter, where
 the STS accumulator sits. The data flows from the two arms into the
 south-west quadrant and out through the south edge.
 
-==================  ======================================================================
-Region              Contents
-==================  ======================================================================
-North-west arm      Ipatov banks at the north end, Ipatov input registers at the west
-                    edge, the Ipatov side of the window loader in the south half
-South-east arm      STS banks at the east end, STS input registers along the notch's inner
-                    edges, the STS side of the window loader, interpolator, edge buffer and
-                    compare toward the south edge
-South-west quadrant Lag shifter windows, lanes, reduction tree and peak
-South edge          Verdict pins beside the compare unit, then APB, clocks, resets and test
-==================  ======================================================================
+===================  ======================================================================
+Region               Contents
+===================  ======================================================================
+North-west arm       Ipatov banks at the north end, Ipatov input registers at the west
+                     edge, the Ipatov side of the window loader in the south half
+South-east arm       STS banks at the east end, STS input registers along the notch's inner
+                     edges, the STS side of the window loader, interpolator, edge buffer and
+                     compare toward the south edge
+South-west quadrant  Lag shifter windows, lanes, reduction tree and peak
+South edge           Verdict pins beside the compare unit, then APB, clocks, resets and test
+===================  ======================================================================
 
 Each pair of macros faces each other across one shared channel of 60 to 80 um
 that opens toward the logic, the upper macro in R0 (pins south) and the lower

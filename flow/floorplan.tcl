@@ -10,9 +10,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Outline size
 # ============================================================================
 # The core is the bounding square less its north-east quarter, sized for a
-# starting utilization of 46% over the L. A half side on a 30.24 um step
-# puts the inside corner on both the site width (0.48) and the row height
-# (3.78).
+# starting utilization of 46% over the L, to the nearest half side on a
+# 30.24 um step. That step puts the inside corner on both the site width
+# (0.48) and the row height (3.78).
 set utilization 0.46
 set step        30.24
 set cell_area   0.0
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     }
 }
 set l_area  [expr {($cell_area + $macro_area) / $utilization}]
-set half    [expr {$step * ceil(sqrt($l_area / 3.0) / $step)}]
+set half    [expr {$step * round(sqrt($l_area / 3.0) / $step)}]
 set side    [expr {2 * $half}]
 
 # Core margins: a whole number of sites across and rows up.

@@ -20,6 +20,9 @@ save_stage 3_1_gpl
 source flow/scan_stitch.tcl
 save_stage 3_2_scan
 
+# The lockup latches exist only now, and their bounds are in the SDC.
+read_sdc $::env(SDC_FILE)
+
 # ============================================================================
 # Electrical repair
 # ============================================================================

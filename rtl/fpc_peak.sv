@@ -34,7 +34,9 @@ module fpc_peak (
   logic [2:0]          above_next;
   logic [2:0]          above;
   logic [1:0]          line_index;
-  logic [31:0]         line_sum;
+  logic [3:0]          line_select;
+  logic [31:0]         line_sum [4];
+  logic [21:0]         line_max;
   logic [23:0]         magnitude;
   logic [2:0]          valid_delay;
   logic                magnitude_valid;
@@ -120,12 +122,25 @@ module fpc_peak (
   // ==========================================================================
   // Magnitude stage 3: largest line
   // ==========================================================================
-  // The line is truncated after the sum, as in the definition.
+  // All four lines are summed and the largest is picked after the adders,
+  // which keeps the line decode and its fan-out off the carry chains. Each
+  // line is truncated after the sum, as in the definition.
   assign line_index = 2'(above[0]) + 2'(above[1]) + 2'(above[2]);
-  assign line_sum   = high_part[line_index] + low_part[line_index];
+
+  for (genvar i = 0; i < 4; i++) begin : gen_line
+    assign line_select[i] = line_index == 2'(i);
+    assign line_sum[i]    = high_part[i] + low_part[i];
+  end
+
+  always_comb begin
+    line_max = '0;
+    for (int i = 0; i < 4; i++) begin
+      line_max = line_max | (line_sum[i][31:10] & {22{line_select[i]}});
+    end
+  end
 
   always_ff @(posedge clk) begin
-    magnitude <= 24'(line_sum[31:10]);
+    magnitude <= 24'(line_max);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

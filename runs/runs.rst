@@ -1,0 +1,26 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+==========
+Runs table
+==========
+
+Each row is one run of the flow. Timing is at the slow corner for setup and
+the fast corner for hold, with 5% OCV and 3% setup uncertainty, on estimated
+placement parasitics unless the stage is routed. Overflow is that of global
+routing, and DRC the router's count.
+
+===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==============================
+Run          Commit    Stage         WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC    Area (um2)   Note
+===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==============================
+synth-8      1d5ea6e   synthesis     n/a       n/a       n/a       n/a       n/a    825,000      LANES 8, 57,619 cells
+synth-6      1d5ea6e   synthesis     n/a       n/a       n/a       n/a       n/a    711,000      LANES 6, 46,783 cells
+place-1      b1590f5   placement     -4.24     -400.2    -0.39     n/a       n/a    n/a          no setup repair
+place-2      db941fd   placement     -4.70     -286.5    -0.40     n/a       n/a    n/a          compare and peak pipelined
+place-3      9a34818   placement     -0.70     -6.1      -0.40     n/a       n/a    798,394      setup repair at placement
+===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==============================
+
+The records of the runs that decided something are in this folder:
+``synthesis_lanes.rst`` (LANES), ``placement_repair.rst`` (setup repair at
+placement) and ``multiplier_comparison.rst`` (lane multiplier).

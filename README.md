@@ -1,0 +1,82 @@
+# Softshell-FPC
+
+Softshell-FPC is the HRP UWB preamble-to-STS first-path consistency checker of
+a secure-ranging transceiver. After each ranging frame it takes the Ipatov
+preamble and the STS channel impulse responses (256 complex taps each, with
+their first-path indices), correlates the STS leading edge against an Ipatov
+window over 17 lags, refines the peak to 1/8 tap, aligns the two edges and
+compares phase, amplitude, shape and first-path position. A 64-bit verdict
+flags a distance-reduction attack. The block (`fpc`) is hardened flat in IHP
+SG13G2 at 140 MHz with four 256x32 SRAMs on an L-shaped outline, with an APB3
+register file on its own 50 MHz clock.
+
+![Placed block](runs/fpc_place.png)
+
+**Status: not signed off.** The figures below come from commit `9a34818`
+(placement run `place-3` in [runs/runs.rst](runs/runs.rst)) unless a row
+names another run.
+
+| Target | Limit | Measured | Run | State |
+|---|---|---|---|---|
+| Core clock, slow corner, setup WNS | >= 0 ns at 7.14 ns | -0.70 ns placed | place-3 | open |
+| Placed WNS within 5% of the period | >= -0.36 ns | -0.70 ns | place-3 | open |
+| Hold, fast corner | >= 0 ns | not yet routed | | open |
+| Check latency | <= 400 cycles | 324 | engine smoke, LANES 6 | met (bench pending) |
+| Pair interval | <= 512 cycles | 256 | engine smoke, LANES 6 | met (bench pending) |
+| Starting utilization over the L | 46% | 46.3% | floorplan | met |
+| Scan chains | 8, lengths within 5% | 8 chains, 819 to 820 flops | place-3, scan shift simulation | met |
+| Core skew | <= 0.6 ns | not measured on a final tree | | open |
+| Hold buffers | < 8% of cell area | not measured on a final tree | | open |
+| Static IR drop | <= 3% per rail | not run | | open |
+| DRC, LVS | clean | not run | | open |
+
+## What is closed and what is open
+
+Closed: the specification and interface specification (`doc/`), the
+bit-exact reference model and its case suites, the full-size RTL at
+`LANES = 6`, unit benches of every unit against the model, the flow through
+placement on the L floorplan with facing macro pairs, pins by interface
+edge, the power grid and eight scan chains, and the project's own checks of
+the floorplan, scan shift, clock gating and reset state.
+
+Open: placed timing (-0.70 ns), the top-level bench (its runs fail, see
+`signoff/pending`), routing, GDS and a whole sign-off run. `signoff/pending`
+lists every open item with its figure.
+
+## Tools
+
+The project needs the installed sign-off command `signoff` (the project's
+sign-off), OpenROAD, Yosys (with `read_slang`), Verilator 5, Icarus Verilog,
+KLayout, Python 3 and GNU make, with the IHP SG13G2 kit in `$PDK_ROOT` and the
+flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
+
+## Test command
+
+    bash scripts/ci.sh
+
+It runs the model self-checks, the unit benches, `signoff run --only
+lock,design,bench,mutants`, the flow through placement with the floorplan
+check, the four-state reset check on the synthesized netlist and `signoff run
+--early` on the placed database. The last line reads `N passed, N failed`.
+
+## Layout of the repository
+
+| Path | Content |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `tb/` | Self-checking top-level testbench |
+| `model/` | Bit-exact reference model, case generator and model checks |
+| `tests/` | Generated cases, unit benches, scan and reset checks |
+| `flow/` | Constraints and the Tcl flow, driven by the `Makefile` |
+| `scripts/` | The project's own checks and the CI script |
+| `signoff/` | Sign-off configuration, locked limits, open items |
+| `doc/` | Specification, interface, integration notes, design review |
+| `runs/` | Runs table, run records and layout pictures |
+
+## Make targets
+
+`make synth`, `make floorplan`, `make place`, `make cts`, `make ci-flow`
+(synthesis through placement and the floorplan checks). The build folder is
+`build/fpc`.
+
+RTL freeze has not been declared.
