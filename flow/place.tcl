@@ -9,9 +9,7 @@ set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 # ============================================================================
 # Global placement
 # ============================================================================
-# Placement is not timing driven here: timing is repaired once the scan
-# chains are stitched.
-global_placement -density 0.60 -pad_left 1 -pad_right 1
+global_placement -density 0.60 -pad_left 1 -pad_right 1 -timing_driven
 save_stage 3_1_gpl
 
 # ============================================================================

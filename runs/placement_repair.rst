@@ -44,3 +44,26 @@ place-3      -0.70       -6.1
 
 The remaining paths are the third magnitude stage of ``u_peak`` (-0.70 ns)
 and the interpolator's product stage (-0.19 ns).
+
+Run ``ci-1`` moved the outline to the 46% starting size (46.4% over the L,
+a 1693 um bounding core) and read -0.77 ns, now from the line comparisons of
+``u_peak`` and the interpolator's 26x8 product (-0.59 ns). Both paths cross
+their modules, and placement had been run without timing. Run ``place-4``
+made global placement timing driven, on the same floorplan database, and
+setup repair then had almost nothing left to do:
+
+.. code-block:: text
+
+    final |  0 |  17 |  5 |  0 |  4 | +0.0% |  0.050 | -128.0 |  0.0 | 0 | u_interp/after1_q[24]$_DFF_P_/D
+    worst slack max -0.01
+
+===========  ==========  ==========
+Run          WNS (ns)    TNS (ns)
+===========  ==========  ==========
+ci-1         -0.77       -6.6
+place-4      -0.01       -0.01
+===========  ==========  ==========
+
+That meets the aim of the trial netlist, placed timing within 5% of the
+period (-0.36 ns). The floorplan check passed on the same database (56,582
+checks, chains of 882 to 883 flops).

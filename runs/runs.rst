@@ -19,6 +19,8 @@ synth-6      1d5ea6e   synthesis     n/a       n/a       n/a       n/a       n/a
 place-1      b1590f5   placement     -4.24     -400.2    -0.39     n/a       n/a    n/a          no setup repair
 place-2      db941fd   placement     -4.70     -286.5    -0.40     n/a       n/a    n/a          compare and peak pipelined
 place-3      9a34818   placement     -0.70     -6.1      -0.40     n/a       n/a    798,394      setup repair at placement
+ci-1         1f2bad2   placement     -0.77     -6.6      -0.40     n/a       n/a    800,588      outline at 46.4%
+place-4      1f2bad2   placement     -0.01     -0.01     -0.37     n/a       n/a    823,219      timing-driven placement
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==============================
 
 The records of the runs that decided something are in this folder:
