@@ -38,7 +38,7 @@ step unit_arith      bash tests/unit/run.sh
 step unit_infra      bash tests/unit/infra/run.sh
 step unit_engine     bash tests/unit/engine/run.sh 6
 step signoff_bench   signoff run signoff/fpc.toml -j "${threads}" \
-                         --only lock,design,bench,mutants --out "${ci}/signoff_bench"
+                         --only lock,design,bench,coverage,mutants --out "${ci}/signoff_bench"
 
 # ============================================================================
 # Flow through global placement

@@ -12,20 +12,26 @@ register file on its own 50 MHz clock.
 
 ![Placed block](runs/fpc_place.png)
 
-**Status: not signed off.** The figures below come from commit `9a34818`
-(placement run `place-3` in [runs/runs.rst](runs/runs.rst)) unless a row
-names another run.
+**Status: not signed off.** The block has not yet been routed to GDS, and
+no whole sign-off run has been made. The figures below come from commit
+`4c64fe6` (placement run `place-4` in [runs/runs.rst](runs/runs.rst)) and
+from the sign-off bench and coverage runs of the CI script on that commit,
+unless a row names another run.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock, slow corner, setup WNS | >= 0 ns at 7.14 ns | -0.70 ns placed | place-3 | open |
-| Placed WNS within 5% of the period | >= -0.36 ns | -0.70 ns | place-3 | open |
-| Hold, fast corner | >= 0 ns | not yet routed | | open |
-| Check latency | <= 400 cycles | 324 | engine smoke, LANES 6 | met (bench pending) |
-| Pair interval | <= 512 cycles | 256 | engine smoke, LANES 6 | met (bench pending) |
-| Starting utilization over the L | 46% | 46.3% | floorplan | met |
-| Scan chains | 8, lengths within 5% | 8 chains, 819 to 820 flops | place-3, scan shift simulation | met |
-| Core skew | <= 0.6 ns | not measured on a final tree | | open |
+| Setup WNS, slow corner, 7.14 ns | >= 0 ns | -0.01 ns placed, ideal clocks | place-4 | open (not routed) |
+| Placed WNS within 5% of the period | >= -0.36 ns | -0.01 ns | place-4 | met |
+| Hold, fast corner | >= 0 ns | not routed | | open |
+| Check latency | <= 400 cycles | 324 | bench `workload` | met |
+| Pair interval | <= 512 cycles | 256 | bench `workload` | met |
+| Bench runs | all pass | 10 of 10 | sign-off bench | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | sign-off coverage | met |
+| Starting utilization over the L | 46% | 46.4% | place-4 | met |
+| Region density at global placement | about 60% | at most 45.2% | place-4 | met |
+| Scan chains | 8, lengths within 5% | 8 chains of 882 to 883 flops | place-4 | met |
+| Clock gating | every bank with a load enable | 69.0% of flops gated, 6 wide holds left | gating script | open |
+| Core skew, macros included | <= 0.6 ns | not measured on a final tree | | open |
 | Hold buffers | < 8% of cell area | not measured on a final tree | | open |
 | Static IR drop | <= 3% per rail | not run | | open |
 | DRC, LVS | clean | not run | | open |
@@ -34,14 +40,19 @@ names another run.
 
 Closed: the specification and interface specification (`doc/`), the
 bit-exact reference model and its case suites, the full-size RTL at
-`LANES = 6`, unit benches of every unit against the model, the flow through
-placement on the L floorplan with facing macro pairs, pins by interface
-edge, the power grid and eight scan chains, and the project's own checks of
-the floorplan, scan shift, clock gating and reset state.
+`LANES = 6`, unit benches of every unit against the model, the top-level
+bench with all ten runs passing, coverage, the flow through placement on the
+L floorplan with facing macro pairs, pins by interface edge, the power grid
+and eight scan chains, placed timing within 5% of the period, and the
+project's own checks of the floorplan, scan shift, clock gating and reset
+state.
 
-Open: placed timing (-0.70 ns), the top-level bench (its runs fail, see
-`signoff/pending`), routing, GDS and a whole sign-off run. `signoff/pending`
-lists every open item with its figure.
+Open: routing, GDS and a whole sign-off run, with every check that needs
+them (timing with extracted parasitics in both modes, gate-level simulation,
+equivalence, crossings, layout, power, IR drop, DRC and LVS), the skew and
+hold-buffer measurements, and the last wide hold registers without a clock
+gate. `signoff/pending` lists every open item with its figure. The block is
+flat, so no timing across levels is needed.
 
 ## Tools
 
