@@ -93,7 +93,9 @@ The check latency is counted in ``core_clk`` cycles from the later of the two
 last beats of a pair to the cycle in which ``vrd_valid`` rises for it. It is at
 most 400 cycles when ``vrd_ready`` is high. With both streams sending
 back-to-back and ``vrd_ready`` high, the block accepts a frame pair every 512
-cycles or faster. The derivation is in the block specification (section 3).
+cycles or faster. With ``LANES = 6`` and ``vrd_ready`` high, the latency of
+a pair of full frames is exactly 324 cycles. The derivation is in the block
+specification (section 3).
 
 3. Verdict port
 ===============
@@ -212,7 +214,8 @@ Reset           Minimum length       Effect of this reset alone
 
 The lengths clear both synchronizer stages with margin. The ready outputs,
 ``vrd_valid`` and ``apb_pready`` are low from the asserting edge of their
-reset until two cycles after its release. No transfer is accepted in that
+reset until the third rising edge of their clock after its release, so the
+first transfer can complete at the fourth rising edge. No transfer is accepted in that
 time. A beat or APB access presented in the first cycle after the release is
 held by the source and completes once ready rises. An APB access whose setup
 phase falls inside that time is completed normally, with its wait states

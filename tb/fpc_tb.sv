@@ -10,13 +10,14 @@ module fpc_tb;
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam int  TAPS         = 256;
-  localparam int  MAX_CASES    = 1024;
-  localparam int  MAX_PAIRS    = 4096;
-  localparam int  MAX_ERRORS   = 20;
+  localparam int  TAPS            = 256;
+  localparam int  MAX_CASES       = 1024;
+  localparam int  MAX_PAIRS       = 4096;
+  localparam int  MAX_ERRORS      = 20;
   localparam int  WORKLOAD_PASSES = 4;
-  localparam real PCLK_PERIOD  = 20.0;
-  localparam real PCLK_OFFSET  = 3.1415926;
+  localparam int  CHECK_LATENCY   = 324;
+  localparam real PCLK_PERIOD     = 20.0;
+  localparam real PCLK_OFFSET     = 3.1415926;
 
   localparam logic [11:0] ADDR_ID           = 12'h000;
   localparam logic [11:0] ADDR_CONTROL      = 12'h004;
@@ -544,6 +545,11 @@ module fpc_tb;
   int     source_idle         [2];
   longint source_beats_total  [2];
   bit     source_eager;
+  longint source_last_edge    [2];
+  longint source_follow_edge  [2];
+  int     source_follow_pair  [2];
+  int     held_beats          [2];
+  int     held_pair           [2];
   bit     core_checks;
   int     core_release_edges;
   longint last_progress_edge;
@@ -574,11 +580,23 @@ module fpc_tb;
         source_idle[s]  = 0;
       end else begin
 
+        // A first beat taken right after a last beat is held when ready
+        // falls behind it
+        if (source_follow_edge[s] == core_edge - 1 && !ready) begin
+          held_beats[s]++;
+          held_pair[s] = source_follow_pair[s];
+        end
+
         // Transfer at this edge
         if (source_valid[s] && ready) begin
           source_beats_total[s]++;
           last_progress_edge = core_edge;
+          if (source_beat[s] == 0 && source_last_edge[s] == core_edge - 1) begin
+            source_follow_edge[s] = core_edge;
+            source_follow_pair[s] = source_pair[s];
+          end
           if (source_last[s]) begin
+            source_last_edge[s] = core_edge;
             pair_last_edge[source_pair[s]][s] = core_edge;
             source_busy[s] = 1'b0;
             source_idle[s] = source_eager ? 0 : $urandom_range(source_frame_gap_max, 0);
@@ -633,6 +651,24 @@ module fpc_tb;
   bit          sink_hold;
   logic [63:0] sink_hold_data;
 
+  // Reset release window
+  // A sample taken at an edge shows the output over the whole cycle before
+  // that edge. Outputs must stay low until two periods after the release, so
+  // every sample whose cycle began before that point must be low: three
+  // samples when the release falls between edges.
+  real core_release_time;
+  real apb_release_time;
+
+  always @(posedge core_rst_n)
+    core_release_time = $realtime;
+
+  always @(posedge presetn)
+    apb_release_time = $realtime;
+
+  function automatic bit in_release_window(real release_time, real period);
+    return $realtime - period < release_time + 2.0 * period;
+  endfunction
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_release_edges = 0;
@@ -641,7 +677,8 @@ module fpc_tb;
         fail($sformatf("in core reset: ipt_ready %b sts_ready %b vrd_valid %b",
                        sampled_ipt_ready, sampled_sts_ready, sampled_vrd_valid));
     end else begin
-      if (core_checks && core_release_edges < 2 && (sampled_ipt_ready || sampled_sts_ready || sampled_vrd_valid))
+      if (core_checks && in_release_window(core_release_time, core_period)
+          && (sampled_ipt_ready || sampled_sts_ready || sampled_vrd_valid))
         fail($sformatf("cycle %0d after core reset release: ipt_ready %b sts_ready %b vrd_valid %b",
                        core_release_edges + 1, sampled_ipt_ready, sampled_sts_ready, sampled_vrd_valid));
       if (core_release_edges < 1000000)
@@ -705,6 +742,7 @@ module fpc_tb;
   // --------------------------------------------------------------------------
 
   bit     apb_lock;
+  bit     apb_chained;
   bit     apb_checks;
   int     apb_release_edges;
   longint apb_first_edge;
@@ -718,7 +756,7 @@ module fpc_tb;
     end else begin
       if (apb_release_edges == 0)
         apb_first_edge = pclk_edge;
-      if (apb_checks && apb_release_edges < 2 && sampled_apb_pready)
+      if (apb_checks && in_release_window(apb_release_time, PCLK_PERIOD) && sampled_apb_pready)
         fail($sformatf("apb_pready high in cycle %0d after APB reset release", apb_release_edges + 1));
       if (apb_release_edges < 1000000)
         apb_release_edges++;
@@ -731,17 +769,27 @@ module fpc_tb;
   // An APB reset during the access ends it and marks the read data invalid.
   // The task drives the bus after falling edges of pclk: under Verilator a
   // nonblocking assignment made by a task woken by a rising edge reaches the
-  // flip-flops clocked by that same edge, one cycle early.
+  // flip-flops clocked by that same edge, one cycle early. With keep_bus the
+  // select stays high and the bus stays locked, so that the next access of
+  // the same process starts its setup phase right after the completing edge.
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error);
+                            output logic [31:0] rdata, output bit error, input bit keep_bus);
     int     waits;
     int     assertions;
     longint setup_edge;
     bit     normal;
     @(negedge pclk);
-    while (apb_lock || !presetn)
-      @(negedge pclk);
-    apb_lock = 1'b1;
+    if (apb_chained && !presetn) begin
+      apb_chained = 1'b0;
+      apb_lock    = 1'b0;
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+    end
+    if (!apb_chained)
+      while (apb_lock || !presetn)
+        @(negedge pclk);
+    apb_chained = 1'b0;
+    apb_lock    = 1'b1;
     assertions = presetn_assertions;
 
     // Setup phase, ended by the next rising edge
@@ -773,12 +821,16 @@ module fpc_tb;
         break;
       end
     end
-    @(negedge pclk);
-    apb_psel    <= 1'b0;
-    apb_penable <= 1'b0;
-    apb_pwrite  <= 1'($urandom);
-    apb_paddr   <= 12'($urandom);
-    apb_pwdata  <= $urandom;
+    if (keep_bus && presetn_assertions == assertions) begin
+      apb_chained = 1'b1;
+    end else begin
+      @(negedge pclk);
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_pwrite  <= 1'($urandom);
+      apb_paddr   <= 12'($urandom);
+      apb_pwdata  <= $urandom;
+    end
 
     // One wait state unless the setup phase ends inside the two-cycle release
     // window of the APB reset
@@ -792,20 +844,23 @@ module fpc_tb;
       fail($sformatf("APB read of %h with error returned %h, expected 0", address, rdata));
     if (presetn_assertions != assertions)
       rdata = 32'hDEAD_DEAD;
-    apb_lock = 1'b0;
+    if (!apb_chained)
+      apb_lock = 1'b0;
   endtask
 
-  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input bit expect_error);
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input bit expect_error,
+                           input bit keep_bus = 1'b0);
     logic [31:0] rdata;
     bit          error;
-    apb_access(1'b1, address, wdata, rdata, error);
+    apb_access(1'b1, address, wdata, rdata, error, keep_bus);
     if (error != expect_error)
       fail($sformatf("APB write %h to %h: pslverr %b, expected %b", wdata, address, error, expect_error));
   endtask
 
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, input bit expect_error);
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, input bit expect_error,
+                          input bit keep_bus = 1'b0);
     bit error;
-    apb_access(1'b0, address, 32'd0, rdata, error);
+    apb_access(1'b0, address, 32'd0, rdata, error, keep_bus);
     if (error != expect_error)
       fail($sformatf("APB read of %h: pslverr %b, expected %b", address, error, expect_error));
   endtask
@@ -1126,6 +1181,10 @@ module fpc_tb;
       fail("workload too short for a steady-state interval");
     if (interval_max > 512)
       fail($sformatf("pair interval %0d cycles, over 512", interval_max));
+
+    // The worst latency is the single-pair figure documented for LANES = 6
+    if (latency_max != CHECK_LATENCY)
+      fail($sformatf("worst check latency %0d cycles, documented as %0d", latency_max, CHECK_LATENCY));
     $display("FIGURE pair_interval_cycles %0d", interval_max);
     $display("FIGURE check_latency_cycles %0d", latency_max);
   endtask
@@ -1189,12 +1248,57 @@ module fpc_tb;
     wait_drain("stall");
   endtask
 
+  // With the verdict stalled and no gap between frames, each stream ends a
+  // frame while its next bank is occupied and sends the next frame's first
+  // beat in the cycle after the last, before ready has fallen. That beat is
+  // held and written once the bank frees. The cases carry a nonzero STS tap 0
+  // inside the STS edge, so a held beat that is lost or replaced changes the
+  // verdict.
+  task automatic held_beat_test(int first, int count);
+    int cases [$];
+    int held_before [2];
+    int waited;
+    for (int c = first; c < first + count; c++)
+      if (case_fp(c, 1) <= 8 && case_tap(c, 1, 0) != 32'd0)
+        cases.push_back(c);
+    if (cases.size() == 0) begin
+      fail("held beat test: no case with a nonzero STS tap 0 inside the STS edge");
+      return;
+    end
+
+    sink_ready_pct       = 0;
+    source_random_gaps   = 1'b0;
+    source_gap_pct[0]    = 0;
+    source_gap_pct[1]    = 0;
+    source_frame_gap_max = 0;
+    held_before[0] = held_beats[0];
+    held_before[1] = held_beats[1];
+    for (int i = 0; i < 6; i++)
+      void'(push_pair(cases[i % cases.size()]));
+
+    waited = 0;
+    while ((held_beats[0] == held_before[0] || held_beats[1] == held_before[1]) && waited < 6000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    for (int s = 0; s < 2; s++)
+      if (held_beats[s] == held_before[s])
+        fail($sformatf("held beat test: stream %0d never had a beat held after a last beat", s));
+      else
+        $display("stream %0d held the first beat of pair %0d", s, held_pair[s]);
+    repeat (200)
+      @(posedge core_clk);
+    sink_ready_pct = 100;
+    wait_drain("held beat");
+  endtask
+
   task automatic run_backpressure();
     int first;
     int count;
     first = load_suite("workload");
     void'(load_suite("random"));
     count = case_count - first;
+    void'(load_suite("edge"));
     apply_config(random_config(reset_config()));
 
     monitor_start(1'b1, 0);
@@ -1213,6 +1317,7 @@ module fpc_tb;
     sink_wander = 1'b0;
 
     stall_test(first, count);
+    held_beat_test(first, case_count - first);
     final_apb_check(pair_total);
     require_all_seen_on_apb(0, pair_total);
     if (taken_count != pair_total)
@@ -1278,6 +1383,26 @@ module fpc_tb;
         apb_expect(threshold_address(i), value & threshold_mask(i), "random write");
       end
     end
+
+    // Back-to-back accesses with no idle cycle, writes read back at once
+    for (int i = 0; i < 7; i++) begin
+      value = $urandom;
+      apb_write(threshold_address(i), value, 1'b0, 1'b1);
+      apb_read(threshold_address(i), rdata, 1'b0, 1'b1);
+      if (rdata != (value & threshold_mask(i)))
+        fail($sformatf("back-to-back read of %h gave %h after writing %h", threshold_address(i), rdata, value));
+      apb_write(12'h02C, $urandom, 1'b1, 1'b1);
+      apb_read(ADDR_ID, rdata, 1'b0, 1'b1);
+      if (rdata != ID_VALUE)
+        fail($sformatf("back-to-back read of ID gave %h", rdata));
+      apb_read(12'h030, rdata, 1'b1, 1'b1);
+      apb_write(ADDR_ID, $urandom, 1'b1, 1'b1);
+      apb_read(threshold_address(i), rdata, 1'b0, i < 6);
+      if (rdata != (value & threshold_mask(i)))
+        fail($sformatf("threshold %h reads %h after back-to-back errors, expected %h",
+                       threshold_address(i), rdata, value & threshold_mask(i)));
+    end
+
     staged = random_config(reset_config());
     write_staging(staged);
     expect_staging(staged, "staging");
@@ -1321,21 +1446,32 @@ module fpc_tb;
     g = push_pair(c);
     wait_drain("after commit");
 
-    // COMMIT during a copy is held and a second copy follows
-    next = random_config(staged);
-    write_staging(next);
-    config_change_begin(next);
-    apb_write(ADDR_CONTROL, 32'h1, 1'b0);
-    next.origin = staged.origin == 11'd3 ? 11'd2 : 11'd3;
-    apb_write(ADDR_ORIGIN, {21'd0, next.origin}, 1'b0);
-    apb_write(ADDR_CONTROL, 32'h1, 1'b0);
-    wait_copy_done("second commit");
-    config_change_end(next);
-    active_config = next;
-    expect_staging(next, "second commit");
-    for (int i = 0; i < 3; i++)
-      void'(push_pair(distinguishing_case(first, count, staged, next)));
-    wait_drain("second commit");
+    // COMMIT during a copy is held and a second copy follows. The second set
+    // differs from the first in ORIGIN, so the delta field tells them apart.
+    // The second COMMIT lands at several points of the first copy.
+    for (int round = 0; round < 8; round++) begin
+      logic [10:0] first_origin;
+      staged = active_config;
+      next   = random_config(staged);
+      write_staging(next);
+      config_change_begin(next);
+      apb_write(ADDR_CONTROL, 32'h1, 1'b0);
+      repeat ($urandom_range(4, 0))
+        @(posedge pclk);
+      first_origin = next.origin;
+      do
+        next.origin = 11'($signed($urandom_range(8, 0)) - 4);
+      while (next.origin == first_origin);
+      apb_write(ADDR_ORIGIN, {21'd0, next.origin}, 1'b0);
+      apb_write(ADDR_CONTROL, 32'h1, 1'b0);
+      wait_copy_done("second commit");
+      config_change_end(next);
+      active_config = next;
+      expect_staging(next, "second commit");
+      for (int i = 0; i < 2; i++)
+        void'(push_pair(distinguishing_case(first, count, staged, next)));
+      wait_drain("second commit");
+    end
 
     // The snapshot before and after VERDICT_LO
     apb_read(ADDR_VERDICT_HI, rdata, 1'b0);
@@ -1671,6 +1807,11 @@ module fpc_tb;
       source_idle[s]        = 0;
       source_gap_pct[s]     = 0;
       source_beats_total[s] = 0;
+      source_last_edge[s]   = -2;
+      source_follow_edge[s] = -2;
+      source_follow_pair[s] = -1;
+      held_beats[s]         = 0;
+      held_pair[s]          = -1;
     end
     source_random_gaps     = 1'b0;
     source_frame_gap_max   = 0;
@@ -1681,9 +1822,12 @@ module fpc_tb;
     core_checks            = 1'b0;
     apb_checks             = 1'b0;
     apb_lock               = 1'b0;
+    apb_chained            = 1'b0;
     apb_first_edge         = 0;
     apb_release_edges      = 0;
     core_release_edges     = 0;
+    core_release_time      = 0.0;
+    apb_release_time       = 0.0;
     presetn_assertions     = 0;
     case_count             = 0;
     pair_total             = 0;
