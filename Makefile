@@ -20,12 +20,15 @@ STAGE     = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(OPENROAD) -log $(BUILD)
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place cts ci-flow check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan place cts route eco finish signoff ci-flow check-floorplan check-floorplan-bad clean-flow
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(BUILD)/2_5_pdn.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+eco: $(BUILD)/5_eco.odb
+finish: $(BUILD)/6_final.odb
 
 $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) flow/synth.tcl
 	mkdir -p $(SYNTH_DIR)
@@ -51,8 +54,20 @@ $(BUILD)/3_place.odb: $(BUILD)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/3_place.def -rd out=runs/fpc_place.png \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/clock.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/clock.tcl flow/report.tcl
 	$(call STAGE,clock)
+
+# Routing fails on global-route overflow unless FORCE_ROUTE=1.
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/report.tcl
+	$(call STAGE,route)
+
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/report.tcl
+	$(call STAGE,eco)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/5_eco.odb flow/finish.tcl flow/report.tcl
+	$(call STAGE,finish)
+	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/6_final.def -rd out=runs/fpc_final.png \
+	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
 # ============================================================================
 # Checks
@@ -77,6 +92,23 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	grep -q "pin sts_valid is not on the notch edge" $(BUILD)/floorplan_bad/check.log
 	grep -q "scan flops in no chain" $(BUILD)/floorplan_bad/check.log
 	echo "check_floorplan rejects the faulty floorplan"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# The sign-off configuration reads build/fpc. Every check runs, and the
+# target fails at the end if any of them failed.
+signoff: $(BUILD)/6_final.gds
+	test "$(BUILD)" = "build/$(TOP)" || { echo "signoff reads build/$(TOP), not $(BUILD)"; exit 1; }
+	status=0; \
+	signoff run signoff/$(TOP).toml || status=1; \
+	$(OPENROAD) -python scripts/check_floorplan.py --floorplan $(BUILD)/2_5_pdn.odb \
+	    --global-placement $(BUILD)/3_1_gpl.odb --placed $(BUILD)/3_place.odb || status=1; \
+	python3 scripts/check_gating.py $(SYNTH_DIR)/$(TOP).v || status=1; \
+	scripts/run_xcheck.sh $(BUILD)/6_final.v || status=1; \
+	openroad -python -no_splash -exit scripts/measure_clock.py --odb $(BUILD)/6_final.odb \
+	    --spef $(BUILD)/6_final.spef || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -21,7 +21,16 @@ place-2      db941fd   placement     -4.70     -286.5    -0.40     n/a       n/a
 place-3      9a34818   placement     -0.70     -6.1      -0.40     n/a       n/a    798,394      setup repair at placement
 ci-1         1f2bad2   placement     -0.77     -6.6      -0.40     n/a       n/a    800,588      outline at 46.4%
 place-4      1f2bad2   placement     -0.01     -0.01     -0.37     n/a       n/a    823,219      timing-driven placement
+route-1      n/a       clock tree    -0.95     -14.8     0.05      n/a       n/a    n/a          older placement, no timing-driven
+route-1      n/a       detail route  -2.07     -125.6    -0.11     0         0      1,136,113    13 antenna nets, ECO stage failed
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==============================
+
+Run ``route-1`` is the first pass of the back-end stages (clock tree,
+global and detailed routing) on a working-tree placement from before
+timing-driven placement and the last RTL pipelining (no single commit), with the route scripts as they stood
+then. It routed with no overflow and no router violation, and its timing
+stands for that older placement only. The ECO stage that followed stopped
+with an error and is not yet repaired.
 
 The records of the runs that decided something are in this folder:
 ``synthesis_lanes.rst`` (LANES), ``placement_repair.rst`` (setup repair at

@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# route.tcl  Global and detailed routing on Metal1 to Metal5
+# ----------------------------------------------------------------------------
+source flow/setup.tcl
+source flow/report.tcl
+set ::clock_tree_built 1
+load_stage 4_cts
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ============================================================================
+# Layers and tracks
+# ============================================================================
+# Metal1 carries the rails and the cell pins, so routes start on Metal2,
+# which reaches the Metal1 pins by vias. Nothing routes above Metal5.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# The routing tracks must sit on the cell grid (0.48 um across, 0.42 um up),
+# which the floorplan sets in place of the platform's.
+foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$grid eq "NULL"} {
+        error "route.tcl: no tracks on $layer_name"
+    }
+    set x_pitch [expr {[lindex [$grid getGridPatternX 0] 2] / double($dbu)}]
+    set y_pitch [expr {[lindex [$grid getGridPatternY 0] 2] / double($dbu)}]
+    if {abs($x_pitch - 0.48) > 1e-6 || abs($y_pitch - 0.42) > 1e-6} {
+        error "route.tcl: $layer_name tracks at $x_pitch x $y_pitch um, expected 0.48 x 0.42"
+    }
+}
+
+# Crowding Metal2 slows detailed routing most, so global routing leaves
+# more of it free than of the layers above.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# ============================================================================
+# Global route
+# ============================================================================
+pin_access
+tee -variable global_route_log [list global_route -congestion_iterations 30 -allow_congestion -verbose \
+    -congestion_report_file $reports/route_congestion.rpt]
+
+set fp [open $reports/route_grt.rpt w]
+puts $fp $global_route_log
+close $fp
+
+set overflow ""
+foreach line [split $global_route_log \n] {
+    if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+        set overflow $total
+    }
+}
+if {$overflow eq ""} {
+    error "route.tcl: no total overflow in the global route report"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+write_timing_summary $reports/grt_summary.rpt
+save_stage 5_1_grt
+
+set fp [open $reports/route_overflow.rpt w]
+puts $fp "global route overflow: $overflow"
+close $fp
+if {$overflow > 0} {
+    if {[info exists ::env(FORCE_ROUTE)] && $::env(FORCE_ROUTE) eq "1"} {
+        puts "route.tcl: global route overflow $overflow, detailed routing forced"
+    } else {
+        error "route.tcl: global route overflow $overflow, see $reports/route_congestion.rpt"
+    }
+}
+
+# ============================================================================
+# Antennas
+# ============================================================================
+# Each round of repair reroutes the nets it touches, so the margin is
+# generous enough that one round holds after detailed routing.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+# The router's result depends on its thread count, so the count is fixed
+# by the make variable THREADS and written to the report.
+tee -variable detailed_route_log [list detailed_route -output_drc $reports/route_drc.rpt \
+    -droute_end_iter 64 -verbose 1]
+
+set drc_count ""
+foreach line [split $detailed_route_log \n] {
+    regexp {Number of violations = (\d+)} $line -> drc_count
+}
+if {$drc_count eq ""} {
+    error "route.tcl: no violation count from the detailed router"
+}
+
+tee -variable antenna_log [list check_antennas -report_file $reports/route_antenna.rpt]
+set antenna_nets ""
+regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
+if {$antenna_nets eq ""} {
+    error "route.tcl: no net count from check_antennas"
+}
+
+set fp [open $reports/route_result.rpt w]
+puts $fp [format "%-26s %s" "threads" [thread_count]]
+puts $fp [format "%-26s %s" "global route overflow" $overflow]
+puts $fp [format "%-26s %s" "router violations" $drc_count]
+puts $fp [format "%-26s %s" "antenna nets" $antenna_nets]
+close $fp
+
+save_stage 5_route
+write_def $build/5_route.def
+
+# ============================================================================
+# Reports
+# ============================================================================
+estimate_parasitics -global_routing
+write_timing_summary $reports/route_summary.rpt
+tee -quiet -file $reports/route_area.rpt {report_design_area}

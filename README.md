@@ -12,8 +12,8 @@ register file on its own 50 MHz clock.
 
 ![Placed block](runs/fpc_place.png)
 
-**Status: not signed off.** The block has not yet been routed to GDS, and
-no whole sign-off run has been made. The figures below come from commit
+**Status: not signed off.** A first route has been made on an older
+placement (run `route-1`), but no GDS and no whole sign-off run yet. The figures below come from commit
 `4c64fe6` (placement run `place-4` in [runs/runs.rst](runs/runs.rst)) and
 from the sign-off bench and coverage runs of the CI script on that commit,
 unless a row names another run.
@@ -22,7 +22,8 @@ unless a row names another run.
 |---|---|---|---|---|
 | Setup WNS, slow corner, 7.14 ns | >= 0 ns | -0.01 ns placed, ideal clocks | place-4 | open (not routed) |
 | Placed WNS within 5% of the period | >= -0.36 ns | -0.01 ns | place-4 | met |
-| Hold, fast corner | >= 0 ns | not routed | | open |
+| Hold, fast corner | >= 0 ns | -0.11 ns routed, older placement | route-1 | open |
+| Routing | no overflow, no violation | 0 overflow, 0 router violations, 13 antenna nets | route-1 | open |
 | Check latency | <= 400 cycles | 324 | bench `workload` | met |
 | Pair interval | <= 512 cycles | 256 | bench `workload` | met |
 | Bench runs | all pass | 10 of 10 | sign-off bench | met |
@@ -86,8 +87,12 @@ check, the four-state reset check on the synthesized netlist and `signoff run
 
 ## Make targets
 
-`make synth`, `make floorplan`, `make place`, `make cts`, `make ci-flow`
-(synthesis through placement and the floorplan checks). The build folder is
-`build/fpc`.
+`make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
+`make eco`, `make finish` (final database and GDS), `make signoff` (every
+stage from a clean checkout, then `signoff run` and the project's own
+scripts), and `make ci-flow` (synthesis through placement and the floorplan
+checks). The build folder is `build/fpc`. The stages after `cts` have run
+only once, as far as detailed routing (`route-1`); `eco` stopped with an
+error and `finish` has not run.
 
 RTL freeze has not been declared.
