@@ -10,7 +10,12 @@ flags a distance-reduction attack. The block (`fpc`) is hardened flat in IHP
 SG13G2 at 140 MHz with four 256x32 SRAMs on an L-shaped outline, with an APB3
 register file on its own 50 MHz clock.
 
-![Placed block](runs/fpc_place.png)
+![Routed block, run route-1](runs/fpc_route.png)
+
+The routed L of run `route-1`: the Ipatov SRAM pair at the north end of the
+north-west arm and the STS pair at the east end of the south-east arm, each
+pair facing across its channel, with the STS accumulator's notch at the
+north-east. The placed picture of run `place-4` is `runs/fpc_place.png`.
 
 **Status: not signed off.** A first route has been made on an older
 placement (run `route-1`), but no GDS and no whole sign-off run yet. The figures below come from commit
