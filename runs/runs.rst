@@ -29,8 +29,15 @@ Run ``route-1`` is the first pass of the back-end stages (clock tree,
 global and detailed routing) on a working-tree placement from before
 timing-driven placement and the last RTL pipelining (no single commit), with the route scripts as they stood
 then. It routed with no overflow and no router violation, and its timing
-stands for that older placement only. The ECO stage that followed stopped
-with an error and is not yet repaired.
+stands for that older placement only. On its clock tree,
+``scripts/measure_clock.py`` read a core skew of 0.484 ns at the slow corner
+and 0.379 ns at the fast one over all 6,018 sinks, the SRAM clock pins
+included, with placement parasitics, and hold cells at 1.51% of cell area.
+The ECO stage that followed did not converge in detailed routing (346,000
+violations in its first iteration) and was stopped. A finish pass on the
+routed database streamed a GDS, which has not been through the decks. That
+pass used a core Metal5 strap grid and tie and scan-enable fanout repair
+that are not yet in the committed flow.
 
 The records of the runs that decided something are in this folder:
 ``synthesis_lanes.rst`` (LANES), ``placement_repair.rst`` (setup repair at

@@ -37,8 +37,8 @@ unless a row names another run.
 | Region density at global placement | about 60% | at most 45.2% | place-4 | met |
 | Scan chains | 8, lengths within 5% | 8 chains of 882 to 883 flops | place-4 | met |
 | Clock gating | every bank with a load enable | 69.0% of flops gated, 6 wide holds left | gating script | open |
-| Core skew, macros included | <= 0.6 ns | not measured on a final tree | | open |
-| Hold buffers | < 8% of cell area | not measured on a final tree | | open |
+| Core skew, macros included | <= 0.6 ns | 0.484 ns slow, 0.379 ns fast, placement parasitics | route-1 tree | open (not final) |
+| Hold buffers | < 8% of cell area | 1.51% after the tree | route-1 tree | open (not final) |
 | Static IR drop | <= 3% per rail | not run | | open |
 | DRC, LVS | clean | not run | | open |
 
