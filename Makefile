@@ -14,6 +14,19 @@ export RTL_FILES := $(RTL_FILES)
 export SYNTH_DIR := $(BUILD)/synth
 export TMPDIR    := /tmp
 
+# Stages redo when the content of a script or source changes, not its date:
+# each input is represented by a hash file that is rewritten only when the
+# hash differs.
+hashed = $(foreach f,$(1),$(BUILD)/hash/$(f).sha256)
+
+$(BUILD)/hash/%.sha256: FORCE
+	@mkdir -p $(dir $@)
+	@sha256sum $* > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
 STAGE     = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(OPENROAD) -log $(BUILD)/logs/$(1).log flow/$(1).tcl
 
@@ -30,41 +43,41 @@ route: $(BUILD)/5_route.odb
 eco: $(BUILD)/5_eco.odb
 finish: $(BUILD)/6_final.odb
 
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) flow/synth.tcl
+$(SYNTH_DIR)/$(TOP).v: $(call hashed,$(RTL_FILES) flow/synth.tcl)
 	mkdir -p $(SYNTH_DIR)
 	CLOCK_PERIOD_PS=7140 yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
 
-$(BUILD)/2_1_scan.odb: $(SYNTH_DIR)/$(TOP).v flow/setup.tcl flow/scan_replace.tcl $(SDC_FILE)
+$(BUILD)/2_1_scan.odb: $(SYNTH_DIR)/$(TOP).v $(call hashed,flow/setup.tcl flow/scan_replace.tcl $(SDC_FILE))
 	$(call STAGE,scan_replace)
 
-$(BUILD)/2_2_floorplan.odb: $(BUILD)/2_1_scan.odb flow/floorplan.tcl
+$(BUILD)/2_2_floorplan.odb: $(BUILD)/2_1_scan.odb $(call hashed,flow/floorplan.tcl)
 	$(call STAGE,floorplan)
 
-$(BUILD)/2_3_macros.odb: $(BUILD)/2_2_floorplan.odb flow/macros.tcl
+$(BUILD)/2_3_macros.odb: $(BUILD)/2_2_floorplan.odb $(call hashed,flow/macros.tcl)
 	$(call STAGE,macros)
 
-$(BUILD)/2_4_pins.odb: $(BUILD)/2_3_macros.odb flow/pins.tcl
+$(BUILD)/2_4_pins.odb: $(BUILD)/2_3_macros.odb $(call hashed,flow/pins.tcl)
 	$(call STAGE,pins)
 
-$(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_pins.odb flow/pdn.tcl
+$(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_pins.odb $(call hashed,flow/pdn.tcl)
 	$(call STAGE,pdn)
 
-$(BUILD)/3_place.odb: $(BUILD)/2_5_pdn.odb flow/place.tcl flow/scan_stitch.tcl
+$(BUILD)/3_place.odb: $(BUILD)/2_5_pdn.odb $(call hashed,flow/place.tcl flow/scan_stitch.tcl)
 	$(call STAGE,place)
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/3_place.def -rd out=runs/fpc_place.png \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/clock.tcl flow/report.tcl
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call hashed,flow/clock.tcl flow/report.tcl)
 	$(call STAGE,clock)
 
 # Routing fails on global-route overflow unless FORCE_ROUTE=1.
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb flow/route.tcl flow/report.tcl
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(call hashed,flow/route.tcl flow/report.tcl)
 	$(call STAGE,route)
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb flow/eco.tcl flow/report.tcl
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(call hashed,flow/eco.tcl flow/report.tcl)
 	$(call STAGE,eco)
 
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/5_eco.odb flow/finish.tcl flow/report.tcl
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/5_eco.odb $(call hashed,flow/finish.tcl flow/report.tcl)
 	$(call STAGE,finish)
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/6_final.def -rd out=runs/fpc_final.png \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
@@ -101,7 +114,7 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 signoff: $(BUILD)/6_final.gds
 	test "$(BUILD)" = "build/$(TOP)" || { echo "signoff reads build/$(TOP), not $(BUILD)"; exit 1; }
 	status=0; \
-	signoff run signoff/$(TOP).toml || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
 	$(OPENROAD) -python scripts/check_floorplan.py --floorplan $(BUILD)/2_5_pdn.odb \
 	    --global-placement $(BUILD)/3_1_gpl.odb --placed $(BUILD)/3_place.odb || status=1; \
 	python3 scripts/check_gating.py $(SYNTH_DIR)/$(TOP).v || status=1; \

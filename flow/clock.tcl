@@ -10,24 +10,6 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
-# Tie cells and scan enable
-# ============================================================================
-# Synthesis leaves one tie cell for every constant in a module, and one of
-# them drives 1,473 reset pins across the die. The scan enable port drives
-# every scan flip-flop. Placement repair skips both, since the SDC holds
-# scan_en constant and tie nets carry no timing, so they are split here to
-# the kit's fanout limit of 8 before the tree is placed around them.
-repair_tie_fanout sg13g2_tiehi/L_HI -separation 2.0 -max_fanout 8
-repair_tie_fanout sg13g2_tielo/L_LO -separation 2.0 -max_fanout 8
-detailed_placement
-estimate_parasitics -placement
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 10 -cap_margin 10
-read_constraints
-detailed_placement
-global_connect
-
-# ============================================================================
 # SRAM clock pins off the tree
 # ============================================================================
 # The tree builder puts macro clock pins on a macro tree of their own, which
@@ -327,7 +309,7 @@ close $fp
 # Data-in and address hold at the SRAM is up to 1.0 ns at the slow corner,
 # more than the flip-flops give. Delay cells go right at the macro pin, one
 # per round until the pin meets hold with the margin below.
-set hold_margin 0.05
+set hold_margin 0.08
 set delay_cell  sg13g2_dlygate4sd3_1
 set macro_delay_count 0
 
@@ -368,7 +350,7 @@ set after_macro_hold [instance_names $block]
 # ============================================================================
 # Both corners are loaded, so setup is repaired at the slow one and hold at
 # the fast one in the same pass.
-repair_timing -setup -skip_last_gasp -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -repair_tns 100
 
 set before_hold [instance_names $block]
 repair_timing -hold -hold_margin $hold_margin

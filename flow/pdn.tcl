@@ -18,17 +18,29 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ============================================================================
+# Rows under the macros
+# ============================================================================
+# The macros block Metal1 over their whole area, so rows, and with them the
+# rails, stop at each halo. What is left between a macro and the core edge is
+# narrower than a TopMetal1 pitch and would keep floating rails, so it goes.
+cut_rows -halo_width_x 5.04 -halo_width_y 5.04 -row_min_width 30.24
+
+# ============================================================================
 # Core grid
 # ============================================================================
-# TopMetal1 straps run the full height and are the block's supply pins, and
-# the Metal1 rails reach them through stacked vias. Metal5 straps over the
-# rows stop those stacks (PDN-0179: every rail within about 19 um of a strap
-# is left without a via), so Metal5 carries straps only across the macros.
+# TopMetal1 straps run the full height and are the block's supply pins. The
+# Metal1 rails reach them through stacked vias, and horizontal Metal5 straps
+# tie the TopMetal1 straps together across the core. A Metal5 strap runs
+# parallel to the rails, so each one sits in the middle of a row: pdngen
+# drops every stack that meets a strap's spacing halo, whatever its net, and
+# a strap over a rail would leave that rail floating (PDN-0179).
 # TopMetal2 is left to the chip.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
+add_pdn_stripe -grid core -layer Metal5    -width 1.20 -pitch 60.48 -offset 1.29 -spacing 2.58
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 60.48 -offset 15.0 -spacing 10.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ============================================================================
 # Macro grids

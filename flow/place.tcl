@@ -22,10 +22,26 @@ save_stage 3_2_scan
 read_sdc $::env(SDC_FILE)
 
 # ============================================================================
+# Tie cells and scan enable
+# ============================================================================
+# Synthesis leaves one tie cell for every constant in a module, and one of
+# them drives some 1,500 reset pins across the die. The scan enable port
+# drives every scan flip-flop. Repair skips both while the SDC holds scan_en
+# and test_mode constant, and tie nets carry no timing, so the tie cells are
+# split to the kit's fanout limit of 8 and the enables are buffered with
+# their case analysis lifted.
+estimate_parasitics -placement
+repair_tie_fanout sg13g2_tiehi/L_HI -separation 2.0 -max_fanout 8
+repair_tie_fanout sg13g2_tielo/L_LO -separation 2.0 -max_fanout 8
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+# ============================================================================
 # Electrical repair
 # ============================================================================
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+read_constraints
+estimate_parasitics -placement
 
 # Setup repair at the slow corner. Without it the fanout trees that
 # repair_design builds from small buffers double the depth of the datapath.

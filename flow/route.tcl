@@ -98,17 +98,44 @@ if {$drc_count eq ""} {
     error "route.tcl: no violation count from the detailed router"
 }
 
-tee -variable antenna_log [list check_antennas -report_file $reports/route_antenna.rpt]
-set antenna_nets ""
-regexp {Found (\d+) net violations} $antenna_log -> antenna_nets
-if {$antenna_nets eq ""} {
-    error "route.tcl: no net count from check_antennas"
+# ============================================================================
+# Antennas after detailed routing
+# ============================================================================
+# Detailed routes differ from the global ones, so a few nets break the
+# antenna rule again. Each round puts diodes at their gates and lets the
+# router mend only the nets it touched, up to three rounds.
+proc antenna_net_count {report} {
+    tee -variable antenna_log [list check_antennas -report_file $report]
+    if {![regexp {Found (\d+) net violations} $antenna_log -> count]} {
+        error "route.tcl: no net count from check_antennas"
+    }
+    return $count
 }
+set antenna_rounds 0
+set antenna_nets [antenna_net_count $reports/route_antenna_0.rpt]
+while {$antenna_nets > 0 && $antenna_rounds < 3} {
+    incr antenna_rounds
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    check_placement -verbose
+    global_connect
+    tee -variable detailed_route_log [list detailed_route -output_drc $reports/route_drc.rpt \
+        -droute_end_iter 64 -verbose 1]
+    set drc_count ""
+    foreach line [split $detailed_route_log \n] {
+        regexp {Number of violations = (\d+)} $line -> drc_count
+    }
+    if {$drc_count eq ""} {
+        error "route.tcl: no violation count from the detailed router"
+    }
+    set antenna_nets [antenna_net_count $reports/route_antenna_$antenna_rounds.rpt]
+}
+file copy -force $reports/route_antenna_$antenna_rounds.rpt $reports/route_antenna.rpt
 
 set fp [open $reports/route_result.rpt w]
 puts $fp [format "%-26s %s" "threads" [thread_count]]
 puts $fp [format "%-26s %s" "global route overflow" $overflow]
 puts $fp [format "%-26s %s" "router violations" $drc_count]
+puts $fp [format "%-26s %s" "antenna repair rounds" $antenna_rounds]
 puts $fp [format "%-26s %s" "antenna nets" $antenna_nets]
 close $fp
 
