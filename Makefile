@@ -110,15 +110,17 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 # Sign-off
 # ============================================================================
 # The sign-off configuration reads build/fpc. Every check runs, and the
-# target fails at the end if any of them failed.
+# target fails at the end if any of them failed. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv after a change that moves the main figures.
 signoff: $(BUILD)/6_final.gds
 	test "$(BUILD)" = "build/$(TOP)" || { echo "signoff reads build/$(TOP), not $(BUILD)"; exit 1; }
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(OPENROAD) -python scripts/check_floorplan.py --floorplan $(BUILD)/2_5_pdn.odb \
 	    --global-placement $(BUILD)/3_1_gpl.odb --placed $(BUILD)/3_place.odb || status=1; \
 	python3 scripts/check_gating.py $(SYNTH_DIR)/$(TOP).v || status=1; \
 	scripts/run_xcheck.sh $(BUILD)/6_final.v || status=1; \
+	SCAN_OUT=$(BUILD)/scan-final SCAN_THREADS=$(THREADS) scripts/run_scan_shift.sh $(BUILD)/6_final.odb || status=1; \
 	openroad -python -no_splash -exit scripts/measure_clock.py --odb $(BUILD)/6_final.odb \
 	    --spef $(BUILD)/6_final.spef || status=1; \
 	exit $$status
