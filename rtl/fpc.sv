@@ -301,6 +301,7 @@ module fpc #(
   fpc_window_loader u_window_loader (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
     .ipt_fp_index      (load_ipt_fp_index),
     .ipt_beats         (load_ipt_beats),
     .sts_fp_index      (load_sts_fp_index),

@@ -4,6 +4,7 @@
 module fpc_window_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [9:0]  ipt_fp_index,
   input  logic [8:0]  ipt_beats,
@@ -77,7 +78,10 @@ module fpc_window_loader (
   // registered beside the exponent, which keeps its decode off the rounding
   // and normalization paths.
   logic [15:0] magnitude [STREAMS][2];
+  logic        magnitude_valid [STREAMS];
   logic [15:0] maximum_bits;
+  logic        maximum_enable;
+  logic        maximum_clk;
   logic [15:0] maximum_q;
   logic [3:0]  exponent_next;
   logic [8:0]  round_half;
@@ -87,7 +91,18 @@ module fpc_window_loader (
 
   assign maximum_bits = magnitude[0][0] | magnitude[0][1] | magnitude[1][0] | magnitude[1][1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The reset term clocks the maximum during reset, so that a simulation that
+  // starts with the reset already low still clears it.
+  assign maximum_enable = maximum_clear | magnitude_valid[0] | magnitude_valid[1] | ~rst_n;
+
+  fpc_clock_gate u_maximum_gate (
+    .clk         (clk),
+    .enable      (maximum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (maximum_clk)
+  );
+
+  always_ff @(posedge maximum_clk or negedge rst_n) begin
     if (!rst_n) begin
       maximum_q <= '0;
     end else if (maximum_clear) begin
@@ -212,6 +227,8 @@ module fpc_window_loader (
     end
 
     // magnitude in pass 1, rounding add in pass 2
+    assign magnitude_valid[s] = tag_q[s][6][0] && !tag_q[s][6][1];
+
     for (genvar c = 0; c < 2; c++) begin : gen_component
       logic [15:0] absolute;
       logic [8:0]  round_constant;
@@ -229,7 +246,7 @@ module fpc_window_loader (
         end
       end
 
-      assign magnitude[s][c] = (tag_q[s][6][0] && !tag_q[s][6][1]) ? rounded_q[s][c][15:0] : 16'd0;
+      assign magnitude[s][c] = magnitude_valid[s] ? rounded_q[s][c][15:0] : 16'd0;
 
       // shift and saturate; only +128 can overflow
       logic signed [16:0] shifted;
