@@ -118,7 +118,7 @@ signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(OPENROAD) -python scripts/check_floorplan.py --floorplan $(BUILD)/2_5_pdn.odb \
 	    --global-placement $(BUILD)/3_1_gpl.odb --placed $(BUILD)/3_place.odb || status=1; \
-	python3 scripts/check_gating.py $(SYNTH_DIR)/$(TOP).v || status=1; \
+	python3 scripts/check_gating.py $(SYNTH_DIR)/$(TOP).v --min-width 8 || status=1; \
 	scripts/run_xcheck.sh $(BUILD)/6_final.v || status=1; \
 	SCAN_OUT=$(BUILD)/scan-final SCAN_THREADS=$(THREADS) scripts/run_scan_shift.sh $(BUILD)/6_final.odb || status=1; \
 	openroad -python -no_splash -exit scripts/measure_clock.py --odb $(BUILD)/6_final.odb \

@@ -9,10 +9,10 @@ Design review record
 1. Scope
 ========
 
-The plan was reviewed twice before design work by reviewers who had only the
-requirements and the plan, and who worked concrete cases through it. Each
-finding below names the failing case, its severity, the fix in the design and
-the test or run that covers it. Bench runs are the runs of ``tb/fpc_tb.sv``
+The plan went through two design reviews before design work, each of which
+worked concrete cases through the requirements and the plan. Each finding
+below names the failing case, its severity, the fix in the design and the
+test or run that covers it. Section 4 gives the state of each covering test. Bench runs are the runs of ``tb/fpc_tb.sv``
 named by their ``+test`` argument. Unit benches are under ``tests/unit``.
 
 2. First review
@@ -35,8 +35,8 @@ DR-3   high      All taps zero: the tie rule picks lag -8,   A zero block maximu
                  the ratio test passes vacuously and the     amplitude is an input error (``zero_max``,     STS, both) and a first path that normalizes
                  pair passes                                 ``zero_fp``)                                   to zero; bench ``edge``
 DR-4   high      The south-west quadrant was to hold about   Only the windows, lanes, tree and peak stay    ``scripts/check_floorplan.py`` (density per
-                 0.5 mm2 of logic, 93% density               in the quadrant. The rest moves to the arms,   region at global placement); placement
-                                                             each region held to about 60%                  congestion map
+                 0.5 mm2 of logic, 93% density               in the quadrant. The rest moves to the arms,   region at global placement); global route
+                                                             each region held to about 60%                  overflow
 DR-5   medium    Back-to-back pairs at E = 310 give a        The engine overlaps the next pair's passes     Bench ``workload`` (``FIGURE
                  latency of 364, and 432 at 6 lanes          with the current back half, so E stays at or   check_latency_cycles``); engine smoke bench
                                                              under 256 and pairs never queue                at each LANES

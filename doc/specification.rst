@@ -437,7 +437,10 @@ own ``fpc_reset_sync``, which ``test_mode`` bypasses. The reset behaviour and
 minimum lengths are given in the interface specification (section 6).
 
 Clock gates (``fpc_clock_gate``, test enable on ``scan_en``) are placed on
-every register bank with a load enable. Full scan uses eight chains of scan
+every register bank of 8 bits or more with a load enable. Narrower registers
+(state machines, flags and counters of up to 5 bits) hold through their
+next-state logic, because a clock gate (sg13g2_slgcp_1, 30.8 um2) with its own
+enable timing is larger than the hold logic of so few bits. Full scan uses eight chains of scan
 flip-flops, stitched by placement after global placement, with lengths within
 5% of each other. A chain changes clock domain only through a lockup latch and
 never ends on the first stage of a synchronizer. The SRAMs are not in the
@@ -475,3 +478,42 @@ straps that are the block's supply pins. TopMetal2 belongs to the chip. The
 macro grid finds each macro's VDD!, VDDARRAY! and VSS! shapes and places a
 Metal5 strap over each, because the VDD! pins span only the 38.8 um at the
 macro's pin edge. Static IR drop is held to 3% on each rail.
+
+5.1 Outline
+-----------
+
+The outline is sized from the synthesized netlist after scan replacement at a
+starting utilization of 46%, taken as standard-cell area plus macro area over
+the core area of the L. The L's core is the bounding square of side ``2h``
+less its north-east quarter, so its area is ``3h^2``. The half side ``h`` is
+rounded to a step of 30.24 um, which is a whole number of sites (0.48 um) and
+of rows (3.78 um), so that the inside corner of the L falls on the placement
+grid. The figures below come from run ``signoff-1`` (runs table).
+
+========================================  ==================
+Quantity                                  Value
+========================================  ==================
+Standard-cell area after scan             800,588 um2
+Macro area, four SRAMs                    197,954 um2
+Core area of the L at 46%                 2,170,743 um2
+Half side ``h``, exact                    850.6 um
+Half side ``h``, on the 30.24 um step     846.72 um (28 steps)
+Bounding core                             1693.44 x 1693.44 um
+Core area of the L                        2,150,804 um2
+Starting utilization                      46.4%
+Core margin, x and y                      10.08 um, 11.34 um
+Bounding die                              1713.60 x 1716.12 um
+Inside corner of the core                 (856.80, 858.06) um
+Inside corner of the die                  (866.88, 869.40) um
+========================================  ==================
+
+The outline is fixed at RTL freeze (section 6). The floorplan stage keeps it
+and stops if a netlist moves the utilization by more than two points.
+
+6. RTL freeze
+=============
+
+The RTL is frozen from the commit that declares it in the README. After
+freeze, an RTL change needs a reason from a report, a review finding or a
+failing test, and its commit names that reason. The outline of section 5.1
+does not change with the RTL.

@@ -351,6 +351,10 @@ set after_macro_hold [instance_names $block]
 # Both corners are loaded, so setup is repaired at the slow one and hold at
 # the fast one in the same pass.
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -repair_tns 100
+if {[remove_rebuffer_chains $reports/cts_rebuffer_chains.rpt] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -repair_tns 100
+}
 
 set before_hold [instance_names $block]
 repair_timing -hold -hold_margin $hold_margin

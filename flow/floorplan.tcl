@@ -9,14 +9,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # ============================================================================
 # Outline size
 # ============================================================================
-# The core is the bounding square less its north-east quarter, sized for a
-# starting utilization of 46% over the L, to the nearest half side on a
-# 30.24 um step. That step puts the inside corner on both the site width
-# (0.48) and the row height (3.78).
-set utilization 0.46
-set step        30.24
-set cell_area   0.0
-set macro_area  0.0
+# The outline is fixed at RTL freeze: a core that is the bounding square of
+# side 2 x 846.72 um less its north-east quarter. It was sized for a starting
+# utilization of 46% over the L, to a half side on a 30.24 um step, which puts
+# the inside corner on both the site width (0.48) and the row height (3.78).
+# A netlist that moves the utilization by more than two points stops here.
+set half      846.72
+set side      [expr {2 * $half}]
+set cell_area  0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area   [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -26,9 +27,10 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set l_area  [expr {($cell_area + $macro_area) / $utilization}]
-set half    [expr {$step * round(sqrt($l_area / 3.0) / $step)}]
-set side    [expr {2 * $half}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / (3 * $half * $half)}]
+if {abs($utilization - 46.0) > 2.0} {
+    error "floorplan.tcl: utilization [format %.1f $utilization]% over the frozen outline, 46% planned"
+}
 
 # Core margins: a whole number of sites across and rows up.
 set margin_x 10.08
@@ -49,7 +51,7 @@ set fp [open $reports/floorplan_size.rpt w]
 puts $fp [format "%-22s %10.1f um2" "standard cells" $cell_area]
 puts $fp [format "%-22s %10.1f um2" "macros" $macro_area]
 puts $fp [format "%-22s %10.1f um2" "L core" [expr {3 * $half * $half}]]
-puts $fp [format "%-22s %10.1f %%" "utilization" [expr {100.0 * ($cell_area + $macro_area) / (3 * $half * $half)}]]
+puts $fp [format "%-22s %10.1f %%" "utilization" $utilization]
 puts $fp [format "%-22s %10.2f um" "bounding core side" $side]
 puts $fp [format "%-22s %10.2f x %.2f um" "die" $die_x1 $die_y1]
 close $fp

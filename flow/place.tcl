@@ -46,6 +46,10 @@ estimate_parasitics -placement
 # Setup repair at the slow corner. Without it the fanout trees that
 # repair_design builds from small buffers double the depth of the datapath.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 10
+if {[remove_rebuffer_chains $reports/place_rebuffer_chains.rpt] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -repair_tns 100 -max_passes 10
+}
 detailed_placement
 optimize_mirroring
 

@@ -42,3 +42,84 @@ proc save_stage {name} {
     write_db $build/$name.odb
 }
 
+
+# ============================================================================
+# Rebuffer chains
+# ============================================================================
+# Setup repair can string dozens of rebuffer cells in series on one side
+# path and then fail on that path (38 buf_1 cells, 3.3 ns, on one path of
+# the first full run). Every run of three or more in series is removed, and
+# setup repair runs again without buffering.
+proc remove_rebuffer_chains {report} {
+    set block [ord::get_db_block]
+    set chains {}
+    foreach inst [$block getInsts] {
+        if {![string match *rebuffer* [$inst getName]]} continue
+        if {[rebuffer_driver $inst] ne "NULL"} continue
+        set chain [list $inst]
+        set next  [rebuffer_single_load $inst]
+        while {$next ne "NULL"} {
+            lappend chain $next
+            set next [rebuffer_single_load $next]
+        }
+        if {[llength $chain] >= 3} {
+            lappend chains $chain
+        }
+    }
+    set names {}
+    set fp [open $report w]
+    foreach chain $chains {
+        puts $fp [format "%3d cells from %s" [llength $chain] [[lindex $chain 0] getName]]
+        foreach inst $chain {
+            lappend names [$inst getName]
+        }
+    }
+    puts $fp "removed rebuffer cells: [llength $names]"
+    close $fp
+    # remove_buffers with no argument strips every buffer, the clock tree
+    # included, so the list is checked first.
+    if {[llength $names] > 0} {
+        set cells [get_cells $names]
+        if {[llength $cells] != [llength $names]} {
+            error "remove_rebuffer_chains: [llength $cells] cells found for [llength $names] names"
+        }
+        remove_buffers {*}$cells
+    }
+    return [llength $names]
+}
+
+# The rebuffer cell that drives this one's input, if any.
+proc rebuffer_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match *rebuffer* [[$other getInst] getName]]} {
+                return [$other getInst]
+            }
+        }
+    }
+    return NULL
+}
+
+# The rebuffer cell that is this one's only load, if any.
+proc rebuffer_single_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+            return NULL
+        }
+        set loads {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} {
+                lappend loads [$other getInst]
+            }
+        }
+        if {[llength $loads] == 1 && [string match *rebuffer* [[lindex $loads 0] getName]]} {
+            return [lindex $loads 0]
+        }
+    }
+    return NULL
+}
