@@ -228,6 +228,13 @@ def zero_frame(fp):
     return Frame([0] * TAPS, fp)
 
 
+def sparse_frame(fp, values):
+    taps = [0] * TAPS
+    for tap, (i, q) in values.items():
+        taps[tap] = pack_tap(i, q)
+    return Frame(taps, fp)
+
+
 def search(make, accept, candidates):
     for value in candidates:
         pair = make(value)
@@ -361,6 +368,27 @@ def edge_suite():
         ipt, sts = phase_pair(target)
         pairs.append((f"phase difference {target:+d} against PHASE_MAX {phase_max}", ipt, sts,
                       dataclasses.replace(DEFAULT, phase_max=phase_max)))
+
+    # block maximum of 16 alone
+    # With M = 16 only bit 4 of the maximum keeps zero_max clear. Pass 1 reads
+    # element j of both windows in cycle j, so each tap is placed on an odd and
+    # an even element.
+    fp = 100
+    for side, element, i, q in (("Ipatov window", 47, 16, 0), ("Ipatov window", 46, 16, 0),
+                                ("Ipatov window", 17, 0, -16), ("Ipatov window", 16, 0, -16),
+                                ("STS edge", 31, -16, 0), ("STS edge", 30, -16, 0),
+                                ("STS edge", 9, 0, 16), ("STS edge", 8, 0, 16)):
+        component = f"I = {i:+d}" if i else f"Q = {q:+d}"
+        if side == "Ipatov window":
+            ipt = sparse_frame(fp, {fp - 16 + element: (i, q)})
+            sts = zero_frame(fp)
+        else:
+            ipt = zero_frame(fp)
+            sts = sparse_frame(fp, {fp - 8 + element: (i, q)})
+        pairs.append((f"{side} element {element} alone at {component}, others zero (M = 16)", ipt, sts, DEFAULT))
+    ipt = sparse_frame(fp, {fp: (16, 0), fp + 1: (0, -16)})
+    sts = sparse_frame(fp, {fp: (16, 0), fp + 1: (0, -16)})
+    pairs.append(("first path I = +16 and next tap Q = -16 on both streams (M = 16)", ipt, sts, DEFAULT))
 
     return pairs
 
@@ -533,9 +561,9 @@ The suites are as follows.
 Suite         Content
 ============  =====================================================
 workload      Consistent multipath pairs and two attacks
-edge          Zero energy, lag and index limits, frame length,
-              rounding ties, saturation, exponent 0 and 9 and the
-              threshold boundaries
+edge          Zero energy, a block maximum of 16 alone, lag and
+              index limits, frame length, rounding ties, saturation,
+              exponent 0 and 9 and the threshold boundaries
 attack        Distance-reduction attacks and the ORIGIN offset
 random        Random taps, indices, lengths and configurations
 ============  =====================================================
