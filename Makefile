@@ -122,7 +122,7 @@ signoff: $(BUILD)/6_final.gds
 	scripts/run_xcheck.sh $(BUILD)/6_final.v || status=1; \
 	SCAN_OUT=$(BUILD)/scan-final SCAN_THREADS=$(THREADS) scripts/run_scan_shift.sh $(BUILD)/6_final.odb || status=1; \
 	openroad -python -no_splash -exit scripts/measure_clock.py --odb $(BUILD)/6_final.odb \
-	    --spef $(BUILD)/6_final.spef || status=1; \
+	    --spef '$(BUILD)/6_final_{corner}.spef' || status=1; \
 	exit $$status
 
 clean-flow:

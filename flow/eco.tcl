@@ -8,8 +8,6 @@ load_stage 5_route
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-define_process_corner -ext_model_index 0 X
-
 # ============================================================================
 # Procedures
 # ============================================================================
@@ -60,9 +58,7 @@ set result [open $reports/eco_result.rpt w]
 puts $result [format "%-26s %s" "threads" [thread_count]]
 set max_rounds 3
 for {set round 1} {$round <= $max_rounds + 1} {incr round} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $build/5_eco.spef
-    read_spef $build/5_eco.spef
+    extract_corners $build/5_eco
     write_timing_summary $reports/eco_round_$round.rpt
 
     set setup_wns  [expr {1e9 * [sta::worst_slack_scene slow max]}]

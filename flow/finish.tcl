@@ -83,9 +83,6 @@ save_stage 6_final
 # ============================================================================
 # Extraction comes after the database is written, since it drops the
 # router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+extract_corners $build/6_final
 write_timing_summary $reports/finish_summary.rpt
 tee -quiet -file $reports/finish_area.rpt {report_design_area}

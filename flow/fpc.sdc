@@ -172,6 +172,17 @@ if {$mode eq "func"} {
     # The clocks are asynchronous, so the crossings have no hold relation.
     set_false_path -hold -from [get_clocks pclk] -to $core_crossing
     set_false_path -hold -from [get_clocks core_clk] -to $pclk_crossing
+} else {
+    # In shift mode scan_en selects the scan data pin of every register, so
+    # a crossing register's functional data pin captures nothing that is
+    # used, and the two clock trees differ by the core tree's depth. The
+    # functional crossings keep their setup relation but have no hold
+    # relation, as in func. The chains themselves cross on the scan data
+    # pins through the lockup latches and stay timed.
+    set core_crossing [crossing_registers core_clk]
+    set pclk_crossing [crossing_registers pclk]
+    set_false_path -hold -from [get_clocks pclk]     -to [get_pins -of_objects $core_crossing -filter "name == D"]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_pins -of_objects $pclk_crossing -filter "name == D"]
 }
 
 # ============================================================================

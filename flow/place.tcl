@@ -36,6 +36,14 @@ repair_tie_fanout sg13g2_tielo/L_LO -separation 2.0 -max_fanout 8
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # ============================================================================
+# Port buffers
+# ============================================================================
+# Every port that switches meets one buffer at the block edge, so its load
+# and drive do not depend on the logic behind it. Clock ports are left to
+# the tree.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+
+# ============================================================================
 # Electrical repair
 # ============================================================================
 estimate_parasitics -placement

@@ -123,3 +123,28 @@ proc rebuffer_single_load {inst} {
     }
     return NULL
 }
+
+# ============================================================================
+# Extraction by corner
+# ============================================================================
+# The extraction rules are nominal. The slow corner takes their capacitance
+# times 1.12 and the fast corner times 0.88. The cut layers get the via
+# resistances of the technology LEF explicitly.
+proc extract_corners {prefix} {
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    if {![info exists ::extraction_corner_defined]} {
+        define_process_corner -ext_model_index 0 X
+        set ::extraction_corner_defined 1
+    }
+    foreach {corner factor} {slow 1.12 fast 0.88} {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        adjust_rc -cc_factor $factor -gndc_factor $factor
+        write_spef ${prefix}_$corner.spef
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}

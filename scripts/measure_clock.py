@@ -42,7 +42,8 @@ def corner_arrivals(args):
     sram_lib = os.path.join(environment("PDK_ROOT"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lib")
     stdcell_lib, macro_lib = LIBERTY[args.corner]
     libraries = [os.path.join(platform, stdcell_lib), os.path.join(sram_lib, macro_lib)]
-    for path in libraries + [args.odb, args.sdc] + ([args.spef] if args.spef else []):
+    spef = args.spef.replace("{corner}", args.corner) if args.spef else None
+    for path in libraries + [args.odb, args.sdc] + ([spef] if spef else []):
         if not os.path.isfile(path):
             raise MeasureError(f"missing input {path}")
 
@@ -60,8 +61,8 @@ def corner_arrivals(args):
     tcl("set ::clock_tree_built 1")
     tcl(f"read_sdc {args.sdc}")
     tcl(f"source {os.path.join(platform, 'setRC.tcl')}")
-    if args.spef:
-        tcl(f"read_spef {args.spef}")
+    if spef:
+        tcl(f"read_spef {spef}")
     else:
         tcl("estimate_parasitics -placement")
 
@@ -187,7 +188,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--sdc", default=os.path.join(ROOT, "flow", "fpc.sdc"))
-    parser.add_argument("--spef")
+    parser.add_argument("--spef", help="SPEF path, {corner} standing for slow or fast")
     parser.add_argument("--corner", choices=sorted(LIBERTY))
     args = parser.parse_args()
     try:
