@@ -24,6 +24,12 @@ hierarchy -check -top $::env(TOP)
 # Modules are kept, so that cells carry the instance path (u_cdc/...,
 # u_ipt_ram0/u_macro) that the SDC names, and equal registers in the lanes
 # are not merged across lane boundaries.
+# Register arrays become word-wide flip-flops before synthesis. Left to the
+# memory passes, the STS edge shift register (32 words of 16 bits) was
+# widened into 2 words of 256 bits, so its flip-flops no longer carried the
+# RTL's word and bit in their names.
+yosys proc
+memory -nowiden -nordff
 synth -top $::env(TOP) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
