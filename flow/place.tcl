@@ -30,7 +30,6 @@ read_sdc $::env(SDC_FILE)
 # and test_mode constant, and tie nets carry no timing, so the tie cells are
 # split to the kit's fanout limit of 8 and the enables are buffered with
 # their case analysis lifted.
-estimate_parasitics -placement
 repair_tie_fanout sg13g2_tiehi/L_HI -separation 2.0 -max_fanout 8
 repair_tie_fanout sg13g2_tielo/L_LO -separation 2.0 -max_fanout 8
 unset_case_analysis [get_ports {scan_en test_mode}]
