@@ -33,7 +33,7 @@ STAGE     = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(OPENROAD) -log $(BUILD)
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place cts route eco finish signoff ci-flow check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan place cts route eco finish views signoff ci-flow check-floorplan check-floorplan-bad clean-flow
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(BUILD)/2_5_pdn.odb
@@ -81,6 +81,12 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/5_eco.odb $(call hashed,fl
 	$(call STAGE,finish)
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/6_final.def -rd out=runs/fpc_final.png \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+
+# Hand-off views: abstract LEF, Liberty at the slow and fast corners (each
+# in a session of its own), netlist, SDC, SPEF and GDS in $(BUILD)/views.
+views: $(BUILD)/6_final.odb $(call hashed,flow/views.tcl)
+	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/views_slow.log flow/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/views_fast.log flow/views.tcl
 
 # ============================================================================
 # Checks

@@ -90,3 +90,44 @@ R2-6   medium    ``presetn`` falls on the edge at which the  The transfer set ha
                  core loads the shadow, so the core takes    only while no copy is in flight. The reset     each cycle of a copy; the shadow is always one
                  a mixture of old and reset values           values follow after release                    whole set)
 =====  ========  ==========================================  =============================================  ==============================================
+
+4. State of the covering tests
+==============================
+
+Each covering test or run named above exists and has been run, except for
+R2-5. The table below gives where each one runs and its last result. CI is
+``scripts/ci.sh``, whose sign-off step runs the bench, coverage and mutants.
+
+======  =============================================  ===============================  ==========================
+Id      Covering test or run                           Where it runs                    Last result
+======  =============================================  ===============================  ==========================
+DR-1    Bench ``backpressure``; unit bench             CI (sign-off bench, unit_arith)  pass
+        ``fpc_compare``
+DR-2    Bench ``reset_core``; edge suite               CI (sign-off bench)              pass
+DR-3    Edge suite zero-energy pairs; bench ``edge``   CI (sign-off bench)              pass
+DR-4    ``scripts/check_floorplan.py``; global route   CI (flow); ``make signoff``      pass; overflow 0 in
+        overflow                                                                        signoff-1
+DR-5    Bench ``workload``; engine smoke bench at      CI (sign-off bench, engine at    pass at every LANES
+        LANES 6 to 10                                  6); by hand at 7 to 10
+DR-6    Edge suite lags -8 to +8; bench ``edge``       CI (sign-off bench)              pass
+DR-7    Unit bench ``fpc_reduce`` at LANES 6 to 10;    CI (unit_arith); engine by hand  pass
+        engine smoke bench at LANES 6 to 10            at 7 to 10
+DR-8    ``scripts/measure_clock.py``: skew over all    ``make signoff``                 see the README targets
+        core sinks, hold-cell area
+DR-9    ``scripts/check_floorplan.py``; sign-off       CI (flow); ``make signoff``      pass in signoff-1
+        checks ``macros`` and ``grid``
+DR-10   ``scripts/check_floorplan.py``; global route   CI (flow); ``make signoff``      pass; overflow 0 in
+        overflow                                                                        signoff-1
+DR-11   Unit bench ``tb_cdc``; bench ``reset_core``,   CI (unit_infra, sign-off bench)  pass
+        ``reset_apb``, ``reset_both``
+R2-1    Attack suite; bench ``attack``                 CI (sign-off bench)              pass
+R2-2    Bench ``reset_core``                           CI (sign-off bench)              pass
+R2-3    ``model/check_model.py``; unit bench           CI (model, unit_arith)           pass
+        ``fpc_peak``
+R2-4    Unit bench ``tb_cdc``; bench ``apb``           CI (unit_infra, sign-off bench)  pass
+R2-5    None                                           not run                          open: no ATPG flow
+R2-6    Unit bench ``tb_cdc``                          CI (unit_infra)                  pass
+======  =============================================  ===============================  ==========================
+
+The engine smoke bench at LANES 7 to 10 is not part of CI. It was run by
+hand on commit ``34e8f1e`` and passed at every lane count.
