@@ -349,11 +349,14 @@ set after_macro_hold [instance_names $block]
 # Timing repair
 # ============================================================================
 # Both corners are loaded, so setup is repaired at the slow one and hold at
-# the fast one in the same pass.
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp -repair_tns 100
+# the fast one in the same pass. Placement parasitics read about 0.5 ns
+# better than the routed block's corner-scaled extraction, so setup is
+# repaired with that margin here.
+set setup_margin 0.45
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 100
 if {[remove_rebuffer_chains $reports/cts_rebuffer_chains.rpt] > 0} {
     estimate_parasitics -placement
-    repair_timing -setup -setup_margin 0.05 -skip_buffering -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -skip_buffering -repair_tns 100
 }
 
 set before_hold [instance_names $block]

@@ -42,13 +42,12 @@ proc placement_snapshot {block} {
 # ============================================================================
 # Rounds
 # ============================================================================
-# Each round extracts the routed block and stops once it meets setup at the
+# The stage extracts the routed block and stops once it meets setup at the
 # slow corner, hold at both corners and the electrical limits. Otherwise it
-# repairs, legalizes only the new and resized cells, and reroutes every
-# signal and clock net from the guides. Keeping the untouched wires failed
-# here: the router cannot read back its own off-grid access to the SRAM pins
-# and block ports (DRT-1010), and its first iteration then reported 346,000
-# violations.
+# repairs, legalizes only the new and resized cells and reroutes. One round
+# is the default: a second round in the same session stops in repair
+# (RSZ-0074, no tree from the global routes), and a full reroute moves the
+# worst slack by up to 0.7 ns, so the margin is made before routing.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
@@ -56,7 +55,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 set result [open $reports/eco_result.rpt w]
 puts $result [format "%-26s %s" "threads" [thread_count]]
-set max_rounds 3
+set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
 for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     extract_corners $build/5_eco
     write_timing_summary $reports/eco_round_$round.rpt
@@ -107,6 +106,10 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     }
 
     # Reroute
+    # Every signal and clock wire goes, and the router starts again from the
+    # guides. A database read back from disk has lost the router's patches,
+    # so keeping the untouched wires left 348,000 violations (min area and
+    # shorts) in the first iteration, which did not fall in the next one.
     set rerouted 0
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND}} continue

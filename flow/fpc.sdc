@@ -70,11 +70,7 @@ if {$mode eq "shift"} {
 # ============================================================================
 # Environment
 # ============================================================================
-# A timing model written with a driving cell would add that cell's delay to
-# every arc, so the session that writes the views leaves it out.
-if {!([info exists ::timing_model_view] && $::timing_model_view)} {
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-}
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 set_timing_derate -early 0.95 -cell_delay

@@ -60,6 +60,26 @@ if {$overflow eq ""} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 write_timing_summary $reports/grt_summary.rpt
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+# Global-route parasitics read about 0.25 ns worse than the routed block's
+# extraction, so setup is repaired here to zero and hold with a small
+# margin, and only the changed nets are routed again.
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
+if {[remove_rebuffer_chains $reports/grt_rebuffer_chains.rpt] > 0} {
+    repair_timing -setup -skip_buffering -repair_tns 100
+}
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+write_timing_summary $reports/grt_repair_summary.rpt
 save_stage 5_1_grt
 
 set fp [open $reports/route_overflow.rpt w]

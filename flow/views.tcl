@@ -23,8 +23,11 @@ read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
 read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_$sram_suffix.lib
 read_db $build/6_final.odb
 
+# A model written with a driving cell on the inputs adds that cell's delay
+# to every arc, so the SDC's set_driving_cell is skipped in this session.
 set ::clock_tree_built 1
-set ::timing_model_view 1
+rename set_driving_cell set_driving_cell_skipped
+proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FILE)
 read_spef $build/6_final_$corner.spef
 

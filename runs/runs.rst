@@ -9,11 +9,12 @@ Runs table
 Each row is one run of the flow. Timing is at the slow corner for setup and
 the fast corner for hold, with 5% OCV and 3% setup uncertainty, on estimated
 placement parasitics unless the stage is routed. Overflow is that of global
-routing, and DRC the router's count.
+routing, and DRC the router's count. From ``signoff-1`` on, routed figures
+come from the flow's extraction, and the sign-off row from ``signoff run``.
 
-===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==============================
+===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 Run          Commit    Stage         WNS (ns)  TNS (ns)  Hold WNS  Overflow  DRC    Area (um2)   Note
-===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==============================
+===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 synth-8      1d5ea6e   synthesis     n/a       n/a       n/a       n/a       n/a    825,000      LANES 8, 57,619 cells
 synth-6      1d5ea6e   synthesis     n/a       n/a       n/a       n/a       n/a    711,000      LANES 6, 46,783 cells
 place-1      b1590f5   placement     -4.24     -400.2    -0.39     n/a       n/a    n/a          no setup repair
@@ -23,22 +24,25 @@ ci-1         1f2bad2   placement     -0.77     -6.6      -0.40     n/a       n/a
 place-4      1f2bad2   placement     -0.01     -0.01     -0.37     n/a       n/a    823,219      timing-driven placement
 route-1      n/a       clock tree    -0.95     -14.8     0.05      n/a       n/a    n/a          older placement, no timing-driven
 route-1      n/a       detail route  -2.07     -125.6    -0.11     0         0      1,136,113    13 antenna nets, ECO stage failed
-===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==============================
+signoff-1    37ddf16   placement     0.00      0.00      -0.39     n/a       n/a    n/a          from a clean clone
+signoff-1    37ddf16   clock tree    -0.091    -0.23     0.080     n/a       n/a    970,646      cells only
+signoff-1    37ddf16   global route  -1.249    -52.3     -0.055    0         n/a    n/a
+signoff-1    37ddf16   detail route  -0.348    -1.47     -0.096    0         0      n/a          nominal extraction
+signoff-1    37ddf16   ECO           -0.165    -0.30     0.048     0         0      977,626      one round, full reroute
+signoff-1    37ddf16   sign-off      -0.313    -0.88     0.034     0         0      977,626      shift hold -1.231, see record
+===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
-Run ``route-1`` is the first pass of the back-end stages (clock tree,
-global and detailed routing) on a working-tree placement from before
-timing-driven placement and the last RTL pipelining (no single commit), with the route scripts as they stood
-then. It routed with no overflow and no router violation, and its timing
-stands for that older placement only. On its clock tree,
-``scripts/measure_clock.py`` read a core skew of 0.484 ns at the slow corner
-and 0.379 ns at the fast one over all 6,018 sinks, the SRAM clock pins
-included, with placement parasitics, and hold cells at 1.51% of cell area.
-The ECO stage that followed did not converge in detailed routing (346,000
-violations in its first iteration) and was stopped. A finish pass on the
-routed database streamed a GDS, which has not been through the decks. That
-pass used a core Metal5 strap grid and tie and scan-enable fanout repair
-that are not yet in the committed flow.
+Run ``route-1`` is the first pass of the back-end stages on a working-tree
+placement from before timing-driven placement and the last RTL pipelining
+(no single commit). Its ECO stage did not converge and was stopped.
+
+Run ``signoff-1`` is the first run of ``make signoff`` from a clean clone,
+through every stage to GDS and a whole ``signoff run``. Its record, with the
+tool's lines and the fixes that followed, is ``signoff_1.rst``. A second
+clone run on commit ``18d8898`` was stopped during routing to take those
+fixes.
 
 The records of the runs that decided something are in this folder:
 ``synthesis_lanes.rst`` (LANES), ``placement_repair.rst`` (setup repair at
-placement) and ``multiplier_comparison.rst`` (lane multiplier).
+placement), ``multiplier_comparison.rst`` (lane multiplier) and
+``signoff_1.rst`` (first whole sign-off run).
