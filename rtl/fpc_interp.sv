@@ -109,8 +109,8 @@ module fpc_interp (
 
   assign offset = magnitude_mode_q ? candidate_offset : fine_offset_q;
 
-  logic        [25:0] source0_q [5];
-  logic               negative0_q;
+  logic signed [25:0] tap_next [4];
+  logic signed [25:0] tap0_q [4];
   logic        [2:0]  phase0_q;
   logic               fine0_q;
   logic               frac0_q;
@@ -124,9 +124,14 @@ module fpc_interp (
     .gated_clk   (input_clk)
   );
 
+  // The tap select sits ahead of the stage 0 register, so that its fanout
+  // of 104 select inputs stays off the subtractors of stage 1.
+  for (genvar t = 0; t < 4; t++) begin : gen_tap
+    assign tap_next[t] = offset[3] ? source[t] : source[t + 1];
+  end
+
   always_ff @(posedge input_clk) begin
-    source0_q   <= source;
-    negative0_q <= offset[3];
+    tap0_q      <= tap_next;
     phase0_q    <= offset[2:0];
     index0_q    <= magnitude_mode_q ? {1'b0, candidate_offset} : sample_index;
   end
@@ -144,14 +149,13 @@ module fpc_interp (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 1: tap select and differences to the centre tap
+  // Stage 1: differences to the centre tap
   // --------------------------------------------------------------------------
   // kernel magnitudes |h[p][-1]|, h[p][1] and |h[p][2]| by phase p
   localparam logic [4:0] BEFORE_GAIN [8] = '{5'd0, 5'd12, 5'd18,  5'd19,  5'd16,  5'd11,  5'd6,   5'd2};
   localparam logic [7:0] AFTER_GAIN  [8] = '{8'd0, 8'd23, 8'd58,  8'd100, 8'd144, 8'd186, 8'd222, 8'd247};
   localparam logic [4:0] SECOND_GAIN [8] = '{5'd0, 5'd2,  5'd6,   5'd11,  5'd16,  5'd19,  5'd18,  5'd12};
 
-  logic signed [25:0] tap [4];
   logic signed [25:0] centre1_q;
   logic signed [25:0] before1_q;
   logic signed [25:0] after1_q;
@@ -160,15 +164,11 @@ module fpc_interp (
   logic        [7:0]  after_gain1_q;
   logic        [4:0]  second_gain1_q;
 
-  for (genvar t = 0; t < 4; t++) begin : gen_tap
-    assign tap[t] = negative0_q ? source0_q[t] : source0_q[t + 1];
-  end
-
   always_ff @(posedge clk) begin
-    centre1_q      <= tap[1];
-    before1_q      <= tap[0] - tap[1];
-    after1_q       <= tap[2] - tap[1];
-    second1_q      <= tap[3] - tap[1];
+    centre1_q      <= tap0_q[1];
+    before1_q      <= tap0_q[0] - tap0_q[1];
+    after1_q       <= tap0_q[2] - tap0_q[1];
+    second1_q      <= tap0_q[3] - tap0_q[1];
     before_gain1_q <= BEFORE_GAIN[phase0_q];
     after_gain1_q  <= AFTER_GAIN[phase0_q];
     second_gain1_q <= SECOND_GAIN[phase0_q];
