@@ -53,6 +53,12 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Extraction drops the router's patches from the database in memory, so
+# the stage's database is written before each extraction: the routed one
+# as it came, and the rerouted one right after detailed routing.
+file copy -force $build/5_route.odb $build/5_eco.odb
+file copy -force $build/5_route.def $build/5_eco.def
+
 set result [open $reports/eco_result.rpt w]
 puts $result [format "%-26s %s" "threads" [thread_count]]
 set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
@@ -136,10 +142,10 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     puts $result [format "round %d: %d changed or new cells, %d nets rerouted, %d router violations, %d antenna nets" \
         $round $changed_cells $rerouted $drc_count $antenna_nets]
     flush $result
+    save_stage 5_eco
+    write_def $build/5_eco.def
 }
 close $result
 
-save_stage 5_eco
-write_def $build/5_eco.def
 write_timing_summary $reports/eco_summary.rpt
 tee -quiet -file $reports/eco_area.rpt {report_design_area}
