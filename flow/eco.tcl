@@ -56,8 +56,11 @@ set_global_routing_layer_adjustment Metal5 0.15
 # Extraction drops the router's patches from the database in memory, so
 # the stage's database is written before each extraction: the routed one
 # as it came, and the rerouted one right after detailed routing.
+# The copies get the current time, so that make sees the stage as new.
 file copy -force $build/5_route.odb $build/5_eco.odb
 file copy -force $build/5_route.def $build/5_eco.def
+file mtime $build/5_eco.odb [clock seconds]
+file mtime $build/5_eco.def [clock seconds]
 
 set result [open $reports/eco_result.rpt w]
 puts $result [format "%-26s %s" "threads" [thread_count]]
