@@ -71,12 +71,15 @@ module fpc_xcheck_tb;
     repeat (10) @(posedge pclk);
     for (cycle = 0; cycle < 200; cycle = cycle + 1) begin
       @(negedge core_clk);
+      // After layout each scan output is the last flip-flop of its chain,
+      // a datapath register without reset, so it is not a control output.
+      // The scan flush checks it in shift mode.
       if ($isunknown(ipt_ready) || $isunknown(sts_ready) || $isunknown(vrd_valid) ||
-          $isunknown(apb_pready) || $isunknown(apb_pslverr) || $isunknown(scan_out)) begin
+          $isunknown(apb_pready) || $isunknown(apb_pslverr)) begin
         unknown = unknown + 1;
         if (unknown <= 5)
-          $display("XCHECK unknown control output at %0t: ipt_ready=%b sts_ready=%b vrd_valid=%b apb_pready=%b apb_pslverr=%b scan_out=%b",
-                   $time, ipt_ready, sts_ready, vrd_valid, apb_pready, apb_pslverr, scan_out);
+          $display("XCHECK unknown control output at %0t: ipt_ready=%b sts_ready=%b vrd_valid=%b apb_pready=%b apb_pslverr=%b",
+                   $time, ipt_ready, sts_ready, vrd_valid, apb_pready, apb_pslverr);
       end
       if ($isunknown(vrd_data) || $isunknown(apb_prdata)) begin
         unknown = unknown + 1;
