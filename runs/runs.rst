@@ -30,11 +30,22 @@ signoff-1    37ddf16   global route  -1.249    -52.3     -0.055    0         n/a
 signoff-1    37ddf16   detail route  -0.348    -1.47     -0.096    0         0      n/a          nominal extraction
 signoff-1    37ddf16   ECO           -0.165    -0.30     0.048     0         0      977,626      one round, full reroute
 signoff-1    37ddf16   sign-off      -0.313    -0.88     0.034     0         0      977,626      shift hold -1.231, see record
+signoff-2    a76a3c3   clock tree    +0.052    0.00      0.080     n/a       n/a    983,617      cells only; clone of 920b0a4
+signoff-2    a76a3c3   global route  -0.537    -4.53     0.046     0         n/a    n/a          after repair on global routes
+signoff-2    a76a3c3   ECO           +0.016    0.00      0.009     0         0      n/a          corner-scaled extraction
+signoff-2    a76a3c3   sign-off      +0.325    0.00      0.016     0         9,665  989,782      patches lost, see record
+signoff-3    aa774d8   clock tree    +0.230    0.00      0.080     n/a       n/a    972,205      cells only; clone of 751a083
+signoff-3    aa774d8   global route  -0.325    n/a       0.051     0         n/a    n/a          after repair on global routes
+signoff-3    aa774d8   detail route  +0.165    0.00      0.000     0         0      n/a          corner-scaled extraction
+signoff-3    aa774d8   sign-off      +0.165    0.00      0.002     0         0      976,713      only rtl fails
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Run ``route-1`` is the first pass of the back-end stages on a working-tree
 placement from before timing-driven placement and the last RTL pipelining
 (no single commit). Its ECO stage did not converge and was stopped.
+
+Runs ``signoff-2`` and ``signoff-3`` took the fixes of signoff-1; their
+record, with the commits behind each stage, is ``signoff_2.rst``.
 
 Run ``signoff-1`` is the first run of ``make signoff`` from a clean clone,
 through every stage to GDS and a whole ``signoff run``. Its record, with the
@@ -45,4 +56,5 @@ fixes.
 The records of the runs that decided something are in this folder:
 ``synthesis_lanes.rst`` (LANES), ``placement_repair.rst`` (setup repair at
 placement), ``multiplier_comparison.rst`` (lane multiplier) and
-``signoff_1.rst`` (first whole sign-off run).
+``signoff_1.rst`` (first whole sign-off run) and ``signoff_2.rst`` (the two
+runs after it).

@@ -10,55 +10,79 @@ flags a distance-reduction attack. The block (`fpc`) is hardened flat in IHP
 SG13G2 at 140 MHz with four 256x32 SRAMs on an L-shaped outline, with an APB3
 register file on its own 50 MHz clock.
 
-![Routed block, run route-1](runs/fpc_route.png)
+![Routed block, run signoff-3](runs/fpc_final.png)
 
-The routed L of run `route-1`: the Ipatov SRAM pair at the north end of the
-north-west arm and the STS pair at the east end of the south-east arm, each
-pair facing across its channel, with the STS accumulator's notch at the
-north-east. The placed picture of run `place-4` is `runs/fpc_place.png`.
+The finished L of run `signoff-3`: the Ipatov SRAM pair at the north end of
+the north-west arm and the STS pair at the east end of the south-east arm,
+each pair facing across its channel, with the STS accumulator's notch at the
+north-east. The placed picture of the same run is `runs/fpc_place.png`.
 
-**Status: not signed off.** A first route has been made on an older
-placement (run `route-1`), but no GDS and no whole sign-off run yet. The figures below come from commit
-`4c64fe6` (placement run `place-4` in [runs/runs.rst](runs/runs.rst)) and
-from the sign-off bench and coverage runs of the CI script on that commit,
-unless a row names another run.
+**Status: not signed off.** Run `signoff-3` went from a clean clone to GDS
+and a whole `signoff run`, which passed 28 checks and failed one, `rtl`
+(section "What is closed and what is open"). The figures below come from that
+run, whose stages were made by commits `751a083` (through the clock tree),
+`17c8ef7` (routing) and `aa774d8` (ECO, finish and sign-off), as
+[runs/signoff_2.rst](runs/signoff_2.rst) details. Its verdict line is
+`SIGNOFF FAIL fpc (not signed off): 28 passed; failed: rtl`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup WNS, slow corner, 7.14 ns | >= 0 ns | -0.01 ns placed, ideal clocks | place-4 | open (not routed) |
-| Placed WNS within 5% of the period | >= -0.36 ns | -0.01 ns | place-4 | met |
-| Hold, fast corner | >= 0 ns | -0.11 ns routed, older placement | route-1 | open |
-| Routing | no overflow, no violation | 0 overflow, 0 router violations, 13 antenna nets | route-1 | open |
+| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.165 ns | signoff-3 | met |
+| Hold, func and shift, every corner | >= 0 ns | +0.002 ns (fast) | signoff-3 | met |
+| Scan shift timing, 40 ns | >= 0 ns | +15.33 ns setup | signoff-3 | met |
+| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | signoff-3 | met |
+| Routing, antennas | no violation | 0 router violations, 0 antenna nets | signoff-3 | met |
+| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | signoff-3 | met |
+| Static IR drop | <= 3% per rail | 0.048% | signoff-3 | met |
+| Crossings, structure, equivalence | pass | pass | signoff-3 | met |
+| Final netlist against the RTL (`rtl`) | pass | 32 of 7,216 registers differ | signoff-3 | open |
 | Check latency | <= 400 cycles | 324 | bench `workload` | met |
 | Pair interval | <= 512 cycles | 256 | bench `workload` | met |
-| Bench runs | all pass | 10 of 10 | sign-off bench | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | sign-off coverage | met |
-| Starting utilization over the L | 46% | 46.4% | place-4 | met |
-| Region density at global placement | about 60% | at most 45.2% | place-4 | met |
-| Scan chains | 8, lengths within 5% | 8 chains of 882 to 883 flops | place-4 | met |
-| Clock gating | every bank with a load enable | 69.0% of flops gated, 6 wide holds left | gating script | open |
-| Core skew, macros included | <= 0.6 ns | 0.484 ns slow, 0.379 ns fast, placement parasitics | route-1 tree | open (not final) |
-| Hold buffers | < 8% of cell area | 1.51% after the tree | route-1 tree | open (not final) |
-| Static IR drop | <= 3% per rail | not run | | open |
-| DRC, LVS | clean | not run | | open |
+| Bench runs | all pass | 10 of 10, RTL and gate level | signoff-3 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | signoff-3 | met |
+| Mutants | caught | 93.3% all, 90.0% control | signoff-3 | met |
+| Starting utilization over the L | 46% | 46.3% | signoff-3 | met |
+| Region density at global placement | about 60% | at most 44.7% | signoff-3 | met |
+| Scan chains | 8, lengths within 5% | 8 chains of 879 to 880 flops, flushed | signoff-3 | met |
+| Clock gating | every bank of 8 bits or more with a load enable | 66.2% of flops gated, 0 ungated banks | signoff-3 | met |
+| Core skew, macros included | <= 0.6 ns | 0.466 ns slow, 0.184 ns fast | signoff-3 | met |
+| Hold buffers | < 8% of cell area | 1.98% | signoff-3 | met |
+| Cells | <= 64,000 | 59,907 placed, 46,854 synthesized | signoff-3 | met |
 
 ## What is closed and what is open
 
-Closed: the specification and interface specification (`doc/`), the
-bit-exact reference model and its case suites, the full-size RTL at
-`LANES = 6`, unit benches of every unit against the model, the top-level
-bench with all ten runs passing, coverage, the flow through placement on the
-L floorplan with facing macro pairs, pins by interface edge, the power grid
-and eight scan chains, placed timing within 5% of the period, and the
-project's own checks of the floorplan, scan shift, clock gating and reset
-state.
+Closed: the specification, interface specification and integration notes
+(`doc/`), the bit-exact reference model and its case suites, the full-size
+RTL at `LANES = 6`, unit benches of every unit against the model, the
+top-level bench, coverage and mutants, and the flow from synthesis to GDS:
+floorplan on the L with facing macro pairs, pins by interface edge, the power
+grid, eight scan chains, the clock trees, routing with antenna repair, the
+ECO stage, fill and GDS. Every check of `signoff run` but one passes on
+`signoff-3`, and so do the project's own scripts (floorplan, clock gating,
+scan flush, clock measurement and, with the testbench of `7bc272a`, the
+four-state check).
 
-Open: routing, GDS and a whole sign-off run, with every check that needs
-them (timing with extracted parasitics in both modes, gate-level simulation,
-equivalence, crossings, layout, power, IR drop, DRC and LVS), the skew and
-hold-buffer measurements, and the last wide hold registers without a clock
-gate. `signoff/pending` lists every open item with its figure. The block is
-flat, so no timing across levels is needed.
+Open, each listed in `signoff/pending` with its figure:
+
+- `rtl`: 32 registers' next states differ from the RTL, bits 8 to 15 of both
+  components of `u_window_loader.rounded_q[0]` and `[1]`. The same 32 differ
+  when the check runs on the synthesized netlist, while the equivalence of
+  the synthesized and final netlists and the gate-level bench pass. The
+  cause has not been found.
+
+Noted but not open: the fast-corner hold margin is 2 ps, the DRC deck did not
+check density, and the hand-off views (`make views`) have not yet been
+written from a finished run. The block is flat, so no timing across levels
+is needed.
+
+## RTL freeze
+
+The RTL is frozen from this README's commit, with the interpolator change of
+`751a083` included. The outline is fixed at a bounding core of 1693.44 x
+1693.44 um less its north-east quarter, in a die of 1713.60 x 1716.12 um,
+which 46% starting utilization gives (specification section 5.1). After
+freeze, an RTL change needs a reason from a report, a review finding or a
+failing test, named in its commit.
 
 ## Tools
 
@@ -72,7 +96,7 @@ flow platform files in `$FLOW_HOME/platforms/ihp-sg13g2`.
     bash scripts/ci.sh
 
 It runs the model self-checks, the unit benches, `signoff run --only
-lock,design,bench,mutants`, the flow through placement with the floorplan
+lock,design,bench,coverage,mutants`, the flow through placement with the floorplan
 check, the four-state reset check on the synthesized netlist and `signoff run
 --early` on the placed database. The last line reads `N passed, N failed`.
 
@@ -93,11 +117,11 @@ check, the four-state reset check on the synthesized netlist and `signoff run
 ## Make targets
 
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make eco`, `make finish` (final database and GDS), `make signoff` (every
-stage from a clean checkout, then `signoff run` and the project's own
-scripts), and `make ci-flow` (synthesis through placement and the floorplan
-checks). The build folder is `build/fpc`. The stages after `cts` have run
-only once, as far as detailed routing (`route-1`); `eco` stopped with an
-error and `finish` has not run.
-
-RTL freeze has not been declared.
+`make eco`, `make finish` (final database and GDS), `make views` (abstract
+LEF, Liberty at the slow and fast corners, netlist, SDC, SPEF and GDS),
+`make signoff` (every stage, then `signoff run` and the project's own
+scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and `make
+ci-flow` (synthesis through placement and the floorplan checks). The build
+folder is `build/fpc`, and a stage is redone when the content of one of its
+scripts or sources changes. `THREADS` sets the thread count, which the
+results depend on.
