@@ -155,5 +155,5 @@ final netlist (``scripts/run_xcheck.sh build/fpc/6_final.v``) and printed
 
 Neither run rebuilt from a single commit: the table in section 1 gives the
 commits behind each stage. The hold margin at the fast corner is 2 ps. The
-DRC deck did not check density. The hand-off views (``make views``) have not
-been written from either run. ``runs/signoff.csv`` holds signoff-3's figures.
+DRC deck did not check density. The hand-off views were written once by ``make
+views`` on signoff-3's database after the run, and no check has read them. ``runs/signoff.csv`` holds signoff-3's figures.

@@ -70,9 +70,11 @@ Open, each listed in `signoff/pending` with its figure:
   the synthesized and final netlists and the gate-level bench pass. The
   cause has not been found.
 
-Noted but not open: the fast-corner hold margin is 2 ps, the DRC deck did not
-check density, and the hand-off views (`make views`) have not yet been
-written from a finished run. The block is flat, so no timing across levels
+Noted but not open: the fast-corner hold margin is 2 ps, and the DRC deck did
+not check density. `make views` was run once on signoff-3's database after
+the run and wrote the abstract LEF (1713.6 x 1716.12 um, 261 pins), Liberty
+at the slow and fast corners, netlist, SDC, SPEF and GDS; no check has read
+those views yet, and whether the abstract shows the notch was not looked at. The block is flat, so no timing across levels
 is needed.
 
 ## RTL freeze
