@@ -68,7 +68,11 @@ simulation, equivalence and every other check passed. Three failed.
   in ``8d4d189`` and ``aa774d8``.
 * rtl: 32 of 7,243 registers' next states differ from the RTL, all of them
   bits 8 to 15 of both components of ``u_window_loader.rounded_q[0]`` and
-  ``[1]``. The cause has not been found. The equivalence check of the
+  ``[1]``. The cause is not settled. Synthesis removed ``round_up_q[8]`` and
+  ``round_down_q[8]``, and the differing bits are the ones that a carry out
+  of bit 8 of the rounding add reaches. ``round_down_q[8]`` is 0 in every
+  reachable state, but ``round_up_q[8]`` is set for a block maximum of
+  32768. The equivalence check of the
   synthesized against the final netlist passed, and so did the gate-level
   bench. The same 32 registers differ when the check runs on the
   synthesized netlist alone. Mapping the register arrays word by word ahead

@@ -67,8 +67,11 @@ Open, each listed in `signoff/pending` with its figure:
 - `rtl`: 32 registers' next states differ from the RTL, bits 8 to 15 of both
   components of `u_window_loader.rounded_q[0]` and `[1]`. The same 32 differ
   when the check runs on the synthesized netlist, while the equivalence of
-  the synthesized and final netlists and the gate-level bench pass. The
-  cause has not been found.
+  the synthesized and final netlists and the gate-level bench pass.
+  Synthesis removed `round_up_q[8]` and `round_down_q[8]`, and the differing
+  bits are the ones that a carry out of bit 8 of the rounding add reaches.
+  `round_down_q[8]` is 0 in every reachable state, but `round_up_q[8]` is set
+  for a block maximum of 32768, so the cause is not settled.
 
 Noted but not open: the fast-corner hold margin is 2 ps, and the DRC deck did
 not check density. `make views` was run once on signoff-3's database after
