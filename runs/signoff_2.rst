@@ -71,8 +71,8 @@ simulation, equivalence and every other check passed. Three failed.
   ``[1]``. The cause is not settled. Synthesis removed ``round_up_q[8]`` and
   ``round_down_q[8]``, and the differing bits are the ones that a carry out
   of bit 8 of the rounding add reaches. ``round_down_q[8]`` is 0 in every
-  reachable state, but ``round_up_q[8]`` is set for a block maximum of
-  32768. The equivalence check of the
+  reachable state. ``round_up_q[8]`` is set at block exponent 9, and the
+  edge case with a -32768 tap (s = 9) passes in the gate-level bench. The equivalence check of the
   synthesized against the final netlist passed, and so did the gate-level
   bench. The same 32 registers differ when the check runs on the
   synthesized netlist alone. Mapping the register arrays word by word ahead

@@ -70,8 +70,10 @@ Open, each listed in `signoff/pending` with its figure:
   the synthesized and final netlists and the gate-level bench pass.
   Synthesis removed `round_up_q[8]` and `round_down_q[8]`, and the differing
   bits are the ones that a carry out of bit 8 of the rounding add reaches.
-  `round_down_q[8]` is 0 in every reachable state, but `round_up_q[8]` is set
-  for a block maximum of 32768, so the cause is not settled.
+  `round_down_q[8]` is 0 in every reachable state. `round_up_q[8]` is set at
+  block exponent 9, and the edge case with a -32768 tap (s = 9) passes in the
+  gate-level bench, so the removed bit looks re-encoded rather than lost, but
+  the cause is not settled.
 
 Noted but not open: the fast-corner hold margin is 2 ps, and the DRC deck did
 not check density. `make views` was run once on signoff-3's database after
