@@ -74,3 +74,10 @@ max    = 512
 [[goal]]
 figure = "bench_check_latency_cycles"
 max    = 400
+
+# Outline fixed at RTL freeze: the L's bounding die of 1713.60 x 1716.12 um,
+# sized for 46% starting utilization over the L
+
+[[goal]]
+figure = "die_area_um2"
+max    = 2940744
