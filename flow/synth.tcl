@@ -30,6 +30,11 @@ hierarchy -check -top $::env(TOP)
 # RTL's word and bit in their names.
 yosys proc
 memory -nowiden -nordff
+
+# The rounding constants stay registers of their own. round_up_q[8] equals
+# round_down_q[7] in every state, and once merged into it the register lost
+# its name, so the rtl check of signoff-3 could not match it.
+setattr -set keep 1 w:round_up_q %ci1 w:round_down_q %ci1 %u c:* %i
 synth -top $::env(TOP) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print

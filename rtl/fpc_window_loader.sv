@@ -86,7 +86,7 @@ module fpc_window_loader (
   logic [3:0]  exponent_next;
   logic [8:0]  round_half;
   logic [8:0]  round_up_q;
-  logic [8:0]  round_down_q;
+  logic [7:0]  round_down_q;              // 2^(s-1) - 1 never exceeds 255
   logic [3:0]  shift_q [STREAMS];
 
   assign maximum_bits = magnitude[0][0] | magnitude[0][1] | magnitude[1][0] | magnitude[1][1];
@@ -139,7 +139,7 @@ module fpc_window_loader (
       exponent     <= exponent_next;
       zero_max     <= maximum_q == 16'd0;
       round_up_q   <= round_half;
-      round_down_q <= (exponent_next == 4'd0) ? 9'd0 : round_half - 9'd1;
+      round_down_q <= (exponent_next == 4'd0) ? 8'd0 : 8'(round_half - 9'd1);
       shift_q[0]   <= exponent_next;
       shift_q[1]   <= exponent_next;
     end
@@ -236,7 +236,7 @@ module fpc_window_loader (
       assign absolute = sample_q[s][c][15] ? 16'(-sample_q[s][c]) : sample_q[s][c];
 
       // (x + 2^(s-1) - [x<0]) >> s equals the magnitude rounded half away from zero
-      assign round_constant = sample_q[s][c][15] ? round_down_q : round_up_q;
+      assign round_constant = sample_q[s][c][15] ? {1'b0, round_down_q} : round_up_q;
 
       always_ff @(posedge clk) begin
         if (tag_q[s][5][1]) begin
