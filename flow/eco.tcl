@@ -8,6 +8,11 @@ load_stage 5_route
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
 # ============================================================================
 # Procedures
 # ============================================================================
@@ -39,24 +44,42 @@ proc placement_snapshot {block} {
     return $snapshot
 }
 
+# Each signal net by its sorted pin list.
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend names [$bterm getName]
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# ============================================================================
+# Margins
+# ============================================================================
+# Fast-corner hold fell by 0.050 ns from the global-route estimate to the
+# routed extraction in signoff-3, and landed at +0.002 ns. The stage now
+# stops only with hold at or above the target below, and repairs with 0.02
+# ns more than the target, which the rerouted repair nets keep.
+set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.03}]
+set hold_margin  [expr {$hold_target + 0.02}]
+set setup_margin 0.02
+set max_rounds   [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+
 # ============================================================================
 # Rounds
 # ============================================================================
-# The stage extracts the routed block and stops once it meets setup at the
-# slow corner, hold at both corners and the electrical limits. Otherwise it
-# repairs, legalizes only the new and resized cells and reroutes. One round
-# is the default: a second round in the same session stops in repair
-# (RSZ-0074, no tree from the global routes), and a full reroute moves the
-# worst slack by up to 0.7 ns, so the margin is made before routing.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-
-# Extraction drops the router's patches from the database in memory, so
-# the stage's database is written before each extraction: the routed one
-# as it came, and the rerouted one right after detailed routing.
-# The copies get the current time, so that make sees the stage as new.
+# A round extracts the stage database in a session of its own, repairs,
+# legalizes only the new and resized cells and reroutes only the nets whose
+# pins changed. The copies get the current time, so that make sees the stage
+# as new.
 file copy -force $build/5_route.odb $build/5_eco.odb
 file copy -force $build/5_route.def $build/5_eco.def
 file mtime $build/5_eco.odb [clock seconds]
@@ -64,9 +87,14 @@ file mtime $build/5_eco.def [clock seconds]
 
 set result [open $reports/eco_result.rpt w]
 puts $result [format "%-26s %s" "threads" [thread_count]]
-set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+puts $result [format "%-26s %.3f ns" "hold target" $hold_target]
+puts $result [format "%-26s %.3f ns" "hold repair margin" $hold_margin]
+
 for {set round 1} {$round <= $max_rounds + 1} {incr round} {
-    extract_corners $build/5_eco
+    set ::env(EXTRACT_STAGE) 5_eco
+    exec openroad -no_init -no_splash -threads [thread_count] -exit \
+        -log $build/logs/eco_extract_$round.log flow/extract.tcl > /dev/null 2>@ stderr
+    read_corner_spefs $build/5_eco
     write_timing_summary $reports/eco_round_$round.rpt
 
     set setup_wns  [expr {1e9 * [sta::worst_slack_scene slow max]}]
@@ -76,25 +104,25 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     puts $result [format "round %d: setup wns %.3f ns, hold wns %.3f ns, slew %d, cap %d" \
         $round $setup_wns $hold_wns $slew_count $cap_count]
     flush $result
-    if {$setup_wns >= 0.0 && $hold_wns >= 0.0 && $slew_count == 0 && $cap_count == 0} break
+    if {$setup_wns >= 0.0 && $hold_wns >= $hold_target && $slew_count == 0 && $cap_count == 0} break
     if {$round > $max_rounds} break
 
     # Repair
-    set before [placement_snapshot $block]
+    # Rebuffer chains stay: removing buffers merges routed nets, which the
+    # incremental global router cannot do on a routed block (GRT-0703).
+    set cells_before [placement_snapshot $block]
+    set pins_before  [net_pins $block]
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.02 -repair_tns 100
-    if {[remove_rebuffer_chains $reports/eco_rebuffer_chains_$round.rpt] > 0} {
-        repair_timing -setup -setup_margin 0.02 -skip_buffering -repair_tns 100
-    }
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
 
     # Only new and resized cells may move.
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name]} continue
-        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        if {![dict exists $cells_before $name]} continue
+        if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
         if {[$inst getPlacementStatus] ne "PLACED"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -106,27 +134,45 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     global_connect
     check_placement -verbose
 
-    set after [placement_snapshot $block]
-    set changed_cells 0
+    set changed_cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-        incr changed_cells
+        if {[dict exists $cells_before $name]
+            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        lappend changed_cells $inst
+    }
+    if {[llength $changed_cells] == 0} {
+        puts $result "round $round: repair changed no cell"
+        break
     }
 
     # Reroute
-    # Every signal and clock wire goes, and the router starts again from the
-    # guides. A database read back from disk has lost the router's patches,
-    # so keeping the untouched wires left 348,000 violations (min area and
-    # shorts) in the first iteration, which did not fall in the next one.
+    # A net is rerouted when its pin list changed or one of its cells was
+    # added, resized or moved. Every other wire stays as routed.
+    set touched {}
+    set pins_after [net_pins $block]
+    dict for {name pins} $pins_after {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set touched $name 1
+        }
+    }
+    foreach inst $changed_cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
     set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
-            incr rerouted
         }
+        incr rerouted
     }
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
     set drc_count [routed_violations $reports/eco_drc.rpt]
@@ -143,7 +189,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
         set antenna_nets [antenna_net_count $reports/eco_antenna_${round}_$antenna_rounds.rpt]
     }
     puts $result [format "round %d: %d changed or new cells, %d nets rerouted, %d router violations, %d antenna nets" \
-        $round $changed_cells $rerouted $drc_count $antenna_nets]
+        $round [llength $changed_cells] $rerouted $drc_count $antenna_nets]
     flush $result
     save_stage 5_eco
     write_def $build/5_eco.def

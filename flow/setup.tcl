@@ -131,6 +131,11 @@ proc rebuffer_single_load {inst} {
 # times 1.12 and the fast corner times 0.88. The cut layers get the via
 # resistances of the technology LEF explicitly.
 proc extract_corners {prefix} {
+    write_corner_spefs $prefix
+    read_corner_spefs $prefix
+}
+
+proc write_corner_spefs {prefix} {
     set tech [ord::get_db_tech]
     foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
         [$tech findLayer $layer] setResistance $ohms
@@ -144,6 +149,9 @@ proc extract_corners {prefix} {
         adjust_rc -cc_factor $factor -gndc_factor $factor
         write_spef ${prefix}_$corner.spef
     }
+}
+
+proc read_corner_spefs {prefix} {
     foreach corner {slow fast} {
         read_spef -corner $corner ${prefix}_$corner.spef
     }
