@@ -65,12 +65,14 @@ write_timing_summary $reports/grt_summary.rpt
 # Repair on global routes
 # ============================================================================
 # Global-route parasitics read about 0.25 ns worse than the routed block's
-# extraction, so setup is repaired here to zero and hold with a small
-# margin, and only the changed nets are routed again.
+# extraction for setup, so setup is repaired here to zero. Fast-corner hold
+# went the other way in signoff-3, from +0.051 ns here to +0.000 ns after
+# extraction, so hold is repaired with 0.10 ns to keep about 0.05 ns at
+# sign-off. Only the changed nets are routed again.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin 0.10
 detailed_placement
 check_placement -verbose
 global_connect
