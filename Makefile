@@ -33,7 +33,7 @@ STAGE     = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(OPENROAD) -log $(BUILD)
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place cts route eco finish views signoff ci-flow check-floorplan check-floorplan-bad clean-flow
+.PHONY: synth floorplan place cts route eco finish views pin-order signoff ci-flow check-floorplan check-floorplan-bad check-views check-liberty clean-flow
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(BUILD)/2_5_pdn.odb
@@ -82,11 +82,36 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/5_eco.odb $(call hashed,fl
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/6_final.def -rd out=runs/fpc_final.png \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
-# Hand-off views: abstract LEF, Liberty at the slow and fast corners (each
-# in a session of its own), netlist, SDC, SPEF and GDS in $(BUILD)/views.
-views: $(BUILD)/6_final.odb $(call hashed,flow/views.tcl)
+# Hand-off views in $(BUILD)/views: abstract LEF, Liberty at three corners
+# and SDC by mode (each in a session of its own), netlist, GDS and the SPEF
+# of the sign-off extraction, which `signoff run` writes beforehand.
+PARASITICS   ?= $(dir $(BUILD))signoff/$(TOP)/parasitics
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+export PARASITICS
+
+views: $(BUILD)/6_final.odb $(call hashed,flow/views.tcl scripts/fix_lef.py)
+	for corner in $(VIEW_CORNERS); do \
+	    test -f $(PARASITICS)/$$corner.spef || \
+	    { echo "views: no sign-off extraction $(PARASITICS)/$$corner.spef, run signoff run first"; exit 1; }; \
+	done
+	rm -rf $(BUILD)/views
+	mkdir -p $(BUILD)/views $(BUILD)/logs
 	VIEW_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/views_slow.log flow/views.tcl
+	VIEW_CORNER=typ  $(OPENROAD) -log $(BUILD)/logs/views_typ.log flow/views.tcl
 	VIEW_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/views_fast.log flow/views.tcl
+	VIEW_MODE=func   $(OPENROAD) -log $(BUILD)/logs/views_func.log flow/views.tcl
+	VIEW_MODE=shift  $(OPENROAD) -log $(BUILD)/logs/views_shift.log flow/views.tcl
+	python3 scripts/fix_lef.py $(BUILD)/6_final_abstract.lef $(BUILD)/6_final.def $(BUILD)/views/$(TOP).lef
+	cp $(BUILD)/6_final.v $(BUILD)/views/$(TOP).v
+	cp $(BUILD)/6_final.gds $(BUILD)/views/$(TOP).gds
+	for corner in $(VIEW_CORNERS); do cp $(PARASITICS)/$$corner.spef $(BUILD)/views/$(TOP)_$$corner.spef; done
+	python3 scripts/check_lef.py --lef $(BUILD)/views/$(TOP).lef --netlist $(BUILD)/views/$(TOP).v
+
+# Pin order table of the integration notes, from the final database. RUN
+# names the run in the table's note.
+pin-order: $(BUILD)/6_final.odb
+	test -n "$(RUN)" || { echo "pin-order: name the run, e.g. RUN=signoff-4"; exit 1; }
+	$(OPENROAD) -python scripts/pin_order.py --odb $(BUILD)/6_final.odb --run "$(RUN)" --doc doc/integration.rst
 
 # ============================================================================
 # Checks
@@ -112,16 +137,58 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	grep -q "scan flops in no chain" $(BUILD)/floorplan_bad/check.log
 	echo "check_floorplan rejects the faulty floorplan"
 
+# The abstract must leave the notch and TopMetal2 to the chip, and the
+# checker must reject an abstract with known faults.
+check-views:
+	python3 scripts/check_lef.py --lef $(BUILD)/views/$(TOP).lef --netlist $(BUILD)/views/$(TOP).v
+	mkdir -p $(BUILD)/lef_bad
+	python3 tests/cases/lef_bad/mutate.py $(BUILD)/views/$(TOP).lef $(BUILD)/lef_bad/$(TOP).lef
+	if python3 scripts/check_lef.py --lef $(BUILD)/lef_bad/$(TOP).lef --netlist $(BUILD)/views/$(TOP).v \
+	    > $(BUILD)/lef_bad/check.log; then \
+	    echo "check_lef passed a faulty abstract"; exit 1; fi
+	grep -q "OBS on Metal3 at .* reaches into the notch" $(BUILD)/lef_bad/check.log
+	grep -q "pin VSS has a TopMetal1 shape in the notch" $(BUILD)/lef_bad/check.log
+	grep -q "OBS has a shape on TopMetal2" $(BUILD)/lef_bad/check.log
+	grep -q "pin sts_valid lies on the west edge, not the notch west edge" $(BUILD)/lef_bad/check.log
+	grep -q "port vrd_ready of the netlist has no pin in the abstract" $(BUILD)/lef_bad/check.log
+	grep -q "unparsed: POLYGON" $(BUILD)/lef_bad/check.log
+	echo "check_lef rejects the faulty abstract"
+
+# Read-back of the Liberty views in a one-instance top against the flat
+# block with sign-off's extraction, at slow for setup and fast for hold. It
+# must also reject a view whose vrd_data[51] clock-to-output arc is 100 ps late.
+check-liberty: export LIBERTY_VIEWS   ?= $(BUILD)/views
+check-liberty: export LIBERTY_NETLIST ?= $(BUILD)/6_final.v
+check-liberty: export LIBERTY_SPEF    ?= $(dir $(BUILD))signoff/$(TOP)/parasitics
+check-liberty: export LIBERTY_REPORTS ?= $(BUILD)/reports
+check-liberty:
+	mkdir -p $(BUILD)/logs $(BUILD)/liberty_bad
+	LIBERTY_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/check_liberty_slow.log scripts/check_liberty.tcl
+	LIBERTY_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/check_liberty_fast.log scripts/check_liberty.tcl
+	tclsh tests/cases/liberty_bad/mutate.tcl $(LIBERTY_VIEWS)/$(TOP)_slow_1p08V_125C.lib \
+	    $(BUILD)/liberty_bad/$(TOP)_slow_1p08V_125C.lib 'vrd_data[51]' 0.1
+	if LIBERTY_CORNER=slow LIBERTY_VIEWS=$(BUILD)/liberty_bad LIBERTY_REPORTS=$(BUILD)/liberty_bad \
+	    $(OPENROAD) scripts/check_liberty.tcl > $(BUILD)/liberty_bad/check.log; then \
+	    echo "check_liberty passed a faulty view"; exit 1; fi
+	grep -q "by more than 25 ps on core_clk register to port" $(BUILD)/liberty_bad/check.log
+	echo "check_liberty rejects the faulty view"
+
 # ============================================================================
 # Sign-off
 # ============================================================================
-# The sign-off configuration reads build/fpc. Every check runs, and the
-# target fails at the end if any of them failed. SIGNOFF_ARGS=--record
-# renews runs/signoff.csv after a change that moves the main figures.
+# The sign-off configuration reads build/fpc. Every check runs, then the
+# views are written from sign-off's extraction and checked, and the target
+# fails at the end if any of them failed. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv after a change that moves the main figures. RUN names the
+# run in the generated pin-order table.
+RUN ?= make signoff at $(shell git rev-parse --short HEAD 2>/dev/null)
 signoff: $(BUILD)/6_final.gds
 	test "$(BUILD)" = "build/$(TOP)" || { echo "signoff reads build/$(TOP), not $(BUILD)"; exit 1; }
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) views || status=1; \
+	$(MAKE) check-views || status=1; \
+	$(MAKE) pin-order RUN="$(RUN)" || status=1; \
 	$(OPENROAD) -python scripts/check_floorplan.py --floorplan $(BUILD)/2_5_pdn.odb \
 	    --global-placement $(BUILD)/3_1_gpl.odb --placed $(BUILD)/3_place.odb || status=1; \
 	python3 scripts/check_gating.py $(SYNTH_DIR)/$(TOP).v --min-width 8 || status=1; \

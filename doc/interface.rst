@@ -265,3 +265,49 @@ clock gate is open and the eight chains shift from ``scan_in`` to
 25 MHz, in phase. The SRAMs are not in the chains. A capture pulse must pulse
 only one of ``core_clk`` and ``pclk``, because paths between the two domains
 are not timed for a common capture edge.
+
+9. Pin placement
+================
+
+The block is an L-shaped hard macro, its bounding box less the north-east
+quarter. That quarter, the notch, is left to the chip, which places the STS
+accumulator there. The edges that carry pins are listed below, in um from the
+lower-left corner of the bounding box.
+
+============  =====  ==========  =====================
+Edge          Faces  Line        Extent
+============  =====  ==========  =====================
+south         south  y = 0       x = 0 to 1713.60
+west          west   x = 0       y = 0 to 1716.12
+notch west    east   x = 866.88  y = 869.40 to 1716.12
+notch south   north  y = 869.40  x = 866.88 to 1713.60
+============  =====  ==========  =====================
+
+The pins of each port group lie on one edge and one layer, as listed below.
+Each signal pin is 0.2 um wide and reaches 1 um into the block from its edge.
+The order of the pins along each edge is given in the integration notes
+(section 5).
+
+=====================  ===========  =========  ==============================================
+Group                  Edge         Layer      Ports
+=====================  ===========  =========  ==============================================
+Ipatov stream          west         Metal3     ``ipt_valid``, ``ipt_ready``, ``ipt_last``,
+                                               ``ipt_fp_index``, ``ipt_data``
+STS data               notch south  Metal2     ``sts_data``
+STS control            notch west   Metal3     ``sts_valid``, ``sts_ready``, ``sts_last``,
+                                               ``sts_fp_index``
+Verdict                south        Metal2     ``vrd_valid``, ``vrd_ready``, ``vrd_data``
+Clock, reset and test  south        Metal2     ``core_clk``, ``core_rst_n``, ``test_mode``,
+                                               ``scan_en``, ``scan_in``, ``scan_out``
+APB                    south        Metal2     ``pclk``, ``presetn``, ``apb_psel``,
+                                               ``apb_penable``, ``apb_pwrite``, ``apb_paddr``,
+                                               ``apb_pwdata``, ``apb_prdata``, ``apb_pready``,
+                                               ``apb_pslverr``
+Supply                 straps       TopMetal1  ``VDD``, ``VSS``
+=====================  ===========  =========  ==============================================
+
+On the south edge the verdict pins lie furthest west, then the clock, reset
+and test pins, then the APB pins. The supply pins are the vertical TopMetal1
+straps of the power grid, which run over the whole L and stop at the notch.
+The abstract has no pin and no obstruction in the notch on any layer, and no
+shape at all on TopMetal2, which is free for the chip over the whole block.

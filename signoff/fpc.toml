@@ -104,3 +104,61 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+# The views exist only once make signoff has written them after the first
+# signoff run, so their faults are planted at a release.
+
+# Floorplan: STS macro turned, STS pin moved, one chain cut
+[[fault]]
+name    = "floorplan_placed_faults"
+build   = "env PLACED_ODB=build/fpc/3_place.odb BAD_ODB=build/fpc/3_place.odb openroad -no_init -no_splash -exit tests/cases/floorplan_bad/mutate.tcl"
+command = "openroad -no_init -no_splash -threads 2 -exit -python scripts/check_floorplan.py --floorplan build/fpc/2_5_pdn.odb --global-placement build/fpc/3_1_gpl.odb --placed build/fpc/3_place.odb"
+says    = "FAIL u_sts_ram1/u_macro is R0, not MX"
+needs   = ["build/fpc/2_5_pdn.odb", "build/fpc/3_1_gpl.odb", "build/fpc/3_place.odb"]
+
+# Clock gating: skid registers of the STS input moved off their gate
+[[fault]]
+name    = "gating_bypassed_gate"
+build   = "python3 tests/cases/gating_bad/mutate.py --netlist build/fpc/synth/fpc.v --out build/fpc/synth/fpc.v"
+command = "python3 scripts/check_gating.py build/fpc/synth/fpc.v --min-width 8"
+says    = "ungated hold registers, at most 0 allowed"
+needs   = ["build/fpc/synth/fpc.v"]
+
+# Four-state: verdict valid register without reset
+[[fault]]
+name    = "xcheck_unreset_valid"
+build   = "python3 tests/cases/xcheck_bad/mutate.py --netlist build/fpc/6_final.v --out build/fpc/6_final.v"
+command = "scripts/run_xcheck.sh build/fpc/6_final.v"
+says    = "vrd_valid=x"
+needs   = ["build/fpc/6_final.v"]
+
+# Clock measurement: high-resistance clock pin of one SRAM, so only the
+# macro sink is late
+[[fault]]
+name    = "clock_resistive_macro_pin"
+build   = "python3 tests/cases/clock_bad/mutate.py build/fpc/6_final_slow.spef build/fpc/6_final_fast.spef"
+command = "openroad -python -no_splash -exit scripts/measure_clock.py --odb build/fpc/6_final.odb --spef 'build/fpc/6_final_{corner}.spef'"
+says    = "MEASURE FAIL core_skew_slow_ns"
+needs   = ["build/fpc/6_final.odb", "build/fpc/6_final_slow.spef", "build/fpc/6_final_fast.spef"]
+release = true
+
+# Scan shift: one stage of chain 6 with its scan enable tied low
+[[fault]]
+name    = "scan_enable_held_low"
+build   = "env GOOD_ODB=build/fpc/6_final.odb BAD_ODB=build/fpc/6_final.odb openroad -no_init -no_splash -exit tests/cases/scan_bad/mutate.tcl"
+command = "env SCAN_OUT=build/fpc/scan-final SCAN_THREADS=2 scripts/run_scan_shift.sh build/fpc/6_final.odb"
+says    = "SCAN FAIL seed 1: chain 6:"
+needs   = ["build/fpc/6_final.odb"]
+release = true
+
+# Abstract: obstruction, pin and TopMetal2 shapes over the notch
+[[fault]]
+name    = "abstract_over_notch"
+build   = "python3 tests/cases/lef_bad/mutate.py build/fpc/views/fpc.lef build/fpc/views/fpc.lef"
+command = "python3 scripts/check_lef.py --lef build/fpc/views/fpc.lef --netlist build/fpc/views/fpc.v"
+says    = "reaches into the notch"
+needs   = ["build/fpc/views/fpc.lef", "build/fpc/views/fpc.v"]
+release = true
