@@ -163,15 +163,19 @@ check-liberty: export LIBERTY_SPEF    ?= $(dir $(BUILD))signoff/$(TOP)/parasitic
 check-liberty: export LIBERTY_REPORTS ?= $(BUILD)/reports
 check-liberty:
 	mkdir -p $(BUILD)/logs $(BUILD)/liberty_bad
-	LIBERTY_CORNER=slow $(OPENROAD) -log $(BUILD)/logs/check_liberty_slow.log scripts/check_liberty.tcl
-	LIBERTY_CORNER=fast $(OPENROAD) -log $(BUILD)/logs/check_liberty_fast.log scripts/check_liberty.tcl
+	status=0; \
+	for corner in slow fast; do \
+	    LIBERTY_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/check_liberty_$$corner.log \
+	        scripts/check_liberty.tcl || status=1; \
+	done; \
 	tclsh tests/cases/liberty_bad/mutate.tcl $(LIBERTY_VIEWS)/$(TOP)_slow_1p08V_125C.lib \
-	    $(BUILD)/liberty_bad/$(TOP)_slow_1p08V_125C.lib 'vrd_data[51]' 0.1
+	    $(BUILD)/liberty_bad/$(TOP)_slow_1p08V_125C.lib 'vrd_data[51]' 0.1 || exit 1; \
 	if LIBERTY_CORNER=slow LIBERTY_VIEWS=$(BUILD)/liberty_bad LIBERTY_REPORTS=$(BUILD)/liberty_bad \
 	    $(OPENROAD) scripts/check_liberty.tcl > $(BUILD)/liberty_bad/check.log; then \
-	    echo "check_liberty passed a faulty view"; exit 1; fi
-	grep -q "by more than 25 ps on core_clk register to port" $(BUILD)/liberty_bad/check.log
-	echo "check_liberty rejects the faulty view"
+	    echo "check_liberty passed a faulty view"; exit 1; fi; \
+	grep -q "by more than 25 ps on .*core_clk register to port" $(BUILD)/liberty_bad/check.log || exit 1; \
+	echo "check_liberty rejects the faulty view"; \
+	exit $$status
 
 # ============================================================================
 # Sign-off
@@ -188,6 +192,7 @@ signoff: $(BUILD)/6_final.gds
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) check-liberty || status=1; \
 	$(MAKE) pin-order RUN="$(RUN)" || status=1; \
 	$(OPENROAD) -python scripts/check_floorplan.py --floorplan $(BUILD)/2_5_pdn.odb \
 	    --global-placement $(BUILD)/3_1_gpl.odb --placed $(BUILD)/3_place.odb || status=1; \
