@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# measure_clock.py  Core clock skew and hold-cell share
+# measure_clock.py  Clock skew, insertion delay and hold-cell share
 # ----------------------------------------------------------------------------
 # Run as: openroad -python scripts/measure_clock.py --odb build/fpc/4_cts.odb
 import argparse
@@ -106,6 +106,9 @@ def corner_arrivals(args):
         foreach pin $sinks {
             lappend lines "SINK [get_full_name $pin] [get_property $pin arrival_max_rise]"
         }
+        foreach pin [all_registers -clock pclk -clock_pins] {
+            lappend lines "PCLK [get_full_name $pin] [get_property $pin arrival_max_rise]"
+        }
         join $lines \\n"""))
 
 
@@ -118,6 +121,7 @@ def measure(args):
     if not os.path.isfile(args.odb):
         raise MeasureError(f"missing input {args.odb}")
     results = {}
+    latency = {}
     for corner in ("slow", "fast"):
         command = ["openroad", "-python", "-no_splash", "-exit", os.path.abspath(__file__),
                    "--corner", corner, "--odb", args.odb, "--sdc", args.sdc]
@@ -128,18 +132,23 @@ def measure(args):
             sys.stderr.write(run.stdout[-2000:] + run.stderr[-2000:])
             raise MeasureError(f"{corner} corner session failed")
         arrivals = {}
+        pclk_arrivals = {}
         for line in run.stdout.splitlines():
-            if not line.startswith("SINK "):
+            if not line.startswith(("SINK ", "PCLK ")):
                 continue
             fields = line.split()
             if len(fields) != 3:
                 raise MeasureError(f"cannot parse: {line}")
+            target = arrivals if fields[0] == "SINK" else pclk_arrivals
             try:
-                arrivals[fields[1]] = float(fields[2])
+                target[fields[1]] = float(fields[2])
             except ValueError:
                 raise MeasureError(f"no arrival at {fields[1]}: {fields[2]}")
-        if not arrivals:
+        if not arrivals or not pclk_arrivals:
             raise MeasureError(f"{corner} corner gave no sink arrivals")
+        for clock, found in ((CLOCK, arrivals), ("pclk", pclk_arrivals)):
+            values = sorted(found.values())
+            latency[corner, clock] = (values[0], sum(values) / len(values), values[-1])
         if max(arrivals.values()) <= 0.0:
             raise MeasureError(f"{corner} corner: all arrivals are zero, no propagated tree")
         latest = max(arrivals, key=arrivals.get)
@@ -171,6 +180,11 @@ def measure(args):
         skew, latest, earliest, count = results[corner]
         print(f"# {corner}: {count} sinks, latest {latest}, earliest {earliest}")
         print(f"FIGURE core_skew_{corner}_ns {skew:.3f}")
+    # Insertion delay from the clock port, with the port's driving cell
+    for corner in ("slow", "fast"):
+        for clock in (CLOCK, "pclk"):
+            least, mean, most = latency[corner, clock]
+            print(f"FIGURE {clock}_latency_{corner}_ns {mean:.3f}  (min {least:.3f}, max {most:.3f})")
     print(f"# {hold_count} hold cells, {hold_area:.1f} of {cell_area:.1f} um2")
     print(f"FIGURE hold_cell_share_pct {share:.2f}")
 
