@@ -131,3 +131,44 @@ R2-6    Unit bench ``tb_cdc``                          CI (unit_infra)          
 
 The engine smoke bench at LANES 7 to 10 is not part of CI. It was run by
 hand on commit ``34e8f1e`` and passed at every lane count.
+
+5. Surviving mutants
+====================
+
+The mutants check of ``signoff run`` catches 28 of 30 mutants in its full
+draw and 18 of 20 in its control draw (run ``signoff-3``, with the same
+survivors in a bench run on ``02a7d8f``). The four survivors below were analysed against the RTL and
+the interface specification. No bench written from the specification can
+tell any of them from the design, so no test was added, and each stays
+listed here with its reason. The analysis used exhaustive searches of the
+reachable states of the logic involved and, for the first row, a directed
+bench on a hand-edited copy of the RTL. Neither is part of the repository.
+
+======  ========================================  ==================================================
+Number  Mutant                                    Reason it survives
+======  ========================================  ==================================================
+15      ``u_cdc.u_config_request_sync.stage1_q``  Not equivalent. After a core reset released while a
+        loses its reset                           configuration copy is in flight, the copy lands one
+                                                  core_clk cycle earlier, or the same set is loaded
+                                                  again. The interface specification allows either
+                                                  committed set for the first check after such a
+                                                  reset and gives no cycle count for the crossing,
+                                                  so a bench from the specification accepts both.
+19      ``overflow_next`` of ``u_ipt_in`` with    Equivalent. Inside a frame the mutated
+        ``in_frame_q & overflow_q`` inverted      ``overflow_q`` equals bit 0 of the beat count, and
+                                                  the frame-length error is the same in every
+                                                  reachable state (515 states searched from reset).
+                                                  ``overflow_q`` is redundant in the design, since
+                                                  the count saturates at 256.
+105     ``penable_q`` stuck at 1 in               Equivalent for an APB3 master. It differs only when
+        ``skip_q & penable_q`` of ``u_apb``       a setup phase lasts more than one cycle, which APB3
+                                                  does not allow and the interface does not define.
+107     ``u_seq.pair_release`` loses its reset    Equivalent under the reset rules. Every register
+                                                  that reads it is held in reset until its first
+                                                  load of 0. It differs only for a core reset pulse
+                                                  with no core_clk edge, which the interface forbids.
+======  ========================================  ==================================================
+
+The edge suite has frames of 200 and 300 beats as its only wrong lengths. Frames
+of 1, 255, 257 and 511 beats are natural boundary cases that it lacks; none of
+the survivors above would be caught by them.

@@ -84,7 +84,7 @@ beat and writes it as the first beat of the next frame once the bank frees.
 Ipatov frame k pairs with STS frame k, in arrival order. The interface carries
 no frame tag. A check starts when both frames of the oldest pair are
 complete, the engine is idle, and the core holds a valid configuration
-(section 5).
+(section 8).
 
 2.3 Check timing
 ----------------
@@ -286,7 +286,7 @@ notch south   north  y = 869.40  x = 866.88 to 1713.60
 The pins of each port group lie on one edge and one layer, as listed below.
 Each signal pin is 0.2 um wide and reaches 1 um into the block from its edge.
 The order of the pins along each edge is given in the integration notes
-(section 5).
+(section 8).
 
 =====================  ===========  =========  ==============================================
 Group                  Edge         Layer      Ports
