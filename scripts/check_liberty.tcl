@@ -18,7 +18,8 @@ set corner     [setting LIBERTY_CORNER]
 set report_dir [setting LIBERTY_REPORTS]
 set side       [setting LIBERTY_SIDE compare]
 
-# A view may move the worst slack of a class by 25 ps. That leaves room for
+# A view may move the worst slack of a class, and the slack of any one port,
+# by 25 ps. That leaves room for
 # what write_timing_model leaves out, the slew of the specified driver at the
 # data inputs and the latest clock-to-output path taken for hold too, while
 # an arc off by 1% of a 3 ns clock-to-output delay fails.
@@ -354,9 +355,11 @@ proc compare {} {
     set model [dict get [read_slacks $results.model.txt] slacks]
     set arrivals [dict get [read_slacks $results.flat.txt] arrivals]
 
-    # The worst slack of each class is judged. The largest difference of any
-    # one port is reported beside it, and a port with a path on one side only
-    # fails.
+    # The worst slack of each class and the slack of every port are judged.
+    # The port with the largest difference is reported, and a port with a
+    # path on one side only fails. Judged on the worst slack alone, a view
+    # with one arc 100 ps late passed on signoff-4, whose worst path is
+    # another port's.
     set names {input "port to register" output "register to port"}
     set rows {}
     set misses {}
@@ -385,7 +388,7 @@ proc compare {} {
                 }
             }
             set verdict pass
-            if {abs($difference) > $tolerance} {
+            if {abs($difference) > $tolerance || abs($port_difference) > $tolerance} {
                 set verdict fail
                 lappend misses "$clock [dict get $names $class]"
             }
