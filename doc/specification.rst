@@ -510,6 +510,29 @@ Inside corner of the die                  (866.88, 869.40) um
 The outline is fixed at RTL freeze (section 6). The floorplan stage keeps it
 and stops if a netlist moves the utilization by more than two points.
 
+5.2 Measured size
+-----------------
+
+The block was planned at about 32,000 placed cells. At ``LANES = 6`` it is
+about twice that, because every flip-flop of the kit carries a reset pin and
+takes a tie cell where the RTL has none, scan replaces every flip-flop, and
+the clock trees, port buffers, hold delay cells and repair buffers add to the
+synthesized netlist. The table below gives the size measured by ``signoff
+run`` in run ``signoff-4``.
+
+========================================  ==================
+Quantity                                  Value
+========================================  ==================
+Synthesized cells                         46,951
+Synthesized logic cells, buffers and      44,761
+ties aside
+Registers                                 7,036
+Placed cells, fill aside                  60,261
+Standard-cell area, placed                984,671 um2
+Macro area, four SRAMs                    197,954 um2
+Utilization of the L core, placed         55.0%
+========================================  ==================
+
 6. RTL freeze
 =============
 

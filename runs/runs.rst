@@ -38,6 +38,10 @@ signoff-3    aa774d8   clock tree    +0.230    0.00      0.080     n/a       n/a
 signoff-3    aa774d8   global route  -0.325    n/a       0.051     0         n/a    n/a          after repair on global routes
 signoff-3    aa774d8   detail route  +0.165    0.00      0.000     0         0      n/a          corner-scaled extraction
 signoff-3    aa774d8   sign-off      +0.165    0.00      0.002     0         0      976,713      only rtl fails
+signoff-4    02a7d8f   clock tree    +0.389    0.00      0.080     n/a       n/a    975,563      cells only; clean clone
+signoff-4    02a7d8f   global route  -0.208    -2.16     0.044     0         n/a    n/a          after repair on global routes
+signoff-4    02a7d8f   detail route  +0.315    0.00      0.032     0         0      n/a          corner-scaled extraction
+signoff-4    02a7d8f   sign-off      +0.315    0.00      0.034     0         0      984,671      SIGNOFF PASS
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Run ``route-1`` is the first pass of the back-end stages on a working-tree
@@ -45,7 +49,9 @@ placement from before timing-driven placement and the last RTL pipelining
 (no single commit). Its ECO stage did not converge and was stopped.
 
 Runs ``signoff-2`` and ``signoff-3`` took the fixes of signoff-1; their
-record, with the commits behind each stage, is ``signoff_2.rst``.
+record, with the commits behind each stage, is ``signoff_2.rst``. Run
+``signoff-4`` is the first ``make signoff`` from a clean clone of one commit
+that signed off; its record is ``signoff_4.rst``.
 
 Run ``signoff-1`` is the first run of ``make signoff`` from a clean clone,
 through every stage to GDS and a whole ``signoff run``. Its record, with the

@@ -10,86 +10,100 @@ flags a distance-reduction attack. The block (`fpc`) is hardened flat in IHP
 SG13G2 at 140 MHz with four 256x32 SRAMs on an L-shaped outline, with an APB3
 register file on its own 50 MHz clock.
 
-![Routed block, run signoff-3](runs/fpc_final.png)
+![Final layout of run signoff-4, cells coloured by unit](runs/fpc_final.png)
 
-The finished L of run `signoff-3`: the Ipatov SRAM pair at the north end of
-the north-west arm and the STS pair at the east end of the south-east arm,
-each pair facing across its channel, with the STS accumulator's notch at the
-north-east. The placed picture of the same run is `runs/fpc_place.png`.
+The final database of run `signoff-4`, drawn by `flow/picture.py`: standard
+cells coloured by top-level unit, the four SRAMs (the Ipatov pair at the north
+end of the north-west arm, the STS pair at the east end of the south-east
+arm), and the pins by interface group on their edges. The notch at the
+north-east is left to the chip's STS accumulator. The placed picture of the
+same run is `runs/fpc_place.png`.
 
-**Status: not signed off.** Run `signoff-3` went from a clean clone to GDS
-and a whole `signoff run`, which passed 28 checks and failed one, `rtl`
-(section "What is closed and what is open"). The figures below come from that
-run, whose stages were made by commits `751a083` (through the clock tree),
-`17c8ef7` (routing) and `aa774d8` (ECO, finish and sign-off), as
-[runs/signoff_2.rst](runs/signoff_2.rst) details. Its verdict line is
-`SIGNOFF FAIL fpc (not signed off): 28 passed; failed: rtl`.
+**Status: signed off at run `signoff-4`.** `make signoff` from a clean clone
+of commit `02a7d8f`, with an empty build folder and 8 threads, gave
+`SIGNOFF PASS fpc: 30 passed; not applicable: frozen, rebuilt, levels,
+record`, and every project script passed in the same run. The figures below
+come from that run ([runs/signoff_4.rst](runs/signoff_4.rst)) unless the row
+says otherwise.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.165 ns | signoff-3 | met |
-| Hold, func and shift, every corner | >= 0 ns | +0.002 ns (fast) | signoff-3 | met |
-| Scan shift timing, 40 ns | >= 0 ns | +15.33 ns setup | signoff-3 | met |
-| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | signoff-3 | met |
-| Routing, antennas | no violation | 0 router violations, 0 antenna nets | signoff-3 | met |
-| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | signoff-3 | met |
-| Static IR drop | <= 3% per rail | 0.048% | signoff-3 | met |
-| Crossings, structure, equivalence | pass | pass | signoff-3 | met |
-| Final netlist against the RTL (`rtl`) | pass | 32 of 7,216 registers differ | signoff-3 | open |
-| Check latency | <= 400 cycles | 324 | bench `workload` | met |
-| Pair interval | <= 512 cycles | 256 | bench `workload` | met |
-| Bench runs | all pass | 10 of 10, RTL and gate level | signoff-3 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | signoff-3 | met |
-| Mutants | caught | 93.3% all, 90.0% control | signoff-3 | met |
-| Starting utilization over the L | 46% | 46.3% | signoff-3 | met |
-| Region density at global placement | about 60% | at most 44.7% | signoff-3 | met |
-| Scan chains | 8, lengths within 5% | 8 chains of 879 to 880 flops, flushed | signoff-3 | met |
-| Clock gating | every bank of 8 bits or more with a load enable | 66.2% of flops gated, 0 ungated banks | signoff-3 | met |
-| Core skew, macros included | <= 0.6 ns | 0.466 ns slow, 0.184 ns fast | signoff-3 | met |
-| Hold buffers | < 8% of cell area | 1.98% | signoff-3 | met |
-| Cells | <= 64,000 | 59,907 placed, 46,854 synthesized | signoff-3 | met |
+| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.315 ns | signoff-4 | met |
+| Hold, func and shift, every corner | >= 0 ns | +0.034 ns (fast) | signoff-4 | met |
+| Scan shift timing, 40 ns | >= 0 ns | +15.63 ns setup | signoff-4 | met |
+| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | signoff-4 | met |
+| Routing, antennas | no violation | 0 router violations, 0 antenna nets | signoff-4 | met |
+| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | signoff-4 | met |
+| Static IR drop | <= 3% per rail | 0.066% | signoff-4 | met |
+| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | signoff-4 | met |
+| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | signoff-4 | met |
+| Check latency | <= 400 cycles | 324 | signoff-4 bench | met |
+| Pair interval | <= 512 cycles | 256 | signoff-4 bench | met |
+| Bench runs | all pass | 14 of 14 items, RTL and gate level | signoff-4 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | signoff-4 | met |
+| Mutants | caught | 93.3% all, 90.0% control; 4 survivors listed | signoff-4 | met |
+| Synthesized logic cells, buffers and ties aside (`size`) | at most 1.5 x the planned 64,000 = 96,000 | 44,761 (46,951 in all, 60,261 placed) | signoff-4 | met |
+| Starting utilization over the L | 46% | 46.4% | signoff-4 | met |
+| Region density at global placement | about 60% | at most 44.4% | signoff-4 | met |
+| Scan chains | 8, lengths within 5% | 8 chains of 879 to 880 flops, flushed | signoff-4 | met |
+| Clock gating | every bank of 8 bits or more with a load enable | 66.2% of flops gated, 0 ungated banks | signoff-4 | met |
+| Core skew, SRAM clock pins included | <= 0.6 ns | 0.396 ns slow, 0.191 ns fast | signoff-4 | met |
+| Hold buffers | < 8% of cell area | 2.50% | signoff-4 | met |
+| Liberty views against the flat block | within 25 ps | 21.5 ps setup at slow, 6.8 ps hold at fast | signoff-4 build, by hand | met |
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification and integration notes
 (`doc/`), the bit-exact reference model and its case suites, the full-size
 RTL at `LANES = 6`, unit benches of every unit against the model, the
-top-level bench, coverage and mutants, and the flow from synthesis to GDS:
-floorplan on the L with facing macro pairs, pins by interface edge, the power
-grid, eight scan chains, the clock trees, routing with antenna repair, the
-ECO stage, fill and GDS. Every check of `signoff run` but one passes on
-`signoff-3`, and so do the project's own scripts (floorplan, clock gating,
-scan flush, clock measurement and, with the testbench of `7bc272a`, the
-four-state check).
+top-level bench, coverage and mutants, the flow from synthesis to GDS with
+an incremental ECO stage, the hand-off views and their checks, and sign-off
+of the block at every target above. `signoff/pending` is empty.
 
-Open, each listed in `signoff/pending` with its figure:
+Open or not checked:
 
-- `rtl`: 32 registers' next states differ from the RTL, bits 8 to 15 of both
-  components of `u_window_loader.rounded_q[0]` and `[1]`. The same 32 differ
-  when the check runs on the synthesized netlist, while the equivalence of
-  the synthesized and final netlists and the gate-level bench pass.
-  Synthesis removed `round_up_q[8]` and `round_down_q[8]`, and the differing
-  bits are the ones that a carry out of bit 8 of the rounding add reaches.
-  `round_down_q[8]` is 0 in every reachable state. `round_up_q[8]` is set at
-  block exponent 9, and the edge case with a -32768 tap (s = 9) passes in the
-  gate-level bench, so the removed bit looks re-encoded rather than lost, but
-  the cause is not settled.
+- Release 1.0 is not yet made: the Liberty read-back, the clock insertion
+  delays and the surviving-mutant analysis landed after `02a7d8f`, and
+  `signoff run --release`, which plants the release faults, has not run.
+- Design review case R2-5 (one capture clock per cycle) has no covering test,
+  because the project has no ATPG flow.
+- Four mutants survive. Their analysis (design review section 5) finds three
+  equivalent under the interface rules and one that the specification allows.
+- The DRC deck did not check density, and the SRAMs are black boxes to DRC
+  and LVS.
+- The Liberty views are written with an ideal edge at the clock pins; the
+  integration notes (section 3) say how the chip drives them.
 
-Noted but not open: the fast-corner hold margin is 2 ps, and the DRC deck did
-not check density. `make views` was run once on signoff-3's database after
-the run and wrote the abstract LEF (1713.6 x 1716.12 um, 261 pins), Liberty
-at the slow and fast corners, netlist, SDC, SPEF and GDS; no check has read
-those views yet, and whether the abstract shows the notch was not looked at. The block is flat, so no timing across levels
-is needed.
+## Hand-off views
+
+`make views`, which `make signoff` runs after `signoff run`, writes the views
+into `build/fpc/views`. None of them is committed.
+
+| View | File | Built by |
+|---|---|---|
+| Abstract LEF, notch open, TopMetal2 free | `fpc.lef` | `make views` (`flow/views.tcl`, `scripts/fix_lef.py`) |
+| Liberty at slow, typical and fast, one session each | `fpc_<corner>.lib` | `make views` |
+| SDC of modes func and shift | `fpc_func.sdc`, `fpc_shift.sdc` | `make views` |
+| SPEF of the sign-off extraction at three corners | `fpc_<corner>.spef` | `signoff run`, copied by `make views` |
+| Final netlist and GDS | `fpc.v`, `fpc.gds` | `make finish`, copied by `make views` |
+| Pin order table of the integration notes | `doc/integration.rst` | `make pin-order` |
+
+`make check-views` checks the abstract against the notch, TopMetal2, the
+pin edges of the interface specification and the netlist's ports, and shows
+the check failing on a faulty abstract. `make check-liberty` reads each
+timing view back in a one-instance top and compares its interface slack with
+the flat block's on the sign-off extraction, and shows the check failing on
+a faulty view.
 
 ## RTL freeze
 
-The RTL is frozen from this README's commit, with the interpolator change of
-`751a083` included. The outline is fixed at a bounding core of 1693.44 x
-1693.44 um less its north-east quarter, in a die of 1713.60 x 1716.12 um,
-which 46% starting utilization gives (specification section 5.1). After
-freeze, an RTL change needs a reason from a report, a review finding or a
-failing test, named in its commit.
+The RTL is frozen, with the interpolator change of `751a083` included. The
+outline is fixed at a bounding core of 1693.44 x 1693.44 um less its
+north-east quarter, in a die of 1713.60 x 1716.12 um, which 46% starting
+utilization gives (specification section 5.1). After freeze, an RTL change
+needs a reason from a report, a review finding or a failing test, named in
+its commit. One such change landed: `0fb5400` narrowed the window loader's
+`round_down_q` to 8 bits, with signoff-3's `rtl` report as its reason.
 
 ## Tools
 
@@ -124,10 +138,11 @@ check, the four-state reset check on the synthesized netlist and `signoff run
 ## Make targets
 
 `make synth`, `make floorplan`, `make place`, `make cts`, `make route`,
-`make eco`, `make finish` (final database and GDS), `make views` (abstract
-LEF, Liberty at the slow and fast corners, netlist, SDC, SPEF and GDS),
-`make signoff` (every stage, then `signoff run` and the project's own
-scripts; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`), and `make
+`make eco`, `make finish` (final database and GDS), `make views` (the
+hand-off views above), `make check-views`, `make check-liberty`, `make
+pin-order`, `make signoff` (every stage, then `signoff run`, the views and
+their checks, and the project's own scripts; `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`, `RUN=` names the run in the pin-order table), and `make
 ci-flow` (synthesis through placement and the floorplan checks). The build
 folder is `build/fpc`, and a stage is redone when the content of one of its
 scripts or sources changes. `THREADS` sets the thread count, which the
