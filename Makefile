@@ -159,7 +159,7 @@ check-views:
 # must also reject a view whose vrd_data[51] clock-to-output arc is 100 ps late.
 check-liberty: export LIBERTY_VIEWS   ?= $(BUILD)/views
 check-liberty: export LIBERTY_NETLIST ?= $(BUILD)/6_final.v
-check-liberty: export LIBERTY_SPEF    ?= $(dir $(BUILD))signoff/$(TOP)/parasitics
+check-liberty: export LIBERTY_SPEF    ?= $(BUILD)/views
 check-liberty: export LIBERTY_REPORTS ?= $(BUILD)/reports
 check-liberty:
 	mkdir -p $(BUILD)/logs $(BUILD)/liberty_bad

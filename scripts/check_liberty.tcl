@@ -274,7 +274,7 @@ proc run_flat {} {
     link_design $top
 
     apply_environment
-    read_spef [need_file [setting LIBERTY_SPEF]/$suffix.spef]
+    read_spef [need_file [setting LIBERTY_SPEF]/${::top}_$suffix.spef]
 
     source /opt/signoff/sdc.tcl
     set arrivals {}

@@ -169,5 +169,5 @@ name    = "late_output_arc"
 build   = "tclsh tests/cases/liberty_bad/mutate.tcl build/fpc/views/fpc_slow_1p08V_125C.lib build/fpc/views/fpc_slow_1p08V_125C.lib 'vrd_data[51]' 0.1"
 command = "make check-liberty"
 says    = "by more than 25 ps on core_clk register to port"
-needs   = ["build/fpc/views/fpc_slow_1p08V_125C.lib", "build/fpc/views/fpc_fast_1p32V_m40C.lib", "build/fpc/6_final.v", "build/signoff/fpc/parasitics/slow_1p08V_125C.spef", "build/signoff/fpc/parasitics/fast_1p32V_m40C.spef"]
+needs   = ["build/fpc/views/fpc_slow_1p08V_125C.lib", "build/fpc/views/fpc_fast_1p32V_m40C.lib", "build/fpc/6_final.v", "build/fpc/views/fpc_slow_1p08V_125C.spef", "build/fpc/views/fpc_fast_1p32V_m40C.spef"]
 release = true
