@@ -42,6 +42,9 @@ signoff-4    02a7d8f   clock tree    +0.389    0.00      0.080     n/a       n/a
 signoff-4    02a7d8f   global route  -0.208    -2.16     0.044     0         n/a    n/a          after repair on global routes
 signoff-4    02a7d8f   detail route  +0.315    0.00      0.032     0         0      n/a          corner-scaled extraction
 signoff-4    02a7d8f   sign-off      +0.315    0.00      0.034     0         0      984,671      SIGNOFF PASS
+signoff-6    bac629d   detail route  +0.315    0.00      0.032     0         0      n/a          clean clone; DEF equals signoff-4
+signoff-6    bac629d   sign-off      +0.315    0.00      0.034     0         0      984,671      SIGNOFF PASS, 31 checks
+release-1.0  bac629d   release       +0.315    0.00      0.034     0         0      984,671      --release on signoff-6's build
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Run ``route-1`` is the first pass of the back-end stages on a working-tree
@@ -51,7 +54,10 @@ placement from before timing-driven placement and the last RTL pipelining
 Runs ``signoff-2`` and ``signoff-3`` took the fixes of signoff-1; their
 record, with the commits behind each stage, is ``signoff_2.rst``. Run
 ``signoff-4`` is the first ``make signoff`` from a clean clone of one commit
-that signed off; its record is ``signoff_4.rst``.
+that signed off; its record is ``signoff_4.rst``. Run ``signoff-5`` was
+stopped during sign-off when a release preview found a fault that its
+commit could not plant; the fix went into ``bac629d``. Run ``signoff-6`` and
+the release run of 1.0 are recorded in ``release_1.0.rst``.
 
 Run ``signoff-1`` is the first run of ``make signoff`` from a clean clone,
 through every stage to GDS and a whole ``signoff run``. Its record, with the

@@ -10,46 +10,49 @@ flags a distance-reduction attack. The block (`fpc`) is hardened flat in IHP
 SG13G2 at 140 MHz with four 256x32 SRAMs on an L-shaped outline, with an APB3
 register file on its own 50 MHz clock.
 
-![Final layout of run signoff-4, cells coloured by unit](runs/fpc_final.png)
+![Final layout of release 1.0, cells coloured by unit](runs/fpc_final.png)
 
-The final database of run `signoff-4`, drawn by `flow/picture.py`: standard
-cells coloured by top-level unit, the four SRAMs (the Ipatov pair at the north
-end of the north-west arm, the STS pair at the east end of the south-east
-arm), and the pins by interface group on their edges. The notch at the
-north-east is left to the chip's STS accumulator. The placed picture of the
-same run is `runs/fpc_place.png`.
+The final database of release 1.0 (run `signoff-6`), drawn by
+`flow/picture.py`: standard cells coloured by top-level unit, the four SRAMs
+(the Ipatov pair at the north end of the north-west arm, the STS pair at the
+east end of the south-east arm), and the pins by interface group on their
+edges. The notch at the north-east is left to the chip's STS accumulator. The
+placed picture of the same run is `runs/fpc_place.png`.
 
-**Status: signed off at run `signoff-4`.** `make signoff` from a clean clone
-of commit `02a7d8f`, with an empty build folder and 8 threads, gave
-`SIGNOFF PASS fpc: 30 passed; not applicable: frozen, rebuilt, levels,
-record`, and every project script passed in the same run. The figures below
-come from that run ([runs/signoff_4.rst](runs/signoff_4.rst)) unless the row
-says otherwise.
+**Status: release 1.0, signed off.** `make signoff` from a clean clone of
+commit `bac629d`, with an empty build folder and 8 threads (run
+`signoff-6`), gave `SIGNOFF PASS fpc: 31 passed; not applicable: frozen,
+rebuilt, levels`, built every hand-off view and passed every project script
+and view check. `signoff run signoff/fpc.toml --release` on that build then
+gave `SIGNOFF PASS fpc: 31 passed; not applicable: frozen, rebuilt, levels`. The figures below come from those runs
+([runs/release_1.0.rst](runs/release_1.0.rst)). Run `signoff-4`
+([runs/signoff_4.rst](runs/signoff_4.rst)) made the same layout byte for
+byte from `02a7d8f` and renewed `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.315 ns | signoff-4 | met |
-| Hold, func and shift, every corner | >= 0 ns | +0.034 ns (fast) | signoff-4 | met |
-| Scan shift timing, 40 ns | >= 0 ns | +15.63 ns setup | signoff-4 | met |
-| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | signoff-4 | met |
-| Routing, antennas | no violation | 0 router violations, 0 antenna nets | signoff-4 | met |
-| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | signoff-4 | met |
-| Static IR drop | <= 3% per rail | 0.066% | signoff-4 | met |
-| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | signoff-4 | met |
-| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | signoff-4 | met |
-| Check latency | <= 400 cycles | 324 | signoff-4 bench | met |
-| Pair interval | <= 512 cycles | 256 | signoff-4 bench | met |
-| Bench runs | all pass | 14 of 14 items, RTL and gate level | signoff-4 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | signoff-4 | met |
-| Mutants | caught | 93.3% all, 90.0% control; 4 survivors listed | signoff-4 | met |
-| Synthesized logic cells, buffers and ties aside (`size`) | at most 1.5 x the planned 64,000 = 96,000 | 44,761 (46,951 in all, 60,261 placed) | signoff-4 | met |
-| Starting utilization over the L | 46% | 46.4% | signoff-4 | met |
-| Region density at global placement | about 60% | at most 44.4% | signoff-4 | met |
-| Scan chains | 8, lengths within 5% | 8 chains of 879 to 880 flops, flushed | signoff-4 | met |
-| Clock gating | every bank of 8 bits or more with a load enable | 66.2% of flops gated, 0 ungated banks | signoff-4 | met |
-| Core skew, SRAM clock pins included | <= 0.6 ns | 0.396 ns slow, 0.191 ns fast | signoff-4 | met |
-| Hold buffers | < 8% of cell area | 2.50% | signoff-4 | met |
-| Liberty views against the flat block | within 25 ps | 21.5 ps setup at slow, 6.8 ps hold at fast | signoff-4 build, by hand | met |
+| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.315 ns | signoff-6 | met |
+| Hold, func and shift, every corner | >= 0 ns | +0.034 ns (fast) | signoff-6 | met |
+| Scan shift timing, 40 ns | >= 0 ns | +15.63 ns setup | signoff-6 | met |
+| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | signoff-6 | met |
+| Routing, antennas | no violation | 0 router violations, 0 antenna nets | signoff-6 | met |
+| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | signoff-6 | met |
+| Static IR drop | <= 3% per rail | 0.066% | signoff-6 | met |
+| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | signoff-6 | met |
+| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | signoff-6 | met |
+| Check latency | <= 400 cycles | 324 | signoff-6 bench | met |
+| Pair interval | <= 512 cycles | 256 | signoff-6 bench | met |
+| Bench runs | all pass | 14 of 14 items, RTL and gate level | signoff-6 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | signoff-6 | met |
+| Mutants | caught | 93.3% all, 90.0% control; 4 survivors listed | signoff-6 | met |
+| Synthesized logic cells, buffers and ties aside (`size`) | at most 1.5 x the planned 64,000 = 96,000 | 44,761 (46,951 in all, 60,261 placed) | signoff-6 | met |
+| Starting utilization over the L | 46% | 46.4% | signoff-6 | met |
+| Region density at global placement | about 60% | at most 44.4% | signoff-6 | met |
+| Scan chains | 8, lengths within 5% | 8 chains of 879 to 880 flops, flushed | signoff-6 | met |
+| Clock gating | every bank of 8 bits or more with a load enable | 66.2% of flops gated, 0 ungated banks | signoff-6 | met |
+| Core skew, SRAM clock pins included | <= 0.6 ns | 0.396 ns slow, 0.191 ns fast | signoff-6 | met |
+| Hold buffers | < 8% of cell area | 2.50% | signoff-6 | met |
+| Liberty views against the flat block | within 25 ps | 21.5 ps setup at slow, 6.8 ps hold at fast | signoff-6 | met |
 
 ## What is closed and what is open
 
@@ -58,13 +61,11 @@ Closed: the specification, interface specification and integration notes
 RTL at `LANES = 6`, unit benches of every unit against the model, the
 top-level bench, coverage and mutants, the flow from synthesis to GDS with
 an incremental ECO stage, the hand-off views and their checks, and sign-off
-of the block at every target above. `signoff/pending` is empty.
+of the block at every target above, released as 1.0. `signoff/pending` is
+empty.
 
 Open or not checked:
 
-- Release 1.0 is not yet made: the Liberty read-back, the clock insertion
-  delays and the surviving-mutant analysis landed after `02a7d8f`, and
-  `signoff run --release`, which plants the release faults, has not run.
 - Design review case R2-5 (one capture clock per cycle) has no covering test,
   because the project has no ATPG flow.
 - Four mutants survive. Their analysis (design review section 5) finds three
@@ -72,7 +73,10 @@ Open or not checked:
 - The DRC deck did not check density, and the SRAMs are black boxes to DRC
   and LVS.
 - The Liberty views are written with an ideal edge at the clock pins; the
-  integration notes (section 3) say how the chip drives them.
+  integration notes (section 3) say how the chip drives them. The typical
+  view is not read back.
+- The abstract carries no antenna values; the integration notes (section 5)
+  give the chip the rule for the block's inputs.
 
 ## Hand-off views
 
