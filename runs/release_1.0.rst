@@ -110,7 +110,7 @@ signoff    1,915 s
 total      62 min
 =========  ==========
 
-The release run took about 22 minutes on 8 threads.
+The release run took about 14 minutes on 8 threads.
 
 5. Not run or not checked
 =========================
