@@ -24,8 +24,10 @@ commit `bac629d`, with an empty build folder and 8 threads (run
 `signoff-6`), gave `SIGNOFF PASS fpc: 31 passed; not applicable: frozen,
 rebuilt, levels`, built every hand-off view and passed every project script
 and view check. `signoff run signoff/fpc.toml --release` on that build then
-gave `SIGNOFF PASS fpc: 31 passed; not applicable: frozen, rebuilt, levels`. The figures below come from those runs
-([runs/release_1.0.rst](runs/release_1.0.rst)). Run `signoff-4`
+gave `SIGNOFF PASS fpc: 31 passed; not applicable: frozen, rebuilt, levels`,
+with all seven faults of the project's checks caught. The figures below come
+from those runs ([runs/release_1.0.rst](runs/release_1.0.rst)). Later
+commits change only records and documents. Run `signoff-4`
 ([runs/signoff_4.rst](runs/signoff_4.rst)) made the same layout byte for
 byte from `02a7d8f` and renewed `runs/signoff.csv`.
 
