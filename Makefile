@@ -33,7 +33,7 @@ STAGE     = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(OPENROAD) -log $(BUILD)
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place cts route eco finish views pin-order signoff ci-flow check-floorplan check-floorplan-bad check-views check-liberty clean-flow
+.PHONY: synth floorplan place cts route eco finish views pin-order power-breakdown signoff ci-flow check-floorplan check-floorplan-bad check-views check-liberty check-power-bad clean-flow
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(BUILD)/2_5_pdn.odb
@@ -113,6 +113,14 @@ pin-order: $(BUILD)/6_final.odb
 	test -n "$(RUN)" || { echo "pin-order: name the run, e.g. RUN=signoff-4"; exit 1; }
 	$(OPENROAD) -python scripts/pin_order.py --odb $(BUILD)/6_final.odb --run "$(RUN)" --doc doc/integration.rst
 
+# Power of a whole sign-off run folder by cell kind and top-level unit. RUN
+# names the folder, e.g. RUN=build/signoff/fpc.
+power-breakdown:
+	test -d "$(RUN)" || { echo "power-breakdown: name a sign-off run folder, e.g. RUN=build/signoff/$(TOP)"; exit 1; }
+	mkdir -p $(BUILD)/reports
+	python3 scripts/power_breakdown.py $(RUN) > $(BUILD)/reports/power_breakdown.txt; \
+	    status=$$?; cat $(BUILD)/reports/power_breakdown.txt; exit $$status
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -177,6 +185,17 @@ check-liberty:
 	echo "check_liberty rejects the faulty view"; \
 	exit $$status
 
+# The power breakdown must reject a copy of the run folder RUN whose power
+# table has a truncated line.
+check-power-bad:
+	test -d "$(RUN)" || { echo "check-power-bad: name a sign-off run folder, e.g. RUN=build/signoff/$(TOP)"; exit 1; }
+	rm -rf $(BUILD)/power_bad
+	python3 tests/cases/power_bad/mutate.py $(RUN) $(BUILD)/power_bad
+	if python3 scripts/power_breakdown.py $(BUILD)/power_bad > $(BUILD)/power_bad/check.log; then \
+	    echo "power_breakdown passed a faulty run folder"; exit 1; fi
+	grep -q "^POWER FAIL instances.tsv line [0-9]*: unparsed" $(BUILD)/power_bad/check.log
+	echo "power_breakdown rejects the faulty run folder"
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -190,6 +209,7 @@ signoff: $(BUILD)/6_final.gds
 	test "$(BUILD)" = "build/$(TOP)" || { echo "signoff reads build/$(TOP), not $(BUILD)"; exit 1; }
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) power-breakdown RUN=build/signoff/$(TOP) || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) check-liberty || status=1; \
