@@ -82,7 +82,7 @@ Static IR drop is held to 3% on each rail for the chip. The block's share is
 set at 1%, leaving 2% to the chip's TopMetal2 grid and bumps. The block's own
 drop, measured by sign-off with every TopMetal1 strap as a source, was
 0.066% (0.79 mV) on the worse rail in run ``signoff-4``, at a total power of
-60.0 mW at the slow corner.
+60.0 mW at the typical corner (1.20 V, 25 C) on the sign-off workload.
 
 5. Antennas
 ===========

@@ -47,6 +47,10 @@ Coverage, lines and branches          99.7%, 98.2%
 Mutants caught, all and control       93.3%, 90.0%
 ====================================  ======================================
 
+Correction (2026-12-24): the power figure is at the typical corner (1.20 V,
+25 C) on the sign-off workload, not at the slow corner, as the power script
+in signoff-6's run folder shows. The figure is unchanged.
+
 The project's scripts in ``make signoff`` gave the results below.
 
 =========================================  ======================================

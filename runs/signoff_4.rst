@@ -75,6 +75,10 @@ Coverage, lines and branches          99.7%, 98.2%          99.7%, 98.2%
 Mutants caught, all and control       93.3%, 90.0%          93.3%, 90.0%
 ====================================  ====================  ====================
 
+Correction (2026-12-24): the power figures are those of sign-off's power
+check, which runs at the typical corner (1.20 V, 25 C) on the sign-off
+workload, not at the slow corner. The figures are unchanged.
+
 The project's own scripts ran in the same ``make signoff`` and passed.
 
 =========================================  ======================================
