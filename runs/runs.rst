@@ -69,4 +69,5 @@ The records of the runs that decided something are in this folder:
 ``synthesis_lanes.rst`` (LANES), ``placement_repair.rst`` (setup repair at
 placement), ``multiplier_comparison.rst`` (lane multiplier) and
 ``signoff_1.rst`` (first whole sign-off run) and ``signoff_2.rst`` (the two
-runs after it).
+runs after it). The power of release 1.0 by cell kind and unit, from the
+sign-off folder of ``signoff-6``, is in ``power_1.0.rst``.
