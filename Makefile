@@ -67,7 +67,7 @@ $(BUILD)/3_place.odb: $(BUILD)/2_5_pdn.odb $(call hashed,flow/place.tcl flow/sca
 	klayout -zz -r flow/picture.py -rd def_file=$(BUILD)/3_place.def -rd out=runs/fpc_place.png \
 	    -rd lefs="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call hashed,flow/clock.tcl flow/report.tcl)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call hashed,flow/clock.tcl flow/clock_tree.tcl flow/report.tcl)
 	$(call STAGE,clock)
 
 # Routing fails on global-route overflow unless FORCE_ROUTE=1.

@@ -3,57 +3,101 @@
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
 source flow/report.tcl
+source flow/clock_tree.tcl
 load_stage 3_place
 set_routing_layers -signal Metal1-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set core_boxes [core_row_boxes]
 
 # ============================================================================
-# SRAM clock pins off the tree
+# Clock tree
 # ============================================================================
-# The tree builder puts macro clock pins on a macro tree of their own, which
-# clocks them ahead of the registers. Their clock pins are therefore taken
-# off before the tree is built and hung on the register tree afterwards.
+# Below the root tree every register sees a clock gate copy or a branch
+# buffer, then a leaf buffer. Leaf clusters hold up to eight sinks (the
+# kit's fanout limit) and grow with the register spacing up to 200 um. A
+# gate copy or branch buffer drives two leaves within 100 um, which keeps
+# the weak gate's delay within a narrow range. The root tree is four-way,
+# and its top is driven from a root buffer at the clock pin. Trunk
+# repeaters stand every 600 um, the length at which a buf_16 stage reaches
+# 0.15 ns of slew at the slow corner.
+set tree_settings [dict create \
+    leaf_cell      sg13g2_buf_2 \
+    leaf_count     8 \
+    leaf_diameter  200 \
+    branch_cell    sg13g2_buf_2 \
+    group_count    2 \
+    group_diameter 100 \
+    tree_cell      sg13g2_buf_8 \
+    tree_count     4 \
+    root_cell      sg13g2_buf_16 \
+    trunk_segment  600 \
+    upper_levels   own]
+
 set source_nets {}
 foreach clock [all_clocks] {
     foreach port [get_property $clock sources] {
         lappend source_nets [$block findNet [get_full_name $port]]
     }
 }
+file delete $reports/cts_levels.rpt
+foreach net $source_nets {
+    build_lower_levels $net $tree_settings $reports/cts_levels.rpt
+    build_upper_levels $net $tree_settings $reports/cts_levels.rpt
+}
+global_connect
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-set macro_clock_pins {}
+# ============================================================================
+# Level balance
+# ============================================================================
+# Leaves and the root tree aim at the 90th percentile of their stage
+# delays, branch buffers at the median delay of the clock gates beside them.
+# The slew limit at the slow corner, 0.2 ns, stays under 0.15 ns at typical.
+proc instances_like {pattern} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
+set gates {}
+foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
+    lappend gates [get_full_name $cell]
+}
+set slew_limit 0.2
+set fp [open $reports/cts_levels.rpt a]
+puts $fp "leaf     [balance_level [instances_like clkleaf_*] \
+    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} sg13g2_buf_2 {} 0.9 $slew_limit]"
+puts $fp "branch   [balance_level [instances_like clkbranch_*] \
+    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_2 $gates 0.5 $slew_limit]"
+for {set level 0} {[llength [instances_like clktree_${level}_*]]} {incr level} {
+    puts $fp "tree $level   [balance_level [instances_like clktree_${level}_*] \
+        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} sg13g2_buf_8 {} 0.9 $slew_limit]"
+}
+close $fp
+detailed_placement
+
+set macro_pins 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && $net in $source_nets} {
-            lappend macro_clock_pins [list $iterm $net]
-            $iterm disconnect
+        if {$net ne "NULL" && [string match clkleaf_net_* [$net getName]]} {
+            incr macro_pins
         }
     }
 }
-if {[llength $macro_clock_pins] != 4} {
-    error "clock.tcl: [llength $macro_clock_pins] SRAM clock pins on a clock port net, expected 4"
+if {$macro_pins != 4} {
+    error "clock.tcl: $macro_pins SRAM clock pins on leaf nets, expected 4"
 }
 
-# ============================================================================
-# Clock tree
-# ============================================================================
-# The kit's fanout limit of 8 binds the tree too, so leaf clusters stay at
-# eight sinks and the trunk is buffered every 100 um.
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-repair_clock_inverters
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-    -distance_between_buffers 100
-
-# ============================================================================
-# SRAM clock pins on the register tree
-# ============================================================================
-# Each SRAM clock pin joins the nearest leaf net of the ungated tree that
-# still has room under the fanout limit, so the macro sees the same number of
-# buffer stages as the flip-flops around it.
 set max_fanout 8
 
 proc buffer_output {inst} {
@@ -69,32 +113,6 @@ proc is_tree_buffer {inst} {
     string match sg13g2_buf_* [[$inst getMaster] getName]
 }
 
-proc leaf_nets {root} {
-    set leaves {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net     [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        set is_leaf 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set inst [$iterm getInst]
-            if {[is_tree_buffer $inst]} {
-                set output [buffer_output $inst]
-                if {$output ne "NULL"} {
-                    lappend pending $output
-                }
-            } else {
-                set is_leaf 1
-            }
-        }
-        if {$is_leaf} {
-            lappend leaves $net
-        }
-    }
-    return $leaves
-}
-
 proc load_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -104,37 +122,6 @@ proc load_count {net} {
     }
     return $count
 }
-
-set fp [open $reports/cts_macro_clock.rpt w]
-foreach entry $macro_clock_pins {
-    lassign $entry iterm root
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set best      NULL
-    set best_dist 1e18
-    foreach net [leaf_nets $root] {
-        if {[load_count $net] >= $max_fanout} continue
-        foreach driver [$net getITerms] {
-            if {![$driver isOutputSignal]} continue
-            lassign [[$driver getInst] getLocation] x y
-            set dist [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$dist < $best_dist} {
-                set best      $net
-                set best_dist $dist
-            }
-        }
-    }
-    if {$best eq "NULL"} {
-        error "clock.tcl: no leaf net of [$root getName] with room for [[$iterm getInst] getName]"
-    }
-    $iterm connect $best
-    puts $fp [format "%-24s %-32s %3d loads %8.1f um" [[$iterm getInst] getName] [$best getName] \
-        [load_count $best] [expr {$best_dist / double($dbu)}]]
-}
-close $fp
-
-set_propagated_clock [all_clocks]
-repair_clock_nets
-detailed_placement
 
 # ============================================================================
 # Fanout on the clock nets
@@ -186,122 +173,6 @@ close $fp
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-
-# ============================================================================
-# Latency balance of the gated branches
-# ============================================================================
-# The tree builder balances the clock-gated branches against the register
-# tree with chains of delay buffers and overshoots by up to 0.4 ns at the
-# slow corner. The latest sink's path is therefore shortened by one of
-# those delay buffers at a time, as long as no sink below that buffer
-# becomes the earliest one, until the core_clk sinks spread by no more
-# than the target.
-set skew_target 0.45
-
-proc core_clock_sinks {block} {
-    set sinks [all_registers -clock core_clk -clock_pins]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
-            foreach clock [get_property $pin clocks] {
-                if {[get_name $clock] eq "core_clk"} {
-                    lappend sinks $pin
-                }
-            }
-        }
-    }
-    return $sinks
-}
-
-proc arrival {pin} {
-    get_property $pin arrival_max_rise
-}
-
-proc clock_path {iterm} {
-    set path {}
-    set net  [$iterm getNet]
-    while {$net ne "NULL"} {
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq "NULL"} break
-        set inst [$driver getInst]
-        lappend path $inst
-        set net NULL
-        foreach input [$inst getITerms] {
-            if {[$input getIoType] eq "INPUT" && [[$input getMTerm] getName] in {A CLK}} {
-                set net [$input getNet]
-            }
-        }
-    }
-    return $path
-}
-
-proc sinks_below {inst} {
-    set found   {}
-    set pending [list [buffer_output $inst]]
-    while {[llength $pending]} {
-        set net     [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} continue
-            set load [$iterm getInst]
-            if {[is_tree_buffer $load] || [string match sg13g2_*lgcp* [[$load getMaster] getName]]} {
-                set output [buffer_output $load]
-                if {$output ne "NULL"} {
-                    lappend pending $output
-                }
-            } else {
-                lappend found [get_pins [$load getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-    }
-    return $found
-}
-
-set sinks [core_clock_sinks $block]
-set fp [open $reports/cts_balance.rpt w]
-for {set step 0} {$step < 60} {incr step} {
-    set latest   ""
-    set late     -1e9
-    set early    1e9
-    foreach pin $sinks {
-        set time [arrival $pin]
-        if {$time > $late} {
-            set late   $time
-            set latest $pin
-        }
-        set early [expr {min($early, $time)}]
-    }
-    puts $fp [format "spread %.3f ns, latest %s" [expr {$late - $early}] [get_full_name $latest]]
-    if {$late - $early <= $skew_target} break
-
-    set shortened 0
-    foreach inst [clock_path [sta::sta_to_db_pin $latest]] {
-        if {![string match *delaybuf_* [$inst getName]]} continue
-        set cell  [get_cells [$inst getName]]
-        set delay [expr {[arrival [get_pins -of_objects $cell -filter "direction == output"]] \
-                       - [arrival [get_pins -of_objects $cell -filter "direction == input"]]}]
-        set lowest 1e9
-        foreach pin [sinks_below $inst] {
-            set lowest [expr {min($lowest, [arrival $pin])}]
-        }
-        if {$lowest - $delay < $early} continue
-        if {[llength $cell] != 1} {
-            error "clock.tcl: no single cell [$inst getName]"
-        }
-        puts $fp [format "  removed %s, %.3f ns" [$inst getName] $delay]
-        remove_buffers [list $cell]
-        estimate_parasitics -placement
-        set shortened 1
-        break
-    }
-    if {!$shortened} break
-}
-close $fp
 
 # ============================================================================
 # SRAM input hold

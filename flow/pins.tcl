@@ -94,8 +94,14 @@ spread_pins {sts_valid sts_ready sts_last sts_fp_index*} notch_west \
 # Verdict beside the compare unit, in the west half of the south-east arm
 spread_pins {vrd_valid vrd_ready vrd_data*} south [expr {$inner_x + 10.0}] [expr {$inner_x + 400.0}]
 
-# Clocks, resets, test and APB further east
-spread_pins {core_clk core_rst_n test_mode scan_en scan_in* scan_out*} south \
+# The core clock pin stands below the centroid of the L (five sixths of the
+# arm width from the west edge), so that the trunk to the top of the clock
+# tree runs straight north without repeaters.
+set clock_x [expr {$core_x0 + 5.0 * ($inner_x - $core_x0) / 6.0}]
+spread_pins {core_clk} south [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]
+
+# Resets, test and APB further east
+spread_pins {core_rst_n test_mode scan_en scan_in* scan_out*} south \
     [expr {$inner_x + 420.0}] [expr {$inner_x + 560.0}]
 spread_pins {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr} south \
     [expr {$inner_x + 570.0}] [expr {$core_x1 - 20.0}]

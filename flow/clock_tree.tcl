@@ -1,0 +1,413 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl  Leaf, gate and branch levels of the clock tree
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Sink clustering
+# ============================================================================
+# Points are {key x y} in microns. A group is split along its longer side
+# until it holds at most max_count points within max_diameter (half
+# perimeter). The first part of each split takes a whole number of full
+# groups, so that most groups come out full.
+proc cluster_points {points max_count max_diameter} {
+    set count [llength $points]
+    if {$count == 0} {
+        return {}
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$count <= $max_count && $width + $height <= $max_diameter} {
+        return [list $points]
+    }
+    if {$count == 1} {
+        return [list $points]
+    }
+
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $points]
+    set groups [expr {($count + $max_count - 1) / $max_count}]
+    if {$groups >= 2} {
+        set first [expr {$max_count * (($groups + 1) / 2)}]
+        if {$first >= $count} {
+            set first [expr {$count / 2}]
+        }
+    } else {
+        set first [expr {$count / 2}]
+    }
+    return [concat \
+        [cluster_points [lrange $sorted 0 [expr {$first - 1}]] $max_count $max_diameter] \
+        [cluster_points [lrange $sorted $first end] $max_count $max_diameter]]
+}
+
+proc centroid {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+    }
+    set count [llength $points]
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# ============================================================================
+# Database edits
+# ============================================================================
+proc iterm_point {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc place_at {inst location} {
+    global dbu
+    lassign $location x y
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# A buffer that drives the given load pins from a new net, placed at their
+# centroid.
+proc drive_group {master name net_name input_net group} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    set output [new_clock_net $net_name]
+    foreach point $group {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output
+    place_at $inst [centroid $group]
+    return $inst
+}
+
+proc load_iterms {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc is_clock_gate {inst} {
+    string match *lgcp* [[$inst getMaster] getName]
+}
+
+proc gate_output {gate} {
+    [$gate findITerm GCLK] getNet
+}
+
+# ============================================================================
+# Leaf, gate and branch levels
+# ============================================================================
+# Every register sees the same structure below the root tree: a gate or a
+# branch buffer of similar delay, then a leaf buffer, then the register.
+# Gates are cloned so that each copy drives a compact group of leaf
+# buffers next to its registers.
+proc build_lower_levels {root_net settings report} {
+    global dbu
+    set block [ord::get_db_block]
+    set leaf_master   [[ord::get_db] findMaster [dict get $settings leaf_cell]]
+    set branch_master [[ord::get_db] findMaster [dict get $settings branch_cell]]
+    set leaf_count    [dict get $settings leaf_count]
+    set leaf_diameter [dict get $settings leaf_diameter]
+    set group_count   [dict get $settings group_count]
+    set group_diameter [dict get $settings group_diameter]
+    set root [$root_net getName]
+
+    set free  {}
+    set gates {}
+    foreach iterm [load_iterms $root_net] {
+        set inst [$iterm getInst]
+        if {[is_clock_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend gates $inst
+        } else {
+            lappend free [iterm_point $iterm]
+        }
+    }
+
+    set leaf_index 0
+    set leaves_of {}
+
+    # Gated registers
+    foreach gate $gates {
+        set gated_net [gate_output $gate]
+        set sinks {}
+        foreach iterm [load_iterms $gated_net] {
+            if {[is_clock_gate [$iterm getInst]]} {
+                error "clock_tree.tcl: gate [$gate getName] drives another gate"
+            }
+            lappend sinks [iterm_point $iterm]
+        }
+        set leaves {}
+        foreach group [cluster_points $sinks $leaf_count $leaf_diameter] {
+            set leaf [drive_group $leaf_master clkleaf_${leaf_index}_$root \
+                clkleaf_net_${leaf_index}_$root $gated_net $group]
+            incr leaf_index
+            lappend leaves [iterm_point [$leaf findITerm A]]
+        }
+        dict set leaves_of [$gate getName] $leaves
+    }
+
+    # Ungated registers and SRAMs
+    set free_leaves {}
+    foreach group [cluster_points $free $leaf_count $leaf_diameter] {
+        set leaf [drive_group $leaf_master clkleaf_${leaf_index}_$root \
+            clkleaf_net_${leaf_index}_$root $root_net $group]
+        incr leaf_index
+        lappend free_leaves [iterm_point [$leaf findITerm A]]
+    }
+
+    # Gate copies
+    set fp [open $report a]
+    set clone_count 0
+    foreach gate $gates {
+        set gated_net [gate_output $gate]
+        set groups [cluster_points [dict get $leaves_of [$gate getName]] $group_count $group_diameter]
+        set first 1
+        foreach group $groups {
+            if {$first} {
+                # The original gate keeps its net and takes the first group.
+                set first 0
+                foreach point [concat {*}[lrange $groups 1 end]] {
+                    [lindex $point 0] disconnect
+                }
+                place_at $gate [centroid $group]
+                continue
+            }
+            set name [$gate getName]_clone_$clone_count
+            set clone [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK GATE SCE} {
+                set source [$gate findITerm $pin]
+                if {$source eq "NULL" || [$source getNet] eq "NULL"} continue
+                [$clone findITerm $pin] connect [$source getNet]
+            }
+            set output [new_clock_net ${name}_gclk]
+            [$clone findITerm GCLK] connect $output
+            foreach point $group {
+                [lindex $point 0] connect $output
+            }
+            place_at $clone [centroid $group]
+            incr clone_count
+        }
+        puts $fp [format "%-48s %3d leaves %2d copies" [$gate getName] \
+            [llength [dict get $leaves_of [$gate getName]]] [llength $groups]]
+    }
+
+    # Branch buffers for the ungated leaves
+    set branch_index 0
+    foreach group [cluster_points $free_leaves $group_count $group_diameter] {
+        foreach point $group {
+            [lindex $point 0] disconnect
+        }
+        drive_group $branch_master clkbranch_${branch_index}_$root \
+            clkbranch_net_${branch_index}_$root $root_net $group
+        incr branch_index
+    }
+    puts $fp [format "%s: %d leaf buffers, %d gates, %d gate copies, %d branch buffers" \
+        $root $leaf_index [llength $gates] $clone_count $branch_index]
+    close $fp
+}
+
+# ============================================================================
+# Root tree
+# ============================================================================
+# Eight-way levels are built bottom-up over the gates and branch buffers,
+# so every sink has the same depth. The top buffer is driven from a root
+# buffer at the clock pin, with repeaters on the trunk between them.
+proc build_upper_levels {root_net settings report} {
+    global dbu
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster [dict get $settings tree_cell]]
+    set root_master [[ord::get_db] findMaster [dict get $settings root_cell]]
+    set segment [dict get $settings trunk_segment]
+    set root [$root_net getName]
+
+    set nodes [lmap iterm [load_iterms $root_net] {iterm_point $iterm}]
+    set level 0
+    set buffers 0
+    if {[dict get $settings upper_levels] eq "trunk"} {
+        set root_buffer [drive_group $root_master clkroot_$root clkroot_net_$root $root_net $nodes]
+        set bterm [lindex [$root_net getBTerms] 0]
+        lassign [$bterm getFirstPinLocation] found pin_x pin_y
+        place_at $root_buffer [legal_location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu) + 8.0}]]]
+        return
+    }
+    while {[llength $nodes] > 1} {
+        set next {}
+        set index 0
+        foreach group [cluster_points $nodes [dict get $settings tree_count] 1e9] {
+            set buffer [drive_group $master clktree_${level}_${index}_$root \
+                clktree_net_${level}_${index}_$root $root_net $group]
+            lappend next [iterm_point [$buffer findITerm A]]
+            incr index
+        }
+        incr buffers $index
+        set nodes $next
+        incr level
+    }
+
+    # Trunk from the pin
+    set bterm [lindex [$root_net getBTerms] 0]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set pin [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+    lassign [lindex $nodes 0] top_iterm top_x top_y
+    set distance [expr {abs($top_x - [lindex $pin 0]) + abs($top_y - [lindex $pin 1])}]
+    set repeaters [expr {max(0, int(ceil($distance / $segment)) - 1)}]
+    set target [lindex $nodes 0]
+    for {set index $repeaters} {$index >= 1} {incr index -1} {
+        # Along the trunk: west or east first at the pin's height, then north.
+        set fraction [expr {double($index) / ($repeaters + 1)}]
+        set along [expr {$fraction * $distance}]
+        set run_x [expr {abs($top_x - [lindex $pin 0])}]
+        if {$along <= $run_x} {
+            set x [expr {[lindex $pin 0] + ($top_x > [lindex $pin 0] ? 1 : -1) * $along}]
+            set y [lindex $pin 1]
+        } else {
+            set x $top_x
+            set y [expr {[lindex $pin 1] + ($top_y > [lindex $pin 1] ? 1 : -1) * ($along - $run_x)}]
+        }
+        set repeater [drive_group $root_master clktrunk_${index}_$root clktrunk_net_${index}_$root \
+            $root_net [list $target]]
+        place_at $repeater [legal_location [list $x $y]]
+        set target [iterm_point [$repeater findITerm A]]
+    }
+    set root_buffer [drive_group $root_master clkroot_$root clkroot_net_$root $root_net [list $target]]
+    place_at $root_buffer [legal_location [list [lindex $pin 0] [expr {[lindex $pin 1] + 8.0}]]]
+
+    set fp [open $report a]
+    puts $fp [format "%s: %d levels, %d tree buffers, trunk %.0f um with %d repeaters" \
+        $root $level $buffers $distance $repeaters]
+    close $fp
+}
+
+# The nearest point of the core rows.
+proc legal_location {location} {
+    global core_boxes
+    lassign $location x y
+    set best {}
+    set best_distance 1e18
+    foreach box $core_boxes {
+        lassign $box x0 y0 x1 y1
+        set cx [expr {min(max($x, $x0), $x1)}]
+        set cy [expr {min(max($y, $y0), $y1)}]
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $cx $cy]
+        }
+    }
+    return $best
+}
+
+proc core_row_boxes {} {
+    global dbu
+    set boxes [dict create]
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set key "[$box xMin] [$box xMax]"
+        if {![dict exists $boxes $key]} {
+            dict set boxes $key [list [$box yMin] [$box yMax]]
+        } else {
+            lassign [dict get $boxes $key] low high
+            dict set boxes $key [list [expr {min($low, [$box yMin])}] [expr {max($high, [$box yMax])}]]
+        }
+    }
+    set result {}
+    dict for {key span} $boxes {
+        lassign $key x0 x1
+        lassign $span y0 y1
+        lappend result [list [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+            [expr {($x1 - 30 * 0.48 * $dbu) / double($dbu)}] [expr {($y1 - 3.78 * $dbu) / double($dbu)}]]
+    }
+    return $result
+}
+
+# ============================================================================
+# Level balance
+# ============================================================================
+# Every buffer of a level is sized so that its stage delay, from its input
+# to the mean arrival at its loads, comes as close as it can to one target
+# for the level without exceeding it or the slew limit. With equal stage
+# delays on every level, every register sees the same latency. The target
+# is a high percentile of the stage delays at a reference size, and cells
+# of fixed size (the clock gates) count towards it.
+proc balance_level {names sizes reference fixed percentile slew_limit} {
+    set delays [dict create]
+    set slews  [dict create]
+    foreach size $sizes {
+        foreach name $names {
+            replace_cell [get_cells $name] $size
+        }
+        estimate_parasitics -placement
+        foreach name $names {
+            dict set delays $name $size [stage_delay $name]
+            dict set slews  $name $size [output_slew $name]
+        }
+    }
+
+    set sample [lmap name $names {dict get $delays $name $reference}]
+    foreach name $fixed {
+        lappend sample [stage_delay $name]
+    }
+    set sample [lsort -real $sample]
+    set target [lindex $sample [expr {int($percentile * ([llength $sample] - 1))}]]
+
+    set histogram [dict create]
+    foreach name $names {
+        set chosen [lindex $sizes end]
+        foreach size $sizes {
+            if {[dict get $delays $name $size] <= $target && [dict get $slews $name $size] <= $slew_limit} {
+                set chosen $size
+                break
+            }
+        }
+        replace_cell [get_cells $name] $chosen
+        dict incr histogram $chosen
+    }
+    estimate_parasitics -placement
+    return [list $target $histogram]
+}
+
+proc stage_delay {name} {
+    set cell   [get_cells $name]
+    set input  ""
+    set output ""
+    foreach pin [get_pins -of_objects $cell] {
+        switch [get_property $pin lib_pin_name] {
+            A - CLK { set input $pin }
+            X - GCLK { set output $pin }
+        }
+    }
+    set sum 0.0
+    set count 0
+    foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+        if {[get_property $pin direction] ne "input"} continue
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count - [get_property $input arrival_max_rise]}]
+}
+
+proc output_slew {name} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
