@@ -46,6 +46,25 @@ foreach net $source_nets {
     build_lower_levels $net $tree_settings $reports/cts_levels.rpt
     build_upper_levels $net $tree_settings $reports/cts_levels.rpt
 }
+set enable_nets {}
+foreach inst [$block getInsts] {
+    if {![is_clock_gate $inst]} continue
+    foreach pin {GATE SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [lsearch -exact $enable_nets $net] < 0} {
+            lappend enable_nets $net
+        }
+    }
+}
+set enable_buffers 0
+set net_index 0
+foreach net $enable_nets {
+    incr enable_buffers [buffer_fanout $net sg13g2_buf_4 8 gate_enable_${net_index}_buffer]
+    incr net_index
+}
+set fp [open $reports/cts_levels.rpt a]
+puts $fp "enable nets of clock gates: [llength $enable_nets], buffers added: $enable_buffers"
+close $fp
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
@@ -172,6 +191,14 @@ close $fp
 # only now, so the SDC is read again with the tree marked as built.
 set ::clock_tree_built 1
 read_constraints
+estimate_parasitics -placement
+
+# ============================================================================
+# Enable nets of the gate copies
+# ============================================================================
+# Each gate copy adds a load to its enable and test-enable nets, which can
+# then exceed the fanout limit. They are buffered here, ahead of routing.
+repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 
 # ============================================================================

@@ -71,18 +71,18 @@ proc place_at {inst location} {
     $inst setPlacementStatus PLACED
 }
 
-proc new_clock_net {name} {
+proc new_clock_net {name {type CLOCK}} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
+    $net setSigType $type
     return $net
 }
 
 # A buffer that drives the given load pins from a new net, placed at their
 # centroid.
-proc drive_group {master name net_name input_net group} {
+proc drive_group {master name net_name input_net group {type CLOCK}} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
-    set output [new_clock_net $net_name]
+    set output [new_clock_net $net_name $type]
     foreach point $group {
         set iterm [lindex $point 0]
         $iterm disconnect
@@ -410,4 +410,24 @@ proc output_slew {name} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     return $worst
+}
+
+# ============================================================================
+# Enable fanout
+# ============================================================================
+# Gate copies share their enable and test-enable nets. A net over the
+# fanout limit gets a tree of buffers by the same clustering. The test
+# enable is held by case analysis in every mode, so the timing repair
+# would leave it unbuffered.
+proc buffer_fanout {net master_name max_count prefix} {
+    set master [[ord::get_db] findMaster $master_name]
+    set index 0
+    while {[llength [load_iterms $net]] > $max_count} {
+        set loads [lmap iterm [load_iterms $net] {iterm_point $iterm}]
+        foreach group [cluster_points $loads $max_count 1e9] {
+            drive_group $master ${prefix}_$index ${prefix}_net_$index $net $group SIGNAL
+            incr index
+        }
+    }
+    return $index
 }

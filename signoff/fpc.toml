@@ -106,6 +106,20 @@ stage  = "layout"
 reason = "scan chains are stitched after global placement"
 
 # ----------------------------------------------------------------------------
+# Release 1.1 goals
+# ----------------------------------------------------------------------------
+
+# Power of the sign-off workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max    = 50
+
+# Mean core_clk arrival at the registers, slow corner
+[[goal]]
+figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
+max    = 2.0
+
+# ----------------------------------------------------------------------------
 # Faults of the project's own checks
 # ----------------------------------------------------------------------------
 # The views exist only once make signoff has written them after the first
