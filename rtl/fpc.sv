@@ -366,22 +366,26 @@ module fpc #(
   // ==========================================================================
   logic [LANES*17-1:0] lane_re;
   logic [LANES*17-1:0] lane_im;
+  logic                op_valid;
+  logic                op_first;
+  logic                op_last;
 
   for (genvar j = 0; j < LANES; j++) begin : gen_lane
     fpc_lane u_lane (
-      .clk   (core_clk),
-      .ipt_i (lane_ipt_i[8*j +: 8]),
-      .ipt_q (lane_ipt_q[8*j +: 8]),
-      .sts_i (lane_sts_i[8*j +: 8]),
-      .sts_q (lane_sts_q[8*j +: 8]),
-      .re    (lane_re[17*j +: 17]),
-      .im    (lane_im[17*j +: 17])
+      .clk           (core_clk),
+      .rst_n         (core_rst_sync_n),
+      .scan_en       (scan_en),
+      .operand_valid (op_valid),
+      .ipt_i         (lane_ipt_i[8*j +: 8]),
+      .ipt_q         (lane_ipt_q[8*j +: 8]),
+      .sts_i         (lane_sts_i[8*j +: 8]),
+      .sts_q         (lane_sts_q[8*j +: 8]),
+      .re            (lane_re[17*j +: 17]),
+      .im            (lane_im[17*j +: 17])
     );
   end
 
-  logic        op_valid;
-  logic        op_first;
-  logic        op_last;
+  logic        acc_load;
   logic [23:0] acc_re;
   logic [23:0] acc_im;
   logic        acc_valid;
@@ -397,6 +401,7 @@ module fpc #(
     .op_valid  (op_valid),
     .op_first  (op_first),
     .op_last   (op_last),
+    .acc_load  (acc_load),
     .acc_re    (acc_re),
     .acc_im    (acc_im),
     .acc_valid (acc_valid)
@@ -413,6 +418,7 @@ module fpc #(
     .rst_n          (core_rst_sync_n),
     .scan_en        (scan_en),
     .sweep_start    (sweep_start),
+    .acc_load       (acc_load),
     .acc_valid      (acc_valid),
     .acc_re         (acc_re),
     .acc_im         (acc_im),

@@ -6,6 +6,7 @@ module fpc_peak (
   input  logic           rst_n,
   input  logic           scan_en,
   input  logic           sweep_start,
+  input  logic           acc_load,
   input  logic           acc_valid,
   input  logic [23:0]    acc_re,
   input  logic [23:0]    acc_im,
@@ -38,6 +39,10 @@ module fpc_peak (
   logic [31:0]         line_sum [4];
   logic [21:0]         line_max;
   logic [23:0]         magnitude;
+  logic [2:0]          load_delay;
+  logic                stage1_clk;
+  logic                stage2_clk;
+  logic                stage3_clk;
   logic [2:0]          valid_delay;
   logic                magnitude_valid;
   logic signed [4:0]   lag;
@@ -48,6 +53,17 @@ module fpc_peak (
   logic                best_clk;
   logic [LAGS-1:0]     store_enable;
   logic [LAGS-1:0]     store_clk;
+
+  // ==========================================================================
+  // Stage loads
+  // ==========================================================================
+  // acc_load is the enable of the accumulator registers, so stage n is
+  // clocked n cycles after it. The stages are also clocked during reset, as
+  // they were without the gates. The delay has no reset, so that it stays
+  // exact across a reset.
+  always_ff @(posedge clk) begin
+    load_delay <= {load_delay[1:0], acc_load | ~rst_n};
+  end
 
   // ==========================================================================
   // Magnitude stage 1: absolute values, larger and smaller
@@ -69,7 +85,14 @@ module fpc_peak (
     end
   end
 
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (load_delay[0]),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     high <= high_next;
     low  <= low_next;
   end
@@ -111,7 +134,14 @@ module fpc_peak (
   // 132 lo > 98 hi
   assign above_next[2] = (low_wide << 7) + (low_wide << 2) > (high_wide << 6) + (high_wide << 5) + (high_wide << 1);
 
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (load_delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  always_ff @(posedge stage2_clk) begin
     for (int i = 0; i < 4; i++) begin
       high_part[i] <= high_sum[i];
       low_part[i]  <= low_sum[i];
@@ -139,7 +169,14 @@ module fpc_peak (
     end
   end
 
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (load_delay[2]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  always_ff @(posedge stage3_clk) begin
     magnitude <= 24'(line_max);
   end
 

@@ -12,6 +12,7 @@ module fpc_reduce #(
   input  logic                op_valid,
   input  logic                op_first,
   input  logic                op_last,
+  output logic                acc_load,
   output logic [23:0]         acc_re,
   output logic [23:0]         acc_im,
   output logic                acc_valid
@@ -32,6 +33,9 @@ module fpc_reduce #(
   logic [3:0]         valid_delay;
   logic [3:0]         first_delay;
   logic [3:0]         last_delay;
+  logic [2:0]         load_delay;
+  logic               group_clk;
+  logic               total_clk;
   logic               accumulate;
   logic               acc_clk;
   logic signed [23:0] sum_re;
@@ -52,6 +56,14 @@ module fpc_reduce #(
     end
   end
 
+  // Tree loads
+  // The lanes clock their products on op_valid or reset, and each later
+  // stage one cycle after the stage it reads. The delay has no reset, so
+  // that it stays exact across a reset.
+  always_ff @(posedge clk) begin
+    load_delay <= {load_delay[1:0], op_valid | ~rst_n};
+  end
+
   // ==========================================================================
   // Tree level 1
   // ==========================================================================
@@ -68,7 +80,14 @@ module fpc_reduce #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (load_delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       group_re[g] <= group_sum_re[g];
       group_im[g] <= group_sum_im[g];
@@ -87,7 +106,14 @@ module fpc_reduce #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (load_delay[2]),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     total_re <= total_sum_re;
     total_im <= total_sum_im;
   end
@@ -122,7 +148,8 @@ module fpc_reduce #(
     end
   end
 
-  assign acc_re = sum_re;
-  assign acc_im = sum_im;
+  assign acc_load = accumulate;
+  assign acc_re   = sum_re;
+  assign acc_im   = sum_im;
 
 endmodule

@@ -64,23 +64,24 @@ run_test() {
 }
 
 gate_files="$rtl/fpc_clock_gate.sv $cells/sg13g2_udp.v $cells/sg13g2_stdcell.v"
+check_file=$root/tests/unit/tb_register_check.sv
 
 for unit in $units; do
     case $unit in
         fpc_lane)
-            run_test fpc_lane fpc_lane tb_fpc_lane "" "" $rtl/fpc_lane.sv
+            run_test fpc_lane fpc_lane tb_fpc_lane "" "" $rtl/fpc_lane.sv $gate_files $check_file
             ;;
         fpc_reduce)
             for lanes in 6 7 8 9 10; do
                 run_test fpc_reduce_$lanes fpc_reduce tb_fpc_reduce "--lanes $lanes" "-P tb_fpc_reduce.LANES=$lanes" \
-                    $rtl/fpc_reduce.sv $gate_files
+                    $rtl/fpc_reduce.sv $gate_files $check_file
             done
             ;;
         fpc_peak)
-            run_test fpc_peak fpc_peak tb_fpc_peak "" "" $rtl/fpc_peak.sv $gate_files
+            run_test fpc_peak fpc_peak tb_fpc_peak "" "" $rtl/fpc_peak.sv $gate_files $check_file
             ;;
         fpc_compare)
-            run_test fpc_compare fpc_compare tb_fpc_compare "" "" $rtl/fpc_compare.sv $gate_files
+            run_test fpc_compare fpc_compare tb_fpc_compare "" "" $rtl/fpc_compare.sv $gate_files $check_file
             ;;
         *)
             echo "FAIL unknown unit $unit"

@@ -13,6 +13,10 @@ module tb_fpc_peak;
   logic             clk;
   logic             rst_n;
   logic             sweep_start;
+  logic             acc_load;
+  logic             acc_last;
+  logic [23:0]      acc_next_re;
+  logic [23:0]      acc_next_im;
   logic             acc_valid;
   logic [23:0]      acc_re;
   logic [23:0]      acc_im;
@@ -27,6 +31,7 @@ module tb_fpc_peak;
   logic [31:0] sweep_count [1];
 
   int      errors;
+  int      mismatches [12];
   int      done_count;
   int      sweep;
   realtime last_time;
@@ -36,6 +41,7 @@ module tb_fpc_peak;
     .rst_n          (rst_n),
     .scan_en        (1'b0),
     .sweep_start    (sweep_start),
+    .acc_load       (acc_load),
     .acc_valid      (acc_valid),
     .acc_re         (acc_re),
     .acc_im         (acc_im),
@@ -49,6 +55,74 @@ module tb_fpc_peak;
     clk = 1'b0;
     forever #(PERIOD / 2) clk = !clk;
   end
+
+  // Accumulator registers as in the reduction: they change only at an edge
+  // with acc_load, and acc_valid marks the last sum of a lag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_valid <= 1'b0;
+    end else begin
+      acc_valid <= acc_load & acc_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (acc_load) begin
+      acc_re <= acc_next_re;
+      acc_im <= acc_next_im;
+    end
+  end
+
+  // Gated registers against ungated ones
+  tb_register_check #(.WIDTH(22), .NAME("high")) u_high_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_peak.high_next),
+    .value      (u_peak.high),
+    .mismatches (mismatches[0])
+  );
+
+  tb_register_check #(.WIDTH(22), .NAME("low")) u_low_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_peak.low_next),
+    .value      (u_peak.low),
+    .mismatches (mismatches[1])
+  );
+
+  for (genvar i = 0; i < 4; i++) begin : gen_part_check
+    tb_register_check #(.WIDTH(32), .NAME("high_part")) u_high_part_check (
+      .clk        (clk),
+      .armed      (rst_n),
+      .next_value (u_peak.high_sum[i]),
+      .value      (u_peak.high_part[i]),
+      .mismatches (mismatches[2 + i])
+    );
+
+    tb_register_check #(.WIDTH(32), .NAME("low_part")) u_low_part_check (
+      .clk        (clk),
+      .armed      (rst_n),
+      .next_value (u_peak.low_sum[i]),
+      .value      (u_peak.low_part[i]),
+      .mismatches (mismatches[6 + i])
+    );
+  end
+
+  tb_register_check #(.WIDTH(3), .NAME("above")) u_above_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_peak.above_next),
+    .value      (u_peak.above),
+    .mismatches (mismatches[10])
+  );
+
+  tb_register_check #(.WIDTH(24), .NAME("magnitude")) u_magnitude_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (24'(u_peak.line_max)),
+    .value      (u_peak.magnitude),
+    .mismatches (mismatches[11])
+  );
 
   task automatic check_results(input int index, input string when);
     for (int l = 0; l < LAGS; l++) begin
@@ -88,9 +162,10 @@ module tb_fpc_peak;
     done_count  = 0;
     rst_n       = 1'b0;
     sweep_start = 1'b0;
-    acc_valid   = 1'b0;
-    acc_re      = '0;
-    acc_im      = '0;
+    acc_load    = 1'b0;
+    acc_last    = 1'b0;
+    acc_next_re = '0;
+    acc_next_im = '0;
     if (!$value$plusargs("vectors=%s", directory)) begin
       $fatal(1, "no +vectors");
     end
@@ -102,24 +177,30 @@ module tb_fpc_peak;
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
 
-    // Sums arrive back to back, or one per lag of 4 or 6 cycles
+    // Sums arrive back to back, or one per lag of 4 or 6 cycles. The other
+    // cycles of a lag load partial sums or hold the accumulators.
     for (sweep = 0; sweep < int'(sweep_count[0]); sweep++) begin
       spacing = (sweep % 3 == 0) ? 1 : ((sweep % 3 == 1) ? 4 : 6);
       sweep_start <= 1'b1;
       @(posedge clk);
       sweep_start <= 1'b0;
       for (int l = 0; l < LAGS; l++) begin
-        acc_valid <= 1'b1;
-        acc_re    <= sums[sweep * LAGS + l][23:0];
-        acc_im    <= sums[sweep * LAGS + l][47:24];
-        last_time = $realtime;
+        acc_load    <= 1'b1;
+        acc_last    <= 1'b1;
+        acc_next_re <= sums[sweep * LAGS + l][23:0];
+        acc_next_im <= sums[sweep * LAGS + l][47:24];
+        last_time = $realtime + PERIOD;
         @(posedge clk);
-        acc_valid <= 1'b0;
-        acc_re    <= 24'hABCDEF;
-        acc_im    <= 24'h123456;
-        repeat (spacing - 1) @(posedge clk);
+        acc_last <= 1'b0;
+        repeat (spacing - 1) begin
+          acc_load    <= $urandom % 2;
+          acc_next_re <= $urandom;
+          acc_next_im <= $urandom;
+          @(posedge clk);
+        end
+        acc_load <= 1'b0;
       end
-      repeat (LATENCY + 2) @(posedge clk);
+      repeat (LATENCY + 3) @(posedge clk);
 
       // Results hold until the next sweep starts
       repeat ($urandom % 4) @(posedge clk);
@@ -128,6 +209,9 @@ module tb_fpc_peak;
       @(posedge clk);
     end
 
+    foreach (mismatches[k]) begin
+      errors += mismatches[k];
+    end
     if (errors == 0 && done_count == int'(sweep_count[0])) begin
       $display("PASS fpc_peak %0d sweeps", done_count);
     end else begin

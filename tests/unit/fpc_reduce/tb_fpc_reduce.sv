@@ -8,6 +8,7 @@ module tb_fpc_reduce;
   parameter int LANES = 8;
 
   localparam int CYCLES     = (32 + LANES - 1) / LANES;
+  localparam int GROUPS     = (LANES + 3) / 4;
   localparam int MAX_SWEEPS = 64;
   localparam int LAGS       = 17;
   localparam int LATENCY    = 5;
@@ -20,6 +21,7 @@ module tb_fpc_reduce;
   logic                op_valid;
   logic                op_first;
   logic                op_last;
+  logic                acc_load;
   logic [23:0]         acc_re;
   logic [23:0]         acc_im;
   logic                acc_valid;
@@ -28,14 +30,18 @@ module tb_fpc_reduce;
   logic [47:0] lags  [MAX_SWEEPS * LAGS];
   logic [31:0] sweep_count [1];
 
-  // Lane outputs follow the operand register by two cycles
+  // Lane outputs follow the operand register by two cycles, and as in the
+  // lanes they change only after op_valid or a reset
   logic [LANES*17-1:0] operand_re;
   logic [LANES*17-1:0] operand_im;
   logic [LANES*17-1:0] product_re;
   logic [LANES*17-1:0] product_im;
+  logic                product_valid;
 
   int errors;
   int results;
+  int loads;
+  int mismatches [2 * GROUPS + 2];
   realtime last_time [$];
 
   fpc_reduce #(.LANES(LANES)) u_reduce (
@@ -47,6 +53,7 @@ module tb_fpc_reduce;
     .op_valid  (op_valid),
     .op_first  (op_first),
     .op_last   (op_last),
+    .acc_load  (acc_load),
     .acc_re    (acc_re),
     .acc_im    (acc_im),
     .acc_valid (acc_valid)
@@ -57,11 +64,51 @@ module tb_fpc_reduce;
     forever #2 clk = !clk;
   end
 
+  // Gated registers against ungated ones
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group_check
+    tb_register_check #(.WIDTH(19), .NAME("group_re")) u_group_re_check (
+      .clk        (clk),
+      .armed      (rst_n),
+      .next_value (u_reduce.group_sum_re[g]),
+      .value      (u_reduce.group_re[g]),
+      .mismatches (mismatches[2 * g])
+    );
+
+    tb_register_check #(.WIDTH(19), .NAME("group_im")) u_group_im_check (
+      .clk        (clk),
+      .armed      (rst_n),
+      .next_value (u_reduce.group_sum_im[g]),
+      .value      (u_reduce.group_im[g]),
+      .mismatches (mismatches[2 * g + 1])
+    );
+  end
+
+  tb_register_check #(.WIDTH(21), .NAME("total_re")) u_total_re_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_reduce.total_sum_re),
+    .value      (u_reduce.total_re),
+    .mismatches (mismatches[2 * GROUPS])
+  );
+
+  tb_register_check #(.WIDTH(21), .NAME("total_im")) u_total_im_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_reduce.total_sum_im),
+    .value      (u_reduce.total_im),
+    .mismatches (mismatches[2 * GROUPS + 1])
+  );
+
   always_ff @(posedge clk) begin
-    product_re <= operand_re;
-    product_im <= operand_im;
-    lane_re    <= product_re;
-    lane_im    <= product_im;
+    if (op_valid || !rst_n) begin
+      product_re <= operand_re;
+      product_im <= operand_im;
+    end
+    if (product_valid) begin
+      lane_re <= product_re;
+      lane_im <= product_im;
+    end
+    product_valid <= op_valid || !rst_n;
   end
 
   // Results
@@ -85,6 +132,28 @@ module tb_fpc_reduce;
     end
   end
 
+  // The peak clocks its first stage on acc_load alone, so the accumulators
+  // must never change at an edge without it.
+  logic        load_seen;
+  logic [47:0] acc_seen;
+
+  always @(posedge clk) begin
+    load_seen <= acc_load;
+    acc_seen  <= {acc_im, acc_re};
+  end
+
+  always @(negedge clk) begin
+    if (rst_n && load_seen) begin
+      loads++;
+    end
+    if (rst_n && !load_seen && {acc_im, acc_re} !== acc_seen) begin
+      errors++;
+      if (errors < 10) begin
+        $display("FAIL accumulators changed without acc_load after lag %0d", results);
+      end
+    end
+  end
+
   task automatic operand(input int base, input logic valid, first, last);
     for (int j = 0; j < LANES; j++) begin
       operand_re[17*j +: 17] <= valid ? slots[base + j][16:0] : 17'(j * 1237 + 5);
@@ -105,6 +174,7 @@ module tb_fpc_reduce;
     bit    gaps;
     errors     = 0;
     results    = 0;
+    loads      = 0;
     rst_n      = 1'b0;
     op_valid   = 1'b0;
     op_first   = 1'b0;
@@ -140,6 +210,13 @@ module tb_fpc_reduce;
     end
     repeat (10) @(posedge clk);
 
+    foreach (mismatches[k]) begin
+      errors += mismatches[k];
+    end
+    if (loads != int'(sweep_count[0]) * LAGS * CYCLES) begin
+      errors++;
+      $display("FAIL %0d accumulator loads, expected %0d", loads, sweep_count[0] * LAGS * CYCLES);
+    end
     if (errors == 0 && results == int'(sweep_count[0]) * LAGS) begin
       $display("PASS fpc_reduce LANES=%0d %0d lag sums", LANES, results);
     end else begin
