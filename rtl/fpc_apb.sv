@@ -402,11 +402,22 @@ module fpc_apb (
     endcase
   end
 
-  // prdata and pslverr are zero outside the ready cycle
+  // prdata and pslverr are zero outside the ready cycle, so they are clocked
+  // only at the start of an access and in the ready cycle after it. The reset
+  // term clocks them during reset, so that a simulation that starts with the
+  // reset already low still clears them.
   logic [31:0] prdata_q;
   logic        pslverr_q;
+  logic        response_clk;
 
-  always_ff @(posedge pclk or negedge p_rst_n) begin
+  fpc_clock_gate u_response_gate (
+    .clk         (pclk),
+    .enable      (start | pready_q | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge p_rst_n) begin
     if (!p_rst_n) begin
       prdata_q  <= 32'd0;
       pslverr_q <= 1'b0;

@@ -53,8 +53,17 @@ module fpc_interp (
   logic [3:0]         offset;
   logic [3:0]         fine_offset_q;
   logic signed [4:0]  best_lag_q;
+  logic               result_enable;
   logic               result_clk;
+  logic               result_load_q;
+  logic               refined_clk;
   logic               input_clk;
+  logic               input_enable;
+  logic [3:0]         load_delay;
+  logic               stage1_clk;
+  logic               stage2_clk;
+  logic               stage3_clk;
+  logic               edge_clk;
 
   // --------------------------------------------------------------------------
   // Magnitudes around the best lag
@@ -117,9 +126,11 @@ module fpc_interp (
   logic               last0_q;
   logic        [4:0]  index0_q;
 
+  assign input_enable = candidate_valid || sample_valid;
+
   fpc_clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (candidate_valid || sample_valid),
+    .enable      (input_enable),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -148,6 +159,42 @@ module fpc_interp (
     end
   end
 
+  // Stage loads
+  // Stage n is clocked n cycles after the stage 0 enable. The stages are also
+  // clocked during reset, as they were without the gates. The delay has no
+  // reset, so that it stays exact across a reset.
+  always_ff @(posedge clk) begin
+    load_delay <= {load_delay[2:0], input_enable | ~rst_n};
+  end
+
+  fpc_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (load_delay[0]),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  fpc_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (load_delay[1]),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  fpc_clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (load_delay[2]),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  fpc_clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (load_delay[3]),
+    .test_enable (scan_en),
+    .gated_clk   (edge_clk)
+  );
+
   // --------------------------------------------------------------------------
   // Stage 1: differences to the centre tap
   // --------------------------------------------------------------------------
@@ -164,7 +211,7 @@ module fpc_interp (
   logic        [7:0]  after_gain1_q;
   logic        [4:0]  second_gain1_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     centre1_q      <= tap0_q[1];
     before1_q      <= tap0_q[0] - tap0_q[1];
     after1_q       <= tap0_q[2] - tap0_q[1];
@@ -182,7 +229,7 @@ module fpc_interp (
   logic signed [31:0] before2_q;
   logic signed [31:0] second2_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     centre2_q <= (35'(centre1_q) <<< 8) + ROUNDING;
     after2_q  <= 35'(after1_q) * $signed({1'b0, after_gain1_q});
     before2_q <= 32'(before1_q) * $signed({1'b0, before_gain1_q});
@@ -194,7 +241,7 @@ module fpc_interp (
   // --------------------------------------------------------------------------
   logic signed [34:0] sum3_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     sum3_q <= centre2_q + after2_q - 35'(before2_q) - 35'(second2_q);
   end
 
@@ -202,7 +249,7 @@ module fpc_interp (
   logic [2:0] fine_tag_q;
   logic [2:0] frac_tag_q;
   logic [2:0] last_tag_q;
-  logic [4:0] index_tag_q [3];
+  logic [2:0][4:0] index_tag_q;   // packed, as it is written under three clock gates
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -216,9 +263,15 @@ module fpc_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     index_tag_q[0] <= index0_q;
+  end
+
+  always_ff @(posedge stage2_clk) begin
     index_tag_q[1] <= index_tag_q[0];
+  end
+
+  always_ff @(posedge stage3_clk) begin
     index_tag_q[2] <= index_tag_q[1];
   end
 
@@ -247,9 +300,11 @@ module fpc_interp (
 
   // The reset term clears these registers in a simulation that starts with
   // the reset already low.
+  assign result_enable = fine_start || candidate_better || !rst_n;
+
   fpc_clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (fine_start || candidate_better || !rst_n),
+    .enable      (result_enable),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -266,15 +321,34 @@ module fpc_interp (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The refined lag follows the results one cycle later. The load flag has
+  // no reset, so that it stays exact across a reset.
+  always_ff @(posedge clk) begin
+    result_load_q <= result_enable;
+  end
+
+  fpc_clock_gate u_refined_gate (
+    .clk         (clk),
+    .enable      (result_load_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (refined_clk)
+  );
+
+  always_ff @(posedge refined_clk or negedge rst_n) begin
     if (!rst_n) begin
       refined_lag <= '0;
       lag_range   <= 1'b0;
-      fine_done   <= 1'b0;
     end else begin
       refined_lag <= 8'({best_lag_q, 3'd0}) + 8'($signed(fine_offset_q));
       lag_range   <= (best_lag_q > 5'sd6) || (best_lag_q < -5'sd6);
-      fine_done   <= fine_tag_q[2] && last_tag_q[2];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_done <= 1'b0;
+    end else begin
+      fine_done <= fine_tag_q[2] && last_tag_q[2];
     end
   end
 
@@ -295,7 +369,7 @@ module fpc_interp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edge_clk) begin
     edge_index <= index_tag_q[2];
     edge_i     <= sum3_q[16:8];
     edge_q     <= 9'(quadrature_rounded >> 8);

@@ -88,6 +88,13 @@ module fpc_window_loader (
   logic [8:0]  round_up_q;
   logic [7:0]  round_down_q;              // 2^(s-1) - 1 never exceeds 255
   logic [3:0]  shift_q [STREAMS];
+  logic        maximum_load_q;
+  logic        constant_enable;
+  logic        constant_clk;
+  logic        constant_load_q;
+  logic        reset_q;
+  logic        bound_enable;
+  logic        bound_clk;
 
   assign maximum_bits = magnitude[0][0] | magnitude[0][1] | magnitude[1][0] | magnitude[1][1];
 
@@ -127,7 +134,27 @@ module fpc_window_loader (
 
   assign round_half = (exponent_next == 4'd0) ? 9'd0 : 9'(9'd1 << (exponent_next - 4'd1));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Exponent and constants
+  // They follow the maximum, so they are clocked one cycle after it, and the
+  // stages that read them one cycle later again. The load flags have no
+  // reset, so that they stay exact across a reset. The reset term clocks
+  // these registers during reset, so that a simulation that starts with the
+  // reset already low still clears them.
+  always_ff @(posedge clk) begin
+    maximum_load_q  <= maximum_enable;
+    constant_load_q <= constant_enable;
+  end
+
+  assign constant_enable = maximum_load_q | ~rst_n;
+
+  fpc_clock_gate u_constant_gate (
+    .clk         (clk),
+    .enable      (constant_enable),
+    .test_enable (scan_en),
+    .gated_clk   (constant_clk)
+  );
+
+  always_ff @(posedge constant_clk or negedge rst_n) begin
     if (!rst_n) begin
       exponent     <= '0;
       zero_max     <= 1'b0;
@@ -160,12 +187,33 @@ module fpc_window_loader (
   logic [7:0]  read_address_q[STREAMS];
   logic [2:0]  tag_q         [STREAMS][1:6];   // {last, pass2, valid}
   logic        range_q       [STREAMS][3:4];
-  logic [15:0] sample_q      [STREAMS][2];     // I, Q
-  logic [16:0] rounded_q     [STREAMS][2];
   logic [7:0]  normalized    [STREAMS][2];
-  logic [15:0] tap_q         [STREAMS];
   logic        tap_valid_q   [STREAMS];
   logic        tap_last_q    [STREAMS];
+
+  // Packed, because synthesis turns an unpacked array without reset that is
+  // written under two clock gates into a memory that it cannot map.
+  logic [STREAMS-1:0][1:0][15:0] sample_q;      // I, Q
+  logic [STREAMS-1:0][1:0][16:0] rounded_q;
+  logic [STREAMS-1:0][15:0]      tap_q;
+
+  // Window bounds
+  // The pair's indices and lengths are taken at the start of a check, one
+  // cycle before maximum_clear, so the bounds are clocked with it. They are
+  // also clocked in the first cycle after a reset, when they leave their
+  // reset value for that of the cleared indices.
+  always_ff @(posedge clk) begin
+    reset_q <= ~rst_n;
+  end
+
+  assign bound_enable = maximum_clear | reset_q | ~rst_n;
+
+  fpc_clock_gate u_bound_gate (
+    .clk         (clk),
+    .enable      (bound_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bound_clk)
+  );
 
   for (genvar s = 0; s < STREAMS; s++) begin : gen_stream
 
@@ -176,7 +224,7 @@ module fpc_window_loader (
 
     assign first_tap = {2'b00, fp_index[s]} - offset[s];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge bound_clk or negedge rst_n) begin
       if (!rst_n) begin
         first_tap_q[s] <= '0;
         lower_q[s]     <= '0;
@@ -197,34 +245,97 @@ module fpc_window_loader (
         element_q[s]      <= '0;
         read_enable_q[s]  <= 1'b0;
         read_address_q[s] <= '0;
-        tag_q[s][1]       <= '0;
-        tag_q[s][2]       <= '0;
-        tag_q[s][3]       <= '0;
-        tag_q[s][4]       <= '0;
-        tag_q[s][5]       <= '0;
-        tag_q[s][6]       <= '0;
         range_q[s][3]     <= 1'b0;
         range_q[s][4]     <= 1'b0;
       end else begin
         element_q[s]      <= element[s];
         read_enable_q[s]  <= tag_q[s][1][0] && in_range[s];
         read_address_q[s] <= first_tap_q[s][7:0] + {2'd0, element_q[s]};
-        tag_q[s][1]       <= {last[s], pass2[s], request[s]};
-        tag_q[s][2]       <= tag_q[s][1];
-        tag_q[s][3]       <= tag_q[s][2];
-        tag_q[s][4]       <= tag_q[s][3];
-        tag_q[s][5]       <= tag_q[s][4];
-        tag_q[s][6]       <= tag_q[s][5];
         range_q[s][3]     <= read_enable_q[s];
         range_q[s][4]     <= range_q[s][3];
       end
     end
 
-    // sample register
+    // request tags
+    // The tags shift only while the request or a stage holds a bit. The
+    // reset term clocks them during reset, so that a simulation that starts
+    // with the reset already low still clears them.
+    logic tag_enable;
+    logic tag_clk;
+
+    assign tag_enable = last[s] | pass2[s] | request[s]
+                      | (|tag_q[s][1]) | (|tag_q[s][2]) | (|tag_q[s][3])
+                      | (|tag_q[s][4]) | (|tag_q[s][5]) | (|tag_q[s][6]) | ~rst_n;
+
+    fpc_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (tag_enable),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tag_q[s][1] <= '0;
+        tag_q[s][2] <= '0;
+        tag_q[s][3] <= '0;
+        tag_q[s][4] <= '0;
+        tag_q[s][5] <= '0;
+        tag_q[s][6] <= '0;
+      end else begin
+        tag_q[s][1] <= {last[s], pass2[s], request[s]};
+        tag_q[s][2] <= tag_q[s][1];
+        tag_q[s][3] <= tag_q[s][2];
+        tag_q[s][4] <= tag_q[s][3];
+        tag_q[s][5] <= tag_q[s][4];
+        tag_q[s][6] <= tag_q[s][5];
+      end
+    end
+
+    // stage loads
+    // Without a read in range the sample is zero, so it is clocked in the
+    // cycle of such a read and in the one after it. The rounding add also
+    // follows the pass flag and the rounding constants, and the tap the
+    // shift. The reset term covers the flag and the constants, which the
+    // reset clears without a clock edge. The load flags have no reset, so
+    // that they stay exact across a reset.
+    logic range_seen_q;
+    logic sample_enable;
+    logic sample_clk;
+    logic sample_load_q;
+    logic rounded_enable;
+    logic rounded_clk;
+    logic rounded_load_q;
+    logic tap_clk;
+
+    assign sample_enable  = range_q[s][4] | range_seen_q | ~rst_n;
+    assign rounded_enable = sample_load_q | (tag_q[s][5][1] ^ tag_q[s][6][1]) | constant_load_q | ~rst_n;
+
     always_ff @(posedge clk) begin
+      range_seen_q   <= range_q[s][4];
+      sample_load_q  <= sample_enable;
+      rounded_load_q <= rounded_enable;
+    end
+
+    // sample register
+    fpc_clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (sample_enable),
+      .test_enable (scan_en),
+      .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
       sample_q[s][0] <= range_q[s][4] ? read_data[s][15:0]  : 16'd0;
       sample_q[s][1] <= range_q[s][4] ? read_data[s][31:16] : 16'd0;
     end
+
+    fpc_clock_gate u_rounded_gate (
+      .clk         (clk),
+      .enable      (rounded_enable),
+      .test_enable (scan_en),
+      .gated_clk   (rounded_clk)
+    );
 
     // magnitude in pass 1, rounding add in pass 2
     assign magnitude_valid[s] = tag_q[s][6][0] && !tag_q[s][6][1];
@@ -238,7 +349,7 @@ module fpc_window_loader (
       // (x + 2^(s-1) - [x<0]) >> s equals the magnitude rounded half away from zero
       assign round_constant = sample_q[s][c][15] ? {1'b0, round_down_q} : round_up_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge rounded_clk) begin
         if (tag_q[s][5][1]) begin
           rounded_q[s][c] <= {sample_q[s][c][15], sample_q[s][c]} + {8'd0, round_constant};
         end else begin
@@ -264,7 +375,14 @@ module fpc_window_loader (
       end
     end
 
-    always_ff @(posedge clk) begin
+    fpc_clock_gate u_tap_gate (
+      .clk         (clk),
+      .enable      (rounded_load_q | constant_load_q | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (tap_clk)
+    );
+
+    always_ff @(posedge tap_clk) begin
       tap_q[s] <= {normalized[s][1], normalized[s][0]};
     end
   end

@@ -132,6 +132,259 @@ module fpc_engine_tb #(
   end
 
 `ifndef GATE_LEVEL
+  // ==========================================================================
+  // Gated registers against ungated ones
+  // ==========================================================================
+  int register_mismatches [31];
+
+  tb_register_check #(.WIDTH(26), .NAME("interp centre1_q")) u_interp_centre1_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.tap0_q[1]),
+    .value      (dut.u_interp.centre1_q),
+    .mismatches (register_mismatches[0])
+  );
+
+  tb_register_check #(.WIDTH(26), .NAME("interp before1_q")) u_interp_before1_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.tap0_q[0] - dut.u_interp.tap0_q[1]),
+    .value      (dut.u_interp.before1_q),
+    .mismatches (register_mismatches[1])
+  );
+
+  tb_register_check #(.WIDTH(26), .NAME("interp after1_q")) u_interp_after1_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.tap0_q[2] - dut.u_interp.tap0_q[1]),
+    .value      (dut.u_interp.after1_q),
+    .mismatches (register_mismatches[2])
+  );
+
+  tb_register_check #(.WIDTH(26), .NAME("interp second1_q")) u_interp_second1_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.tap0_q[3] - dut.u_interp.tap0_q[1]),
+    .value      (dut.u_interp.second1_q),
+    .mismatches (register_mismatches[3])
+  );
+
+  tb_register_check #(.WIDTH(5), .NAME("interp before_gain1_q")) u_interp_before_gain1_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.BEFORE_GAIN[dut.u_interp.phase0_q]),
+    .value      (dut.u_interp.before_gain1_q),
+    .mismatches (register_mismatches[4])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("interp after_gain1_q")) u_interp_after_gain1_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.AFTER_GAIN[dut.u_interp.phase0_q]),
+    .value      (dut.u_interp.after_gain1_q),
+    .mismatches (register_mismatches[5])
+  );
+
+  tb_register_check #(.WIDTH(5), .NAME("interp second_gain1_q")) u_interp_second_gain1_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.SECOND_GAIN[dut.u_interp.phase0_q]),
+    .value      (dut.u_interp.second_gain1_q),
+    .mismatches (register_mismatches[6])
+  );
+
+  tb_register_check #(.WIDTH(35), .NAME("interp centre2_q")) u_interp_centre2_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value ((35'(dut.u_interp.centre1_q) <<< 8) + dut.u_interp.ROUNDING),
+    .value      (dut.u_interp.centre2_q),
+    .mismatches (register_mismatches[7])
+  );
+
+  tb_register_check #(.WIDTH(35), .NAME("interp after2_q")) u_interp_after2_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (35'(dut.u_interp.after1_q) * $signed({1'b0, dut.u_interp.after_gain1_q})),
+    .value      (dut.u_interp.after2_q),
+    .mismatches (register_mismatches[8])
+  );
+
+  tb_register_check #(.WIDTH(32), .NAME("interp before2_q")) u_interp_before2_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (32'(dut.u_interp.before1_q) * $signed({1'b0, dut.u_interp.before_gain1_q})),
+    .value      (dut.u_interp.before2_q),
+    .mismatches (register_mismatches[9])
+  );
+
+  tb_register_check #(.WIDTH(32), .NAME("interp second2_q")) u_interp_second2_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (32'(dut.u_interp.second1_q) * $signed({1'b0, dut.u_interp.second_gain1_q})),
+    .value      (dut.u_interp.second2_q),
+    .mismatches (register_mismatches[10])
+  );
+
+  tb_register_check #(.WIDTH(35), .NAME("interp sum3_q")) u_interp_sum3_q_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.centre2_q + dut.u_interp.after2_q - 35'(dut.u_interp.before2_q) - 35'(dut.u_interp.second2_q)),
+    .value      (dut.u_interp.sum3_q),
+    .mismatches (register_mismatches[11])
+  );
+
+  tb_register_check #(.WIDTH(5), .NAME("interp index_tag_q[0]")) u_interp_index_tag_q_0_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.index0_q),
+    .value      (dut.u_interp.index_tag_q[0]),
+    .mismatches (register_mismatches[12])
+  );
+
+  tb_register_check #(.WIDTH(5), .NAME("interp index_tag_q[1]")) u_interp_index_tag_q_1_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.index_tag_q[0]),
+    .value      (dut.u_interp.index_tag_q[1]),
+    .mismatches (register_mismatches[13])
+  );
+
+  tb_register_check #(.WIDTH(5), .NAME("interp index_tag_q[2]")) u_interp_index_tag_q_2_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_interp.index_tag_q[1]),
+    .value      (dut.u_interp.index_tag_q[2]),
+    .mismatches (register_mismatches[14])
+  );
+
+  tb_register_check #(.WIDTH(23), .NAME("interp edge")) u_interp_edge_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value ({dut.u_interp.index_tag_q[2], dut.u_interp.sum3_q[16:8], 9'(dut.u_interp.quadrature_rounded >> 8)}),
+    .value      ({dut.u_interp.edge_index, dut.u_interp.edge_i, dut.u_interp.edge_q}),
+    .mismatches (register_mismatches[15])
+  );
+
+  tb_register_check #(.WIDTH(30), .NAME("loader constants")) u_loader_constants_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value ({dut.u_window_loader.exponent_next, dut.u_window_loader.maximum_q == 16'd0, dut.u_window_loader.round_half, (dut.u_window_loader.exponent_next == 4'd0) ? 8'd0 : 8'(dut.u_window_loader.round_half - 9'd1), dut.u_window_loader.exponent_next, dut.u_window_loader.exponent_next}),
+    .value      ({dut.u_window_loader.exponent, dut.u_window_loader.zero_max, dut.u_window_loader.round_up_q, dut.u_window_loader.round_down_q, dut.u_window_loader.shift_q[0], dut.u_window_loader.shift_q[1]}),
+    .mismatches (register_mismatches[16])
+  );
+
+  tb_register_check #(.WIDTH(38), .NAME("loader bounds 0")) u_loader_bounds_0_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value ({dut.u_window_loader.gen_stream[0].first_tap, 13'd0 - {dut.u_window_loader.gen_stream[0].first_tap[11], dut.u_window_loader.gen_stream[0].first_tap}, {4'd0, dut.u_window_loader.beats[0]} - {dut.u_window_loader.gen_stream[0].first_tap[11], dut.u_window_loader.gen_stream[0].first_tap}}),
+    .value      ({dut.u_window_loader.first_tap_q[0], dut.u_window_loader.lower_q[0], dut.u_window_loader.upper_q[0]}),
+    .mismatches (register_mismatches[17])
+  );
+
+  tb_register_check #(.WIDTH(18), .NAME("loader tags 0")) u_loader_tags_0_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value ({dut.u_window_loader.last[0], dut.u_window_loader.pass2[0], dut.u_window_loader.request[0], dut.u_window_loader.tag_q[0][1], dut.u_window_loader.tag_q[0][2], dut.u_window_loader.tag_q[0][3], dut.u_window_loader.tag_q[0][4], dut.u_window_loader.tag_q[0][5]}),
+    .value      ({dut.u_window_loader.tag_q[0][1], dut.u_window_loader.tag_q[0][2], dut.u_window_loader.tag_q[0][3], dut.u_window_loader.tag_q[0][4], dut.u_window_loader.tag_q[0][5], dut.u_window_loader.tag_q[0][6]}),
+    .mismatches (register_mismatches[18])
+  );
+
+  tb_register_check #(.WIDTH(32), .NAME("loader sample 0")) u_loader_sample_0_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_window_loader.range_q[0][4] ? dut.u_window_loader.read_data[0] : 32'd0),
+    .value      ({dut.u_window_loader.sample_q[0][1], dut.u_window_loader.sample_q[0][0]}),
+    .mismatches (register_mismatches[19])
+  );
+
+  tb_register_check #(.WIDTH(17), .NAME("loader rounded 0 0")) u_loader_rounded_0_0_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_window_loader.tag_q[0][5][1] ? {dut.u_window_loader.sample_q[0][0][15], dut.u_window_loader.sample_q[0][0]} + {8'd0, dut.u_window_loader.gen_stream[0].gen_component[0].round_constant} : {1'b0, dut.u_window_loader.gen_stream[0].gen_component[0].absolute}),
+    .value      (dut.u_window_loader.rounded_q[0][0]),
+    .mismatches (register_mismatches[20])
+  );
+
+  tb_register_check #(.WIDTH(17), .NAME("loader rounded 0 1")) u_loader_rounded_0_1_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_window_loader.tag_q[0][5][1] ? {dut.u_window_loader.sample_q[0][1][15], dut.u_window_loader.sample_q[0][1]} + {8'd0, dut.u_window_loader.gen_stream[0].gen_component[1].round_constant} : {1'b0, dut.u_window_loader.gen_stream[0].gen_component[1].absolute}),
+    .value      (dut.u_window_loader.rounded_q[0][1]),
+    .mismatches (register_mismatches[21])
+  );
+
+  tb_register_check #(.WIDTH(16), .NAME("loader tap 0")) u_loader_tap_0_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value ({dut.u_window_loader.normalized[0][1], dut.u_window_loader.normalized[0][0]}),
+    .value      (dut.u_window_loader.tap_q[0]),
+    .mismatches (register_mismatches[22])
+  );
+
+  tb_register_check #(.WIDTH(38), .NAME("loader bounds 1")) u_loader_bounds_1_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value ({dut.u_window_loader.gen_stream[1].first_tap, 13'd0 - {dut.u_window_loader.gen_stream[1].first_tap[11], dut.u_window_loader.gen_stream[1].first_tap}, {4'd0, dut.u_window_loader.beats[1]} - {dut.u_window_loader.gen_stream[1].first_tap[11], dut.u_window_loader.gen_stream[1].first_tap}}),
+    .value      ({dut.u_window_loader.first_tap_q[1], dut.u_window_loader.lower_q[1], dut.u_window_loader.upper_q[1]}),
+    .mismatches (register_mismatches[23])
+  );
+
+  tb_register_check #(.WIDTH(18), .NAME("loader tags 1")) u_loader_tags_1_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value ({dut.u_window_loader.last[1], dut.u_window_loader.pass2[1], dut.u_window_loader.request[1], dut.u_window_loader.tag_q[1][1], dut.u_window_loader.tag_q[1][2], dut.u_window_loader.tag_q[1][3], dut.u_window_loader.tag_q[1][4], dut.u_window_loader.tag_q[1][5]}),
+    .value      ({dut.u_window_loader.tag_q[1][1], dut.u_window_loader.tag_q[1][2], dut.u_window_loader.tag_q[1][3], dut.u_window_loader.tag_q[1][4], dut.u_window_loader.tag_q[1][5], dut.u_window_loader.tag_q[1][6]}),
+    .mismatches (register_mismatches[24])
+  );
+
+  tb_register_check #(.WIDTH(32), .NAME("loader sample 1")) u_loader_sample_1_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_window_loader.range_q[1][4] ? dut.u_window_loader.read_data[1] : 32'd0),
+    .value      ({dut.u_window_loader.sample_q[1][1], dut.u_window_loader.sample_q[1][0]}),
+    .mismatches (register_mismatches[25])
+  );
+
+  tb_register_check #(.WIDTH(17), .NAME("loader rounded 1 0")) u_loader_rounded_1_0_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_window_loader.tag_q[1][5][1] ? {dut.u_window_loader.sample_q[1][0][15], dut.u_window_loader.sample_q[1][0]} + {8'd0, dut.u_window_loader.gen_stream[1].gen_component[0].round_constant} : {1'b0, dut.u_window_loader.gen_stream[1].gen_component[0].absolute}),
+    .value      (dut.u_window_loader.rounded_q[1][0]),
+    .mismatches (register_mismatches[26])
+  );
+
+  tb_register_check #(.WIDTH(17), .NAME("loader rounded 1 1")) u_loader_rounded_1_1_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value (dut.u_window_loader.tag_q[1][5][1] ? {dut.u_window_loader.sample_q[1][1][15], dut.u_window_loader.sample_q[1][1]} + {8'd0, dut.u_window_loader.gen_stream[1].gen_component[1].round_constant} : {1'b0, dut.u_window_loader.gen_stream[1].gen_component[1].absolute}),
+    .value      (dut.u_window_loader.rounded_q[1][1]),
+    .mismatches (register_mismatches[27])
+  );
+
+  tb_register_check #(.WIDTH(16), .NAME("loader tap 1")) u_loader_tap_1_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value ({dut.u_window_loader.normalized[1][1], dut.u_window_loader.normalized[1][0]}),
+    .value      (dut.u_window_loader.tap_q[1]),
+    .mismatches (register_mismatches[28])
+  );
+
+  tb_register_check #(.WIDTH(9), .NAME("interp refined lag")) u_interp_refined_lag_check (
+    .clk        (core_clk),
+    .armed      (dut.core_rst_sync_n),
+    .next_value ({8'({dut.u_interp.best_lag_q, 3'd0}) + 8'($signed(dut.u_interp.fine_offset_q)), (dut.u_interp.best_lag_q > 5'sd6) || (dut.u_interp.best_lag_q < -5'sd6)}),
+    .value      ({dut.u_interp.refined_lag, dut.u_interp.lag_range}),
+    .mismatches (register_mismatches[30])
+  );
+
+  tb_register_check #(.WIDTH(33), .NAME("apb response")) u_apb_response_check (
+    .clk        (pclk),
+    .armed      (dut.apb_rst_sync_n),
+    .next_value ({((dut.u_apb.start & ~dut.u_apb.pwrite_q & ~dut.u_apb.access_error) ? dut.u_apb.read_value : 32'd0), dut.u_apb.start & dut.u_apb.access_error}),
+    .value      ({dut.u_apb.prdata_q, dut.u_apb.pslverr_q}),
+    .mismatches (register_mismatches[29])
+  );
+
   always @(posedge core_clk) begin
     if (dut.go) begin
       if (go_previous != 0 && (go_interval_min == 0 || cycle - go_previous < go_interval_min)) begin
@@ -407,6 +660,13 @@ module fpc_engine_tb #(
       failures++;
     end
     apb_access(1'b0, 12'h000, 32'd0, unused);
+`ifndef GATE_LEVEL
+    foreach (register_mismatches[k]) begin
+      if (register_mismatches[k] != 0) begin
+        failures++;
+      end
+    end
+`endif
     $display("suite=%s lanes=%0d serial=%0d pairs=%0d failures=%0d", suite, LANES, serial, pairs, failures);
     if (failures == 0) $display("ENGINE SMOKE PASS");
     else               $display("ENGINE SMOKE FAIL");

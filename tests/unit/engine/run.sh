@@ -23,7 +23,7 @@ for lanes in $lanes_list; do
        --x-assign unique --x-initial unique \
        +define+FUNCTIONAL -GLANES=$lanes --top-module fpc_engine_tb \
        --Mdir "$out/obj" -o fpc_engine_tb \
-       tests/unit/engine/fpc_engine_tb.sv $rtl \
+       tests/unit/engine/fpc_engine_tb.sv tests/unit/tb_register_check.sv $rtl \
        $sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
        $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v > "$out/build.log" 2>&1; then
     echo "lanes=$lanes BUILD FAIL (see $out/build.log)"
