@@ -508,6 +508,7 @@ module fpc #(
     .edge_i           (edge_i),
     .edge_q           (edge_q),
     .sts_edge         (sts_edge),
+    .sts_edge_shift   (sts_tap_valid),
     .go               (go),
     .ipt_fp_index     (check_ipt_fp_index),
     .sts_fp_index     (check_sts_fp_index),

@@ -10,6 +10,7 @@ module fpc_compare (
   input  logic [8:0]     edge_i,
   input  logic [8:0]     edge_q,
   input  logic [32*16-1:0] sts_edge,
+  input  logic           sts_edge_shift,
   input  logic           go,
   input  logic [9:0]     ipt_fp_index,
   input  logic [9:0]     sts_fp_index,
@@ -91,9 +92,23 @@ module fpc_compare (
   logic [7:0]         lag_absolute;
 
   logic               tap_enable;
+  logic               tap_move;
   logic               tap_clk;
   logic [TAPS-1:0]    tap_select;
   logic [33:0]        tap_word;
+  logic               move_q;
+  logic               select_enable;
+  logic               high_load_q;
+  logic               line_load_q;
+  logic               magnitude_load_q;
+  logic               scaled_load_q;
+  logic               difference_load_q;
+  logic               select_clk;
+  logic               high_clk;
+  logic               line_clk;
+  logic               magnitude_clk;
+  logic               scaled_clk;
+  logic               difference_clk;
   logic [33:0]        selected;
   logic signed [8:0]  select_i [2];
   logic signed [8:0]  select_q [2];
@@ -122,6 +137,11 @@ module fpc_compare (
   logic               sad_clk;
   logic [24:0]        sad;
 
+  logic               first_move_q;
+  logic               first_enable;
+  logic               first_partial_load_q;
+  logic               first_operand_clk;
+  logic               first_partial_clk;
   logic signed [8:0]  first_ipt_i;
   logic signed [8:0]  first_ipt_q;
   logic signed [7:0]  first_sts_i;
@@ -155,6 +175,11 @@ module fpc_compare (
   logic [16:0]        phi_absolute;
 
   logic [7:0]         scale_select;
+  logic               scale_select_clk;
+  logic               scale_operand_enable;
+  logic               scale_operand_clk;
+  logic               scale_partial_load_q;
+  logic               scale_partial_clk;
   logic               scale_enable;
   logic               scale_clk;
   logic [23:0]        scale_operand_next;
@@ -285,6 +310,7 @@ module fpc_compare (
   // the wide multiplexer. It is set to the first path in every idle cycle,
   // so that this tap is taken with go.
   assign tap_enable = !busy | (step <= STEP_ISSUE_LAST);
+  assign tap_move   = go_accept | (busy & (step <= STEP_ISSUE_LAST));
 
   fpc_clock_gate u_tap_gate (
     .clk         (clk),
@@ -315,7 +341,33 @@ module fpc_compare (
     end
   end
 
+  // Stage loads
+  // A stage is clocked in the cycle after one of its inputs changed: the
+  // select, a buffer entry or the STS edge for stage 1, and each later stage
+  // one cycle after the stages it reads. tap_select returns to the first
+  // path after the 32 issue steps and rests there while idle, so only go and
+  // the issue steps move it. The reset term covers tap_select, which the
+  // reset sets without a clock edge. The load flags have no reset, so that
+  // they stay exact across a reset.
   always_ff @(posedge clk) begin
+    move_q            <= tap_move | edge_valid | sts_edge_shift;
+    high_load_q       <= select_enable;
+    line_load_q       <= high_load_q;
+    magnitude_load_q  <= line_load_q;
+    scaled_load_q     <= magnitude_load_q | amplitude_enable;
+    difference_load_q <= scaled_load_q;
+  end
+
+  assign select_enable = move_q | ~rst_n;
+
+  fpc_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (select_enable),
+    .test_enable (scan_en),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     selected <= tap_word;
   end
 
@@ -342,7 +394,14 @@ module fpc_compare (
     end
   end
 
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_high_gate (
+    .clk         (clk),
+    .enable      (high_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (high_clk)
+  );
+
+  always_ff @(posedge high_clk) begin
     for (int p = 0; p < 2; p++) begin
       high[p] <= high_next[p];
       low[p]  <= low_next[p];
@@ -363,7 +422,14 @@ module fpc_compare (
     end
   end
 
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < 4; i++) begin
         line[p][i] <= line_sum[p][i][17:10];
@@ -382,7 +448,14 @@ module fpc_compare (
     end
   end
 
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_magnitude_gate (
+    .clk         (clk),
+    .enable      (magnitude_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (magnitude_clk)
+  );
+
+  always_ff @(posedge magnitude_clk) begin
     for (int p = 0; p < 2; p++) begin
       magnitude[p] <= line_max[p];
     end
@@ -408,12 +481,26 @@ module fpc_compare (
   // ==========================================================================
   // Edge difference
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_scaled_gate (
+    .clk         (clk),
+    .enable      (scaled_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk) begin
     scaled_ipt <= magnitude[0] * amp_sts;
     scaled_sts <= magnitude[1] * amp_ipt;
   end
 
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (difference_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  always_ff @(posedge difference_clk) begin
     difference <= (scaled_ipt >= scaled_sts) ? scaled_ipt - scaled_sts : scaled_sts - scaled_ipt;
   end
 
@@ -444,12 +531,36 @@ module fpc_compare (
   assign first_sts_i = sts_edge[16*FIRST_PATH +: 8];
   assign first_sts_q = sts_edge[16*FIRST_PATH+8 +: 8];
 
+  // The operands follow the step counter, the first-path buffer entry and
+  // the STS edge. The reset term covers the step counter, which the reset
+  // clears without a clock edge.
   always_ff @(posedge clk) begin
+    first_move_q         <= step_enable | buffer_enable[FIRST_PATH] | sts_edge_shift;
+    first_partial_load_q <= first_enable;
+  end
+
+  assign first_enable = first_move_q | ~rst_n;
+
+  fpc_clock_gate u_first_operand_gate (
+    .clk         (clk),
+    .enable      (first_enable),
+    .test_enable (scan_en),
+    .gated_clk   (first_operand_clk)
+  );
+
+  always_ff @(posedge first_operand_clk) begin
     first_operand_ipt <= step[1] ? first_ipt_q : first_ipt_i;
     first_operand_sts <= step[0] ? first_sts_i : first_sts_q;
   end
 
-  always_ff @(posedge clk) begin
+  fpc_clock_gate u_first_partial_gate (
+    .clk         (clk),
+    .enable      (first_partial_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (first_partial_clk)
+  );
+
+  always_ff @(posedge first_partial_clk) begin
     first_partial_low  <= first_operand_ipt * $signed({1'b0, first_operand_sts[3:0]});
     first_partial_high <= first_operand_ipt * $signed(first_operand_sts[7:4]);
   end
@@ -572,7 +683,17 @@ module fpc_compare (
   // One pipelined multiplier forms RATIO_LO*amp_sts, RATIO_HI*amp_sts and
   // then SAD_LIMIT*amp_ipt*amp_sts in two steps. A product issued with
   // scale_select[n] is in scale_product with scale_select[n+3].
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The select shifts only while it holds a bit. The reset term clocks it
+  // during reset, so that a simulation that starts with the reset already
+  // low still clears it.
+  fpc_clock_gate u_scale_select_gate (
+    .clk         (clk),
+    .enable      (amplitude_enable | (|scale_select) | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (scale_select_clk)
+  );
+
+  always_ff @(posedge scale_select_clk or negedge rst_n) begin
     if (!rst_n) begin
       scale_select <= '0;
     end else begin
@@ -601,12 +722,37 @@ module fpc_compare (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Without a select the operands are zero, so they are clocked in the
+  // cycle of a select and in the one after it, which the select shows one
+  // position further on. The reset term covers a select that the reset
+  // cleared without a clock edge.
+  assign scale_operand_enable = scale_select[0] | scale_select[1] | scale_select[2] | scale_select[3]
+                              | scale_select[5] | scale_select[6] | ~rst_n;
+
+  fpc_clock_gate u_scale_operand_gate (
+    .clk         (clk),
+    .enable      (scale_operand_enable),
+    .test_enable (scan_en),
+    .gated_clk   (scale_operand_clk)
+  );
+
+  always_ff @(posedge scale_operand_clk) begin
     scale_operand   <= scale_operand_next;
     scale_amplitude <= scale_amplitude_next;
   end
 
   always_ff @(posedge clk) begin
+    scale_partial_load_q <= scale_operand_enable;
+  end
+
+  fpc_clock_gate u_scale_partial_gate (
+    .clk         (clk),
+    .enable      (scale_partial_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (scale_partial_clk)
+  );
+
+  always_ff @(posedge scale_partial_clk) begin
     scale_partial_low  <= scale_operand * scale_amplitude[3:0];
     scale_partial_high <= scale_operand * scale_amplitude[7:4];
   end

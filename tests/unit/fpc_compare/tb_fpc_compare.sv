@@ -17,6 +17,8 @@ module tb_fpc_compare;
   logic [8:0]       edge_i;
   logic [8:0]       edge_q;
   logic [32*16-1:0] sts_edge;
+  logic             sts_edge_shift;
+  logic [15:0]      sts_tap;
   logic             go;
   logic [9:0]       ipt_fp_index;
   logic [9:0]       sts_fp_index;
@@ -60,6 +62,9 @@ module tb_fpc_compare;
   realtime go_time [$];
   logic    held_valid;
   logic [63:0] held_data;
+  int      interrupted;
+  int      mismatches [27];
+  int      resets;
 
   fpc_compare u_compare (
     .clk              (clk),
@@ -70,6 +75,7 @@ module tb_fpc_compare;
     .edge_i           (edge_i),
     .edge_q           (edge_q),
     .sts_edge         (sts_edge),
+    .sts_edge_shift   (sts_edge_shift),
     .go               (go),
     .ipt_fp_index     (ipt_fp_index),
     .sts_fp_index     (sts_fp_index),
@@ -105,6 +111,231 @@ module tb_fpc_compare;
     clk = 1'b0;
     forever #(PERIOD / 2) clk = !clk;
   end
+
+  // STS edge shift register as in the lag shifter: a tap enters at the top
+  // in each cycle with sts_edge_shift, and the others move down one place.
+  always_ff @(posedge clk) begin
+    if (sts_edge_shift) begin
+      sts_edge <= {sts_tap, sts_edge[32*16-1:16]};
+    end
+  end
+
+  // Gated registers against ungated ones
+  tb_register_check #(.WIDTH(34), .NAME("selected")) u_selected_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.tap_word),
+    .value      (u_compare.selected),
+    .mismatches (mismatches[0])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("high[0]")) u_high_0_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.high_next[0]),
+    .value      (u_compare.high[0]),
+    .mismatches (mismatches[1])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("high[1]")) u_high_1_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.high_next[1]),
+    .value      (u_compare.high[1]),
+    .mismatches (mismatches[2])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("low[0]")) u_low_0_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.low_next[0]),
+    .value      (u_compare.low[0]),
+    .mismatches (mismatches[3])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("low[1]")) u_low_1_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.low_next[1]),
+    .value      (u_compare.low[1]),
+    .mismatches (mismatches[4])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("line[0][0]")) u_line_0_0_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.line_sum[0][0][17:10]),
+    .value      (u_compare.line[0][0]),
+    .mismatches (mismatches[5])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("line[0][1]")) u_line_0_1_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.line_sum[0][1][17:10]),
+    .value      (u_compare.line[0][1]),
+    .mismatches (mismatches[6])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("line[0][2]")) u_line_0_2_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.line_sum[0][2][17:10]),
+    .value      (u_compare.line[0][2]),
+    .mismatches (mismatches[7])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("line[0][3]")) u_line_0_3_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.line_sum[0][3][17:10]),
+    .value      (u_compare.line[0][3]),
+    .mismatches (mismatches[8])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("line[1][0]")) u_line_1_0_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.line_sum[1][0][17:10]),
+    .value      (u_compare.line[1][0]),
+    .mismatches (mismatches[9])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("line[1][1]")) u_line_1_1_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.line_sum[1][1][17:10]),
+    .value      (u_compare.line[1][1]),
+    .mismatches (mismatches[10])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("line[1][2]")) u_line_1_2_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.line_sum[1][2][17:10]),
+    .value      (u_compare.line[1][2]),
+    .mismatches (mismatches[11])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("line[1][3]")) u_line_1_3_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.line_sum[1][3][17:10]),
+    .value      (u_compare.line[1][3]),
+    .mismatches (mismatches[12])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("magnitude[0]")) u_magnitude_0_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.line_max[0]),
+    .value      (u_compare.magnitude[0]),
+    .mismatches (mismatches[13])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("magnitude[1]")) u_magnitude_1_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.line_max[1]),
+    .value      (u_compare.magnitude[1]),
+    .mismatches (mismatches[14])
+  );
+
+  tb_register_check #(.WIDTH(16), .NAME("scaled_ipt")) u_scaled_ipt_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (16'(u_compare.magnitude[0] * u_compare.amp_sts)),
+    .value      (u_compare.scaled_ipt),
+    .mismatches (mismatches[15])
+  );
+
+  tb_register_check #(.WIDTH(16), .NAME("scaled_sts")) u_scaled_sts_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (16'(u_compare.magnitude[1] * u_compare.amp_ipt)),
+    .value      (u_compare.scaled_sts),
+    .mismatches (mismatches[16])
+  );
+
+  tb_register_check #(.WIDTH(16), .NAME("difference")) u_difference_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value ((u_compare.scaled_ipt >= u_compare.scaled_sts) ? u_compare.scaled_ipt - u_compare.scaled_sts : u_compare.scaled_sts - u_compare.scaled_ipt),
+    .value      (u_compare.difference),
+    .mismatches (mismatches[17])
+  );
+
+  tb_register_check #(.WIDTH(9), .NAME("first_operand_ipt")) u_first_operand_ipt_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.step[1] ? u_compare.first_ipt_q : u_compare.first_ipt_i),
+    .value      (u_compare.first_operand_ipt),
+    .mismatches (mismatches[18])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("first_operand_sts")) u_first_operand_sts_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.step[0] ? u_compare.first_sts_i : u_compare.first_sts_q),
+    .value      (u_compare.first_operand_sts),
+    .mismatches (mismatches[19])
+  );
+
+  tb_register_check #(.WIDTH(13), .NAME("first_partial_low")) u_first_partial_low_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (13'(u_compare.first_operand_ipt * $signed({1'b0, u_compare.first_operand_sts[3:0]}))),
+    .value      (u_compare.first_partial_low),
+    .mismatches (mismatches[20])
+  );
+
+  tb_register_check #(.WIDTH(13), .NAME("first_partial_high")) u_first_partial_high_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (13'(u_compare.first_operand_ipt * $signed(u_compare.first_operand_sts[7:4]))),
+    .value      (u_compare.first_partial_high),
+    .mismatches (mismatches[21])
+  );
+
+  tb_register_check #(.WIDTH(24), .NAME("scale_operand")) u_scale_operand_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.scale_operand_next),
+    .value      (u_compare.scale_operand),
+    .mismatches (mismatches[22])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("scale_amplitude")) u_scale_amplitude_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (u_compare.scale_amplitude_next),
+    .value      (u_compare.scale_amplitude),
+    .mismatches (mismatches[23])
+  );
+
+  tb_register_check #(.WIDTH(28), .NAME("scale_partial_low")) u_scale_partial_low_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (28'(u_compare.scale_operand * u_compare.scale_amplitude[3:0])),
+    .value      (u_compare.scale_partial_low),
+    .mismatches (mismatches[24])
+  );
+
+  tb_register_check #(.WIDTH(28), .NAME("scale_partial_high")) u_scale_partial_high_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value (28'(u_compare.scale_operand * u_compare.scale_amplitude[7:4])),
+    .value      (u_compare.scale_partial_high),
+    .mismatches (mismatches[25])
+  );
+
+  tb_register_check #(.WIDTH(8), .NAME("scale_select")) u_scale_select_check (
+    .clk        (clk),
+    .armed      (rst_n),
+    .next_value ({u_compare.scale_select[6:0], u_compare.amplitude_enable}),
+    .value      (u_compare.scale_select),
+    .mismatches (mismatches[26])
+  );
 
   // ==========================================================================
   // Verdict port and metrics
@@ -182,14 +413,10 @@ module tb_fpc_compare;
     peak_magnitude   <= $urandom;
   endtask
 
-  task automatic run_pair(input int n);
+  task automatic write_buffer(input int n);
     int order [TAPS];
-    logic [191:0] word;
 
-    // Taps go in while the unit is idle, in a random order
-    while (!idle) begin
-      @(posedge clk);
-    end
+    // Aligned Ipatov taps in a random order
     for (int k = 0; k < TAPS; k++) begin
       order[k] = k;
     end
@@ -212,12 +439,41 @@ module tb_fpc_compare;
       edge_q     <= 'x;
       repeat ($urandom % 2) @(posedge clk);
     end
+  endtask
 
-    // Scalars, thresholds and the STS edge, then go
-    word = inputs[n];
+  task automatic shift_edge(input int n);
+
+    // STS edge in tap order
     for (int k = 0; k < TAPS; k++) begin
-      sts_edge[16*k +: 16] <= taps[n * TAPS + k][33:18];
+      sts_edge_shift <= 1'b1;
+      sts_tap        <= taps[n * TAPS + k][33:18];
+      @(posedge clk);
+      sts_edge_shift <= 1'b0;
+      sts_tap        <= 'x;
+      repeat ($urandom % 2) @(posedge clk);
     end
+  endtask
+
+  task automatic run_pair(input int n, input bit interrupt);
+    logic [191:0] word;
+
+    // Taps go in while the unit is idle, either side first and with gaps,
+    // and sometimes well before go. A check that a reset will interrupt
+    // starts only once the port is empty.
+    while (!idle || (interrupt && taken < started)) begin
+      @(posedge clk);
+    end
+    if (n % 2 == 0) begin
+      write_buffer(n);
+      shift_edge(n);
+    end else begin
+      shift_edge(n);
+      write_buffer(n);
+    end
+    repeat ($urandom % 3 == 0 ? 8 : 0) @(posedge clk);
+
+    // Scalars and thresholds, then go
+    word = inputs[n];
     ipt_fp_index     <= word[9:0];
     sts_fp_index     <= word[19:10];
     ipt_length_error <= word[20];
@@ -244,6 +500,19 @@ module tb_fpc_compare;
     scramble();
     started++;
 
+    // A reset in the middle of the check drops its verdict
+    if (interrupt) begin
+      repeat ($urandom % 30) @(posedge clk);
+      rst_n <= 1'b0;
+      repeat (4) @(posedge clk);
+      rst_n <= 1'b1;
+      void'(go_time.pop_back());
+      loaded++;
+      taken++;
+      interrupted++;
+      repeat (2) @(posedge clk);
+    end
+
     // The STS edge and thresholds stay until the verdict has been loaded
     while (loaded < started) begin
       @(posedge clk);
@@ -259,8 +528,10 @@ module tb_fpc_compare;
     ready_mode = 0;
     rst_n      = 1'b0;
     go         = 1'b0;
-    edge_valid = 1'b0;
-    edge_index = '0;
+    edge_valid     = 1'b0;
+    edge_index     = '0;
+    sts_edge_shift = 1'b0;
+    sts_tap        = '0;
     scramble();
     if (!$value$plusargs("vectors=%s", directory)) begin
       $fatal(1, "no +vectors");
@@ -277,15 +548,32 @@ module tb_fpc_compare;
       $display("FAIL after reset: idle %b vrd_valid %b", idle, vrd_valid);
     end
 
+    // A reset after every eighth verdict, with the unit idle, and one in
+    // the middle of every eighth check
+    resets      = 0;
+    interrupted = 0;
     for (int n = 0; n < int'(pair_count[0]); n++) begin
       ready_mode = (3 * n) / int'(pair_count[0]);
-      run_pair(n);
+      run_pair(n, n % 8 == 3);
+      if (n % 8 == 7) begin
+        while (taken < started) begin
+          @(posedge clk);
+        end
+        rst_n <= 1'b0;
+        repeat (4) @(posedge clk);
+        rst_n <= 1'b1;
+        repeat (2) @(posedge clk);
+        resets++;
+      end
     end
     ready_mode = 0;
     repeat (LATENCY + 10) @(posedge clk);
 
-    if (errors == 0 && taken == int'(pair_count[0]) && loaded == taken) begin
-      $display("PASS fpc_compare %0d verdicts", taken);
+    foreach (mismatches[k]) begin
+      errors += mismatches[k];
+    end
+    if (errors == 0 && taken == int'(pair_count[0]) && loaded == taken && resets > 0 && interrupted > 0) begin
+      $display("PASS fpc_compare %0d verdicts, %0d resets, %0d checks interrupted", taken - interrupted, resets, interrupted);
     end else begin
       $display("FAIL fpc_compare %0d errors, %0d verdicts taken, %0d loaded of %0d", errors, taken, loaded, pair_count[0]);
     end
