@@ -239,7 +239,7 @@ def expected_edge(name):
 
 
 def check_pins(check, block, outline):
-    positions = {"vrd": [], "south_rest": []}
+    positions = {"vrd": [], "south_rest": [], "core_clk": []}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
@@ -251,13 +251,25 @@ def check_pins(check, block, outline):
             if isinstance(item, tuple) and item[0] == "layer":
                 check.expect(item[1] in SIGNAL_LAYERS, f"pin {name} on {item[1]}")
             if isinstance(item, tuple) and item[0] == "x" and want == "south":
-                key = "vrd" if name.startswith("vrd_") else "south_rest"
+                if name.startswith("vrd_"):
+                    key = "vrd"
+                elif name == "core_clk":
+                    key = "core_clk"
+                else:
+                    key = "south_rest"
                 positions[key].append(item[1])
     if positions["vrd"] and positions["south_rest"]:
         check.expect(max(positions["vrd"]) < min(positions["south_rest"]),
-                     "APB, clock, reset and test pins are not east of the verdict pins")
+                     "APB, reset and test pins are not east of the verdict pins")
         check.expect(min(positions["vrd"]) >= outline.inner_x - 200 * block.getDbUnitsPerMicron(),
                      "verdict pins are not beside the compare unit in the south-east arm")
+    # Release 1.1 moved core_clk below the centroid of the L, so that the
+    # clock tree's trunk runs straight north from the pin: it stands under
+    # the south-west quadrant, west of the verdict pins.
+    check.expect(len(positions["core_clk"]) == 1, "core_clk has no single pin on the south edge")
+    if positions["core_clk"] and positions["vrd"]:
+        check.expect(max(positions["core_clk"]) < min(outline.inner_x, min(positions["vrd"])),
+                     "core_clk is not under the south-west quadrant, west of the verdict pins")
 
 
 # ============================================================================
