@@ -71,11 +71,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ============================================================================
-# Level balance
+# Arrival balance
 # ============================================================================
-# Leaves and the root tree aim at the 90th percentile of their stage
-# delays, branch buffers at the median delay of the clock gates beside them.
-# The slew limit at the slow corner, 0.2 ns, stays under 0.15 ns at typical.
+# The levels are sized from the top of the root tree down to the leaves,
+# each against the arrivals that the levels above it give (balance_arrivals
+# in clock_tree.tcl). Branch buffers stand beside the clock gate copies,
+# which are of one size and count towards their level's spread. The
+# leaves are balanced twice: their sizes change the load, and so the delay,
+# of the gate copies above them, which the second pass reads. The slew
+# limit at the slow corner, 0.2 ns, stays under 0.15 ns at typical.
 proc instances_like {pattern} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -86,19 +90,35 @@ proc instances_like {pattern} {
     return $names
 }
 
-set gates {}
-foreach cell [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
-    lappend gates [get_full_name $cell]
-}
-set slew_limit 0.2
+set slew_limit  0.2
+set tree_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set fp [open $reports/cts_levels.rpt a]
-puts $fp "leaf     [balance_level [instances_like clkleaf_*] \
-    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} sg13g2_buf_2 {} 0.9 $slew_limit]"
-puts $fp "branch   [balance_level [instances_like clkbranch_*] \
-    {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} sg13g2_buf_2 $gates 0.5 $slew_limit]"
-for {set level 0} {[llength [instances_like clktree_${level}_*]]} {incr level} {
-    puts $fp "tree $level   [balance_level [instances_like clktree_${level}_*] \
-        {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} sg13g2_buf_8 {} 0.9 $slew_limit]"
+foreach net $source_nets {
+    set root [$net getName]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {![is_clock_gate $inst]} continue
+        foreach clock [get_property [get_pins [$inst getName]/CLK] clocks] {
+            if {[get_name $clock] eq $root} {
+                lappend gates [$inst getName]
+            }
+        }
+    }
+    set top_level 0
+    while {[llength [instances_like clktree_[expr {$top_level + 1}]_*_$root]]} {
+        incr top_level
+    }
+    for {set level $top_level} {$level >= 0} {incr level -1} {
+        puts $fp "$root tree $level   [balance_arrivals [instances_like clktree_${level}_*_$root] \
+            $tree_sizes {} $slew_limit]"
+    }
+    puts $fp "$root branch   [balance_arrivals [instances_like clkbranch_*_$root] \
+        {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} $gates $slew_limit]"
+    foreach pass {1 2} {
+        puts $fp "$root leaf $pass   [balance_arrivals [instances_like clkleaf_*_$root] \
+            $leaf_sizes {} $slew_limit]"
+    }
 }
 close $fp
 detailed_placement

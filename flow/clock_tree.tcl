@@ -339,69 +339,180 @@ proc core_row_boxes {} {
 }
 
 # ============================================================================
-# Level balance
+# Arrival balance
 # ============================================================================
-# Every buffer of a level is sized so that its stage delay, from its input
-# to the mean arrival at its loads, comes as close as it can to one target
-# for the level without exceeding it or the slew limit. With equal stage
-# delays on every level, every register sees the same latency. The target
-# is a high percentile of the stage delays at a reference size, and cells
-# of fixed size (the clock gates) count towards it.
-proc balance_level {names sizes reference fixed percentile slew_limit} {
-    set delays [dict create]
-    set slews  [dict create]
+# The levels are sized from the top of the tree down, each against the
+# arrivals at the registers and SRAM clock pins below it. Every buffer of a
+# level is tried at each size, the whole level at once, and the delay from
+# its input to the sinks of its cone is read at each size and added to its
+# input arrival as the tree stands. One arrival target is chosen for the
+# level, the one for which the predicted spread over all sinks (those below
+# cells of fixed size, the clock gates, included) is least; within 10 ps of
+# that spread the latest target is taken, since smaller buffers draw less
+# power. Each buffer then takes the size whose mean sink arrival comes
+# closest to the target within the slew limit. An early branch is so slowed
+# by smaller buffers and a late one sped up, and the spread does not add up
+# from level to level.
+proc balance_arrivals {names sizes fixed slew_limit} {
+    if {![llength $names]} {
+        return "no buffers"
+    }
+    set cones [dict create]
+    foreach name [concat $names $fixed] {
+        dict set cones $name [cone_sinks $name]
+    }
+    # Input arrivals, and the sinks below the cells of fixed size, as the
+    # tree stands
+    estimate_parasitics -placement
+    set input [dict create]
+    foreach name $names {
+        dict set input $name [input_arrival $name]
+    }
+    set fixed_low  1e9
+    set fixed_high -1e9
+    foreach name $fixed {
+        lassign [sink_arrivals [dict get $cones $name]] mean low high
+        set fixed_low  [expr {min($fixed_low, $low)}]
+        set fixed_high [expr {max($fixed_high, $high)}]
+    }
+    # Delay from each buffer's input to its sinks at each size, added to
+    # its input arrival as the tree stands
+    set predicted [dict create]
     foreach size $sizes {
         foreach name $names {
             replace_cell [get_cells $name] $size
         }
         estimate_parasitics -placement
         foreach name $names {
-            dict set delays $name $size [stage_delay $name]
-            dict set slews  $name $size [output_slew $name]
+            set shift [expr {[dict get $input $name] - [input_arrival $name]}]
+            dict set predicted $name $size [concat \
+                [lmap value [sink_arrivals [dict get $cones $name]] {expr {$value + $shift}}] \
+                [output_slew $name]]
         }
     }
 
-    set sample [lmap name $names {dict get $delays $name $reference}]
-    foreach name $fixed {
-        lappend sample [stage_delay $name]
+    # Allowed sizes of each buffer, by the slew limit (the largest size
+    # stays allowed if none meets it)
+    set allowed [dict create]
+    set lowest 1e9
+    set highest -1e9
+    foreach name $names {
+        set sizes_ok {}
+        foreach size $sizes {
+            if {[lindex [dict get $predicted $name $size] 3] <= $slew_limit} {
+                lappend sizes_ok $size
+            }
+        }
+        if {![llength $sizes_ok]} {
+            set sizes_ok [list [lindex $sizes end]]
+        }
+        dict set allowed $name $sizes_ok
+        foreach size $sizes_ok {
+            set mean [lindex [dict get $predicted $name $size] 0]
+            set lowest  [expr {min($lowest, $mean)}]
+            set highest [expr {max($highest, $mean)}]
+        }
     }
-    set sample [lsort -real $sample]
-    set target [lindex $sample [expr {int($percentile * ([llength $sample] - 1))}]]
+
+    set spreads {}
+    for {set target $lowest} {$target <= $highest + 1e-6} {set target [expr {$target + 0.005}]} {
+        set low  $fixed_low
+        set high $fixed_high
+        foreach name $names {
+            set chosen [choose_size [dict get $predicted $name] [dict get $allowed $name] $target]
+            lassign [dict get $predicted $name $chosen] mean early late
+            set low  [expr {min($low, $early)}]
+            set high [expr {max($high, $late)}]
+        }
+        lappend spreads [list $target [expr {$high - $low}]]
+    }
+    set least [tcl::mathfunc::min {*}[lmap pair $spreads {lindex $pair 1}]]
+    foreach pair $spreads {
+        lassign $pair target spread
+        if {$spread <= $least + 0.010} {
+            set best_target $target
+            set best_spread $spread
+        }
+    }
 
     set histogram [dict create]
     foreach name $names {
-        set chosen [lindex $sizes end]
-        foreach size $sizes {
-            if {[dict get $delays $name $size] <= $target && [dict get $slews $name $size] <= $slew_limit} {
-                set chosen $size
-                break
-            }
-        }
+        set chosen [choose_size [dict get $predicted $name] [dict get $allowed $name] $best_target]
         replace_cell [get_cells $name] $chosen
         dict incr histogram $chosen
     }
     estimate_parasitics -placement
-    return [list $target $histogram]
+    return [list [format "target %.3f ns, predicted spread %.3f ns" $best_target $best_spread] $histogram]
 }
 
-proc stage_delay {name} {
-    set cell   [get_cells $name]
-    set input  ""
-    set output ""
-    foreach pin [get_pins -of_objects $cell] {
-        switch [get_property $pin lib_pin_name] {
-            A - CLK { set input $pin }
-            X - GCLK { set output $pin }
+proc choose_size {predicted allowed target} {
+    set chosen [lindex $allowed 0]
+    set best 1e9
+    foreach size $allowed {
+        set error [expr {abs([lindex [dict get $predicted $size] 0] - $target)}]
+        if {$error < $best} {
+            set best $error
+            set chosen $size
         }
     }
-    set sum 0.0
-    set count 0
-    foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
-        if {[get_property $pin direction] ne "input"} continue
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
+    return $chosen
+}
+
+# The clock pins of the registers and SRAMs below a tree cell, through
+# buffers and clock gates.
+proc cone_sinks {name} {
+    set block [ord::get_db_block]
+    set pending [list [tree_cell_output [$block findInst $name]]]
+    set sinks {}
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master]} {
+                lappend pending [tree_cell_output $inst]
+            } else {
+                lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            }
+        }
     }
-    return [expr {$sum / $count - [get_property $input arrival_max_rise]}]
+    return $sinks
+}
+
+proc tree_cell_output {inst} {
+    foreach pin {X GCLK} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    error "clock_tree.tcl: [$inst getName] is no tree cell"
+}
+
+proc input_arrival {name} {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+        if {[get_property $pin lib_pin_name] in {A CLK}} {
+            return [get_property $pin arrival_max_rise]
+        }
+    }
+    error "clock_tree.tcl: $name has no clock input"
+}
+
+# Mean, earliest and latest arrival at a list of sink pins, at the slow
+# corner.
+proc sink_arrivals {pins} {
+    set sum 0.0
+    set low 1e9
+    set high -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set sum  [expr {$sum + $arrival}]
+        set low  [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    return [list [expr {$sum / max(1, [llength $pins])}] $low $high]
 }
 
 proc output_slew {name} {
