@@ -143,6 +143,7 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	grep -q "u_sts_ram1/u_macro is R0" $(BUILD)/floorplan_bad/check.log
 	grep -q "pin sts_valid is not on the notch edge" $(BUILD)/floorplan_bad/check.log
 	grep -q "scan flops in no chain" $(BUILD)/floorplan_bad/check.log
+	grep -q "core_clk is not under the south-west quadrant" $(BUILD)/floorplan_bad/check.log
 	echo "check_floorplan rejects the faulty floorplan"
 
 # The abstract must leave the notch and TopMetal2 to the chip, and the

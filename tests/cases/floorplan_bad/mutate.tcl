@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# mutate.tcl  Placed block with three floorplan faults
+# mutate.tcl  Placed block with four floorplan faults
 # ----------------------------------------------------------------------------
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
@@ -16,6 +16,19 @@ set box [lindex [$pin getBoxes] 0]
 set layer [$box getTechLayer]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer 0 800000 1000 800200
+
+# The core clock pin moved back east of the verdict pins, where release
+# 1.0 had it, 300 um east of the inside corner of the L
+set pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set box [lindex [$pin getBoxes] 0]
+set layer [$box getTechLayer]
+set core [$block getCoreArea]
+set x [expr {([$core xMin] + [$core xMax]) / 2 + 300 * [$block getDbUnitsPerMicron]}]
+set x [expr {$x - $x % 480}]
+set y0 [$box yMin]
+set y1 [$box yMax]
+odb::dbBox_destroy $box
+odb::dbBox_create $pin $layer [expr {$x - 100}] $y0 [expr {$x + 100}] $y1
 
 # One chain cut at a scan data pin
 foreach inst [$block getInsts] {
