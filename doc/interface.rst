@@ -306,8 +306,10 @@ APB                    south        Metal2     ``pclk``, ``presetn``, ``apb_psel
 Supply                 straps       TopMetal1  ``VDD``, ``VSS``
 =====================  ===========  =========  ==============================================
 
-On the south edge the verdict pins lie furthest west, then the clock, reset
-and test pins, then the APB pins. The supply pins are the vertical TopMetal1
+On the south edge ``core_clk`` lies furthest west, below the centroid of the
+L, so that the core clock tree's trunk runs straight north from the pin (from
+release 1.1; release 1.0 had it east of the verdict pins). The verdict pins
+follow, then the reset and test pins, then the APB pins with ``pclk``. The supply pins are the vertical TopMetal1
 straps of the power grid, which run over the whole L and stop at the notch.
 The abstract has no pin and no obstruction in the notch on any layer, and no
 shape at all on TopMetal2, which is free for the chip over the whole block.

@@ -462,7 +462,8 @@ South-east arm       STS banks at the east end, STS input registers along the no
                      edges, the STS side of the window loader, interpolator, edge buffer and
                      compare toward the south edge
 South-west quadrant  Lag shifter windows, lanes, reduction tree and peak
-South edge           Verdict pins beside the compare unit, then APB, clocks, resets and test
+South edge           ``core_clk`` below the centroid of the L (from release 1.1), verdict
+                     pins beside the compare unit, then resets, test, APB and ``pclk``
 ===================  ======================================================================
 
 Each pair of macros faces each other across one shared channel of 60 to 80 um

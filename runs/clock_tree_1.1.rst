@@ -109,3 +109,57 @@ The whole-block estimate on that database is 52.3 mW, which counts the pins
 of cells that sign-off's activity does not name (repair and hold buffers)
 at the timer's default activity. Sign-off's own figures are in
 ``runs/release_1.1.rst``.
+
+5. Arrival balance
+==================
+
+Run ``signoff-8`` (commit ``62c7449``, a clean clone, 7 threads) built the
+tree of section 4 with the clock gates of the RTL and ended
+``SIGNOFF FAIL``: the core skew at the slow corner on the sign-off
+extraction was 0.617 ns, over the 0.6 ns target, while the power goal
+(41.73 mW) and the latency goal (1.701 ns) were met. Its floorplan check also
+failed on the moved clock pin, which the check then learnt.
+
+The tree stage of the same commit, run again on its own placement in this
+session, gave the arrivals at the slow corner below, on placement
+parasitics, at the end of the stage. The spread added up level by level:
+each level was sized to a stage-delay target of its own, so a branch that
+came early or late from the levels above stayed so.
+
+=====================  =======================
+Input of level         Arrival spread, slow
+=====================  =======================
+Top tree buffer        0.338 ns (one buffer)
+Tree level 3           0.582 to 0.647 ns
+Tree level 2           0.807 to 0.978 ns
+Tree level 1           0.988 to 1.258 ns
+Tree level 0           1.166 to 1.505 ns
+Gates and branches     1.310 to 1.718 ns
+Leaves                 1.414 to 1.944 ns
+Sinks                  1.536 to 2.195 ns
+=====================  =======================
+
+The levels are now sized from the top down against the arrivals at the
+registers and SRAM clock pins below each buffer (``balance_arrivals`` in
+``flow/clock_tree.tcl``). Three ways of predicting a buffer's arrival at
+each size were tried on that placement, each through the tree and its
+balance only (no timing repair), and measured by
+``scripts/measure_clock.py`` on placement parasitics:
+
+=================================================  ==========  ==========  =============
+Prediction                                         Skew slow   Mean slow   Leaf sizes
+=================================================  ==========  ==========  =============
+Input arrival plus the buffer's own stage delay    0.331 ns    1.892 ns    1,039 buf_8
+Sink arrivals with the whole level at one size     0.426 ns    1.950 ns    683 buf_8
+Input arrival as the tree stands plus the delay    0.318 ns    1.929 ns    14 buf_8,
+from the input to the sinks; leaves twice (chosen)                         771 buf_2
+=================================================  ==========  ==========  =============
+
+The first way ignored the gates below a buffer and, at the leaves, the load
+that a larger leaf puts on its gate copy, so it sized most leaves to
+``buf_8``. The second read each size with the parent loaded by the whole
+level at that size, which the final mix of sizes does not give. The chosen
+way gave 0.226 ns of skew at the fast corner and a mean ``core_clk`` arrival
+of 0.978 ns there. What is left of the spread is mostly the clock gate
+copies, whose delay runs from 0.14 to 0.32 ns with their wire and leaves
+and which come in one size only.
