@@ -1,16 +1,16 @@
 name,figure,value
 fpc,bench_check_latency_cycles,324
 fpc,bench_pair_interval_cycles,256
-fpc,cell_area_um2,984671
+fpc,cell_area_um2,940472
 fpc,core_area_um2,2.86774e+06
 fpc,die_area_um2,2.94074e+06
-fpc,excepted_endpoints,747
+fpc,excepted_endpoints,751
 fpc,exceptions,16
-fpc,hold_slack_ns,0.034117
+fpc,hold_slack_ns,0.045043
 fpc,max_delays_ns,10.5
 fpc,period_ns,7.14
-fpc,power_mw,59.9525
-fpc,setup_slack_ns,0.314809
-fpc,synth_cells,46951
-fpc,timed_endpoints,30252
-fpc,wire_length_um,2.54218e+06
+fpc,power_mw,42.7875
+fpc,setup_slack_ns,0.287716
+fpc,synth_cells,47141
+fpc,timed_endpoints,31765
+fpc,wire_length_um,2.60233e+06
