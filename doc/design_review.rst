@@ -112,9 +112,9 @@ DR-5    Bench ``workload``; engine smoke bench at      CI (sign-off bench, engin
 DR-6    Edge suite lags -8 to +8; bench ``edge``       CI (sign-off bench)              pass
 DR-7    Unit bench ``fpc_reduce`` at LANES 6 to 10;    CI (unit_arith); engine by hand  pass
         engine smoke bench at LANES 6 to 10            at 7 to 10
-DR-8    ``scripts/measure_clock.py``: skew over all    ``make signoff``                 0.466 ns slow, 0.184 ns
-        core sinks, hold-cell area                                                      fast, 1.98% (signoff-3)
-DR-9    ``scripts/check_floorplan.py``; sign-off       CI (flow); ``make signoff``      pass in signoff-3
+DR-8    ``scripts/measure_clock.py``: skew over all    ``make signoff``                 0.474 ns slow, 0.166 ns
+        core sinks, hold-cell area                                                      fast, 0.92% (signoff-9)
+DR-9    ``scripts/check_floorplan.py``; sign-off       CI (flow); ``make signoff``      pass in signoff-9
         checks ``macros`` and ``grid``
 DR-10   ``scripts/check_floorplan.py``; global route   CI (flow); ``make signoff``      pass; overflow 0 in
         overflow                                                                        signoff-1
@@ -135,9 +135,13 @@ hand on commit ``34e8f1e`` and passed at every lane count.
 5. Surviving mutants
 ====================
 
-The mutants check of ``signoff run`` catches 28 of 30 mutants in its full
-draw and 18 of 20 in its control draw (run ``signoff-3``, with the same
-survivors in a bench run on ``02a7d8f``). The four survivors below were analysed against the RTL and
+The mutants check of ``signoff run`` caught 28 of 30 mutants in its full
+draw and 18 of 20 in its control draw in release 1.0 (run ``signoff-3``,
+with the same survivors in a bench run on ``02a7d8f``). The clock gates of
+release 1.1 added mutants of their enables to the draw, which then caught
+27 of 30 and 18 of 20 (runs ``signoff-8`` and ``signoff-9``); the fifth
+row below is the new survivor. Numbers are those of the release 1.1 draw,
+in which the two control survivors of 1.0 (105 and 107) are 106 and 108. The first four survivors were analysed against the RTL and
 the interface specification. No bench written from the specification can
 tell any of them from the design, so no test was added, and each stays
 listed here with its reason. The analysis used exhaustive searches of the
@@ -160,13 +164,19 @@ Number  Mutant                                    Reason it survives
                                                   reachable state (515 states searched from reset).
                                                   ``overflow_q`` is redundant in the design, since
                                                   the count saturates at 256.
-105     ``penable_q`` stuck at 1 in               Equivalent for an APB3 master. It differs only when
+106     ``penable_q`` stuck at 1 in               Equivalent for an APB3 master. It differs only when
         ``skip_q & penable_q`` of ``u_apb``       a setup phase lasts more than one cycle, which APB3
                                                   does not allow and the interface does not define.
-107     ``u_seq.pair_release`` loses its reset    Equivalent under the reset rules. Every register
+108     ``u_seq.pair_release`` loses its reset    Equivalent under the reset rules. Every register
                                                   that reads it is held in reset until its first
                                                   load of 0. It differs only for a core reset pulse
                                                   with no core_clk edge, which the interface forbids.
+5       ``u_window_loader.constant_load_q``       Equivalent in function. The stuck enable clocks
+        stuck at 1                                the rounding and tap registers in every cycle,
+                                                  which is the ungated behaviour of release 1.0; it
+                                                  costs power only. The top-level bench is locked
+                                                  for release 1.1 and checks no enable, so no test
+                                                  was added; sign-off's prover did not decide it.
 ======  ========================================  ==================================================
 
 The edge suite has frames of 200 and 300 beats as its only wrong lengths. Frames
