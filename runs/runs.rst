@@ -45,6 +45,13 @@ signoff-4    02a7d8f   sign-off      +0.315    0.00      0.034     0         0  
 signoff-6    bac629d   detail route  +0.315    0.00      0.032     0         0      n/a          clean clone; DEF equals signoff-4
 signoff-6    bac629d   sign-off      +0.315    0.00      0.034     0         0      984,671      SIGNOFF PASS, 31 checks
 release-1.0  bac629d   release       +0.315    0.00      0.034     0         0      984,671      --release on signoff-6's build
+signoff-8    62c7449   sign-off      +0.311    0.00      0.068     0         0      940,803      SIGNOFF FAIL: faults; skew 0.617 ns
+signoff-9    fb77003   clock tree    +0.133    0.00      0.080     n/a       n/a    n/a          tree sized against sink arrivals
+signoff-9    fb77003   global route  -0.575    -9.37     -0.035    0         n/a    n/a
+signoff-9    fb77003   detail route  -0.405    -3.12     0.062     0         0      n/a
+signoff-9    fb77003   ECO           +0.288    0.00      0.038     0         0      n/a          one round
+signoff-9    fb77003   sign-off      +0.288    0.00      0.045     0         0      940,472      SIGNOFF PASS, 30 checks; 42.79 mW
+release-1.1  fb77003   release       +0.288    0.00      0.045     0         0      940,472      --release on signoff-9's build
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Run ``route-1`` is the first pass of the back-end stages on a working-tree
@@ -64,6 +71,12 @@ through every stage to GDS and a whole ``signoff run``. Its record, with the
 tool's lines and the fixes that followed, is ``signoff_1.rst``. A second
 clone run on commit ``18d8898`` was stopped during routing to take those
 fixes.
+
+Run ``signoff-8`` was the first clean-clone run of release 1.1. It failed
+on the core skew and on the floorplan check's rule for the moved clock pin;
+``clock_tree_1.1.rst`` (section 5) records the fix. Run ``signoff-9`` and
+the release run of 1.1 are recorded in ``release_1.1.rst``, with the power
+of both releases by kind and unit.
 
 The records of the runs that decided something are in this folder:
 ``synthesis_lanes.rst`` (LANES), ``placement_repair.rst`` (setup repair at

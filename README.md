@@ -10,51 +10,70 @@ flags a distance-reduction attack. The block (`fpc`) is hardened flat in IHP
 SG13G2 at 140 MHz with four 256x32 SRAMs on an L-shaped outline, with an APB3
 register file on its own 50 MHz clock.
 
-![Final layout of release 1.0, cells coloured by unit](runs/fpc_final.png)
+![Final layout of release 1.1, cells coloured by unit](runs/fpc_final.png)
 
-The final database of release 1.0 (run `signoff-6`), drawn by
+The final database of release 1.1 (run `signoff-9`), drawn by
 `flow/picture.py`: standard cells coloured by top-level unit, the four SRAMs
 (the Ipatov pair at the north end of the north-west arm, the STS pair at the
 east end of the south-east arm), and the pins by interface group on their
-edges. The notch at the north-east is left to the chip's STS accumulator. The
-placed picture of the same run is `runs/fpc_place.png`.
+edges; `core_clk` is the black pin west of the verdict pins. The notch at
+the north-east is left to the chip's STS accumulator. The placed picture of
+the same run is `runs/fpc_place.png`.
 
-**Status: release 1.0, signed off.** `make signoff` from a clean clone of
-commit `bac629d`, with an empty build folder and 8 threads (run
-`signoff-6`), gave `SIGNOFF PASS fpc: 31 passed; not applicable: frozen,
-rebuilt, levels`, built every hand-off view and passed every project script
-and view check. `signoff run signoff/fpc.toml --release` on that build then
-gave `SIGNOFF PASS fpc: 31 passed; not applicable: frozen, rebuilt, levels`,
-with all seven faults of the project's checks caught. The figures below come
-from those runs ([runs/release_1.0.rst](runs/release_1.0.rst)). Later
-commits change only records and documents. Run `signoff-4`
-([runs/signoff_4.rst](runs/signoff_4.rst)) made the same layout byte for
-byte from `02a7d8f` and renewed `runs/signoff.csv`.
+**Status: release 1.1, signed off.** Release 1.1 recovers power inside the
+frozen outline of 1.0 at 140 MHz with the function unchanged: a clock tree
+designed from the floorplan, clock gating of the pipelines that do not load
+every cycle, and the `core_clk` pin moved below the centroid of the L.
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of commit
+`fb77003`, with an empty build folder (run `signoff-9`), gave `SIGNOFF PASS
+fpc: 30 passed; not applicable: frozen, rebuilt, levels, record`, built every
+hand-off view and passed every project script and view check.
+`signoff run signoff/fpc.toml --release` on that build then gave `SIGNOFF
+PASS fpc: 31 passed; not applicable: frozen, rebuilt, levels`, with the two
+goals of 1.1 passed and all seven faults of the project's checks caught.
+The figures below come from those runs
+([runs/release_1.1.rst](runs/release_1.1.rst), which sets 1.0 against 1.1).
+Later commits change only a fault case of the floorplan check (with its make
+target), records and
+documents.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.315 ns | signoff-6 | met |
-| Hold, func and shift, every corner | >= 0 ns | +0.034 ns (fast) | signoff-6 | met |
-| Scan shift timing, 40 ns | >= 0 ns | +15.63 ns setup | signoff-6 | met |
-| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | signoff-6 | met |
-| Routing, antennas | no violation | 0 router violations, 0 antenna nets | signoff-6 | met |
-| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | signoff-6 | met |
-| Static IR drop | <= 3% per rail | 0.066% | signoff-6 | met |
-| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | signoff-6 | met |
-| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | signoff-6 | met |
-| Check latency | <= 400 cycles | 324 | signoff-6 bench | met |
-| Pair interval | <= 512 cycles | 256 | signoff-6 bench | met |
-| Bench runs | all pass | 14 of 14 items, RTL and gate level | signoff-6 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | signoff-6 | met |
-| Mutants | caught | 93.3% all, 90.0% control; 4 survivors listed | signoff-6 | met |
-| Synthesized logic cells, buffers and ties aside (`size`) | at most 1.5 x the planned 64,000 = 96,000 | 44,761 (46,951 in all, 60,261 placed) | signoff-6 | met |
-| Starting utilization over the L | 46% | 46.4% | signoff-6 | met |
-| Region density at global placement | about 60% | at most 44.4% | signoff-6 | met |
-| Scan chains | 8, lengths within 5% | 8 chains of 879 to 880 flops, flushed | signoff-6 | met |
-| Clock gating | every bank of 8 bits or more with a load enable | 66.2% of flops gated, 0 ungated banks | signoff-6 | met |
-| Core skew, SRAM clock pins included | <= 0.6 ns | 0.396 ns slow, 0.191 ns fast | signoff-6 | met |
-| Hold buffers | < 8% of cell area | 2.50% | signoff-6 | met |
-| Liberty views against the flat block | within 25 ps | 21.5 ps setup at slow, 6.8 ps hold at fast | signoff-6 | met |
+Release 1.0 stays as it was signed off: commit `bac629d`, runs `signoff-6`
+and its release run ([runs/release_1.0.rst](runs/release_1.0.rst)), 59.95
+mW at the typical corner (1.20 V, 25 C) on the sign-off workload. It builds
+from its own checkout of that commit.
+
+| Target | Limit | Measured in 1.1 | 1.0 | Run | State |
+|---|---|---|---|---|---|
+| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 42.79 mW | 59.95 mW | signoff-9 | met |
+| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.693 ns | 2.713 ns | signoff-9 | met |
+| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.288 ns | +0.315 ns | signoff-9 | met |
+| Hold, func and shift, every corner | >= 0 ns | +0.045 ns (fast) | +0.034 ns | signoff-9 | met |
+| Scan shift timing, 40 ns | >= 0 ns | +16.68 ns setup | +15.63 ns | signoff-9 | met |
+| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | 19 of 19 | signoff-9 | met |
+| Routing, antennas | no violation | 0 router violations, 0 antenna nets | same | signoff-9 | met |
+| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | same | signoff-9 | met |
+| Static IR drop | <= 3% per rail | 0.043% | 0.066% | signoff-9 | met |
+| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | pass | signoff-9 | met |
+| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | same | signoff-9 | met |
+| Check latency | <= 400 cycles | 324 | 324 | signoff-9 bench | met |
+| Pair interval | <= 512 cycles | 256 | 256 | signoff-9 bench | met |
+| Bench runs | all pass | 14 of 14 items, RTL and gate level | same | signoff-9 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | same | signoff-9 | met |
+| Mutants | caught | 90.0% all, 90.0% control; 5 survivors listed | 93.3%, 90.0% | signoff-9 | met |
+| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 44,953 (47,141 in all, 58,771 placed) | 44,761 | signoff-9 | met |
+| Starting utilization over the L | 46% | 46.6% | 46.4% | signoff-9 | met |
+| Region density at global placement | about 60% | at most 43.9% | 44.4% | signoff-9 | met |
+| Scan chains | 8, lengths within 5% | 8 chains of 883 to 884 flops, flushed | 879 to 880 | signoff-9 | met |
+| Clock gating | every bank of 8 bits or more with a load enable | 93.6% of flops gated, 0 ungated banks | 66.2% | signoff-9 | met |
+| Core skew, SRAM clock pins included | <= 0.6 ns | 0.474 ns slow, 0.166 ns fast | 0.396, 0.191 | signoff-9 | met |
+| Hold buffers | < 8% of cell area | 0.92% | 2.50% | signoff-9 | met |
+| Liberty views against the flat block | within 25 ps | 22.9 ps setup at slow, 7.1 ps hold at fast | 21.5, 6.8 | signoff-9 | met |
+
+Power by kind, 1.0 to 1.1: clock buffers 22.05 to 10.00 mW, scan flip-flops
+22.35 to 15.84 mW, clock gates (with their copies) 0.26 to 2.15 mW, SRAMs
+7.38 mW in both. The integration notes (section 3) give the new insertion
+delays, by which the chip's clock budget for the block moves about 1 ns
+earlier at the slow corner.
 
 ## What is closed and what is open
 
@@ -62,16 +81,29 @@ Closed: the specification, interface specification and integration notes
 (`doc/`), the bit-exact reference model and its case suites, the full-size
 RTL at `LANES = 6`, unit benches of every unit against the model, the
 top-level bench, coverage and mutants, the flow from synthesis to GDS with
-an incremental ECO stage, the hand-off views and their checks, and sign-off
-of the block at every target above, released as 1.0. `signoff/pending` is
-empty.
+an incremental ECO stage and the project's own clock tree, the hand-off
+views and their checks, and sign-off of the block at every target above,
+released as 1.0 and, with the power and latency goals, as 1.1.
+`signoff/pending` is empty.
 
 Open or not checked:
 
 - Design review case R2-5 (one capture clock per cycle) has no covering test,
   because the project has no ATPG flow.
-- Four mutants survive. Their analysis (design review section 5) finds three
-  equivalent under the interface rules and one that the specification allows.
+- Five mutants survive. Their analysis (design review section 5) finds four
+  equivalent under the interface rules or in function and one that the
+  specification allows. The top-level bench was locked for release 1.1, so
+  the new survivor (a clock enable stuck at 1) got no test.
+- Power recovery by sizing after routing (`repair_timing -recover_power`)
+  was not run; the power goal was met without it. The write data of idle
+  SRAMs and the window loader's read address stay ungated.
+- The enable nets of the clock gate copies are buffered only to the fanout
+  limit: one of them (`u_compare/buffer_enable[21]`) has a 2.42 ns slew at
+  slow against the Liberty limit of 2.51 ns, sign-off's worst slew, within
+  its limit by 3%.
+- The core skew grew by 0.156 ns from the tree stage's placement estimate to
+  the routed block (0.318 to 0.474 ns at slow); the tree is balanced on
+  placement parasitics only.
 - The DRC deck did not check density, and the SRAMs are black boxes to DRC
   and LVS.
 - The Liberty views are written with an ideal edge at the clock pins; the
@@ -108,8 +140,13 @@ outline is fixed at a bounding core of 1693.44 x 1693.44 um less its
 north-east quarter, in a die of 1713.60 x 1716.12 um, which 46% starting
 utilization gives (specification section 5.1). After freeze, an RTL change
 needs a reason from a report, a review finding or a failing test, named in
-its commit. One such change landed: `0fb5400` narrowed the window loader's
-`round_down_q` to 8 bits, with signoff-3's `rtl` report as its reason.
+its commit. Release 1.0 had one such change: `0fb5400` narrowed the window
+loader's `round_down_q` to 8 bits, with signoff-3's `rtl` report as its
+reason. Release 1.1 added clock gates in four commits (`97a8b22`,
+`fb7cede`, `b828bfb` and the record `57c656e`), with release 1.0's power
+breakdown (`runs/power_1.0.rst`) as their reason; ports, function, latency
+and interval are unchanged, and the model, benches, coverage and mutants
+ran again (`runs/clock_gating.rst`).
 
 ## Tools
 
