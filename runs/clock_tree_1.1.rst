@@ -146,14 +146,14 @@ each size were tried on that placement, each through the tree and its
 balance only (no timing repair), and measured by
 ``scripts/measure_clock.py`` on placement parasitics:
 
-=================================================  ==========  ==========  =============
-Prediction                                         Skew slow   Mean slow   Leaf sizes
-=================================================  ==========  ==========  =============
-Input arrival plus the buffer's own stage delay    0.331 ns    1.892 ns    1,039 buf_8
-Sink arrivals with the whole level at one size     0.426 ns    1.950 ns    683 buf_8
-Input arrival as the tree stands plus the delay    0.318 ns    1.929 ns    14 buf_8,
-from the input to the sinks; leaves twice (chosen)                         771 buf_2
-=================================================  ==========  ==========  =============
+===================================================  ==========  ==========  =============
+Prediction                                           Skew slow   Mean slow   Leaf sizes
+===================================================  ==========  ==========  =============
+Input arrival plus the buffer's own stage delay      0.331 ns    1.892 ns    1,039 buf_8
+Sink arrivals with the whole level at one size       0.426 ns    1.950 ns    683 buf_8
+Input arrival as the tree stands plus the delay      0.318 ns    1.929 ns    14 buf_8,
+from the input to the sinks; leaves twice (chosen)                           771 buf_2
+===================================================  ==========  ==========  =============
 
 The first way ignored the gates below a buffer and, at the leaves, the load
 that a larger leaf puts on its gate copy, so it sized most leaves to

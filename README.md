@@ -34,8 +34,7 @@ goals of 1.1 passed and all seven faults of the project's checks caught.
 The figures below come from those runs
 ([runs/release_1.1.rst](runs/release_1.1.rst), which sets 1.0 against 1.1).
 Later commits change only a fault case of the floorplan check (with its make
-target), records and
-documents.
+target), records and documents.
 
 Release 1.0 stays as it was signed off: commit `bac629d`, runs `signoff-6`
 and its release run ([runs/release_1.0.rst](runs/release_1.0.rst)), 59.95
