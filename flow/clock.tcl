@@ -62,8 +62,15 @@ foreach net $enable_nets {
     incr enable_buffers [buffer_fanout $net sg13g2_buf_4 8 gate_enable_${net_index}_buffer]
     incr net_index
 }
+# An enable net spread over more than 100 um gets a buffer at its driver.
+set driver_buffers 0
+set net_index 0
+foreach net $enable_nets {
+    incr driver_buffers [buffer_long_net $net sg13g2_buf_4 100 gate_enable_${net_index}_driver]
+    incr net_index
+}
 set fp [open $reports/cts_levels.rpt a]
-puts $fp "enable nets of clock gates: [llength $enable_nets], buffers added: $enable_buffers"
+puts $fp "enable nets of clock gates: [llength $enable_nets], buffers added: $enable_buffers, at the driver: $driver_buffers"
 close $fp
 global_connect
 detailed_placement

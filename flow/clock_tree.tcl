@@ -542,3 +542,37 @@ proc buffer_fanout {net master_name max_count prefix} {
     }
     return $index
 }
+
+# A net whose pins spread over more than max_length (half perimeter) gets a
+# buffer next to its driver that drives every load, so that a weak driver
+# sees a short wire. The clock gate copies spread an enable net over their
+# registers' region: one sg13g2_nor3_1 so drove five copies over 300 um with
+# 2.42 ns of slew at the slow corner.
+proc buffer_long_net {net master_name max_length name} {
+    global dbu
+    set driver NULL
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [iterm_point $iterm] point x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL" || [llength $xs] < 2} {
+        return 0
+    }
+    set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length <= $max_length} {
+        return 0
+    }
+    set loads [lmap iterm [load_iterms $net] {iterm_point $iterm}]
+    set buffer [drive_group [[ord::get_db] findMaster $master_name] $name ${name}_net $net $loads SIGNAL]
+    lassign [iterm_point $driver] point x y
+    place_at $buffer [legal_location [list $x $y]]
+    return 1
+}
+
