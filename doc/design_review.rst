@@ -112,9 +112,9 @@ DR-5    Bench ``workload``; engine smoke bench at      CI (sign-off bench, engin
 DR-6    Edge suite lags -8 to +8; bench ``edge``       CI (sign-off bench)              pass
 DR-7    Unit bench ``fpc_reduce`` at LANES 6 to 10;    CI (unit_arith); engine by hand  pass
         engine smoke bench at LANES 6 to 10            at 7 to 10
-DR-8    ``scripts/measure_clock.py``: skew over all    ``make signoff``                 0.474 ns slow, 0.166 ns
-        core sinks, hold-cell area                                                      fast, 0.92% (signoff-9)
-DR-9    ``scripts/check_floorplan.py``; sign-off       CI (flow); ``make signoff``      pass in signoff-9
+DR-8    ``scripts/measure_clock.py``: skew over all    ``make signoff``                 0.478 ns slow, 0.166 ns
+        core sinks, hold-cell area                                                      fast, 0.98% (signoff-10)
+DR-9    ``scripts/check_floorplan.py``; sign-off       CI (flow); ``make signoff``      pass in signoff-10
         checks ``macros`` and ``grid``
 DR-10   ``scripts/check_floorplan.py``; global route   CI (flow); ``make signoff``      pass; overflow 0 in
         overflow                                                                        signoff-1
@@ -139,7 +139,7 @@ The mutants check of ``signoff run`` caught 28 of 30 mutants in its full
 draw and 18 of 20 in its control draw in release 1.0 (run ``signoff-3``,
 with the same survivors in a bench run on ``02a7d8f``). The clock gates of
 release 1.1 added mutants of their enables to the draw, which then caught
-27 of 30 and 18 of 20 (runs ``signoff-8`` and ``signoff-9``); the fifth
+27 of 30 and 18 of 20 (runs ``signoff-8`` to ``signoff-10``); the fifth
 row below is the new survivor. Numbers are those of the release 1.1 draw,
 in which the two control survivors of 1.0 (105 and 107) are 106 and 108. The first four survivors were analysed against the RTL and
 the interface specification. No bench written from the specification can

@@ -50,8 +50,14 @@ signoff-9    fb77003   clock tree    +0.133    0.00      0.080     n/a       n/a
 signoff-9    fb77003   global route  -0.575    -9.37     -0.035    0         n/a    n/a
 signoff-9    fb77003   detail route  -0.405    -3.12     0.062     0         0      n/a
 signoff-9    fb77003   ECO           +0.288    0.00      0.038     0         0      n/a          one round
-signoff-9    fb77003   sign-off      +0.288    0.00      0.045     0         0      940,472      SIGNOFF PASS, 30 checks; 42.79 mW
-release-1.1  fb77003   release       +0.288    0.00      0.045     0         0      940,472      --release on signoff-9's build
+signoff-9    fb77003   sign-off      +0.288    0.00      0.045     0         0      940,472      SIGNOFF PASS; worst slew 2.42 ns
+signoff-9    fb77003   release       +0.288    0.00      0.045     0         0      940,472      --release passed; superseded
+signoff-10   fb9dd1c   clock tree    +0.142    0.00      0.080     n/a       n/a    n/a          enable nets buffered at driver
+signoff-10   fb9dd1c   global route  -0.621    -11.41    -0.090    0         n/a    n/a
+signoff-10   fb9dd1c   detail route  -0.447    -3.31     0.093     0         0      n/a
+signoff-10   fb9dd1c   ECO           +0.193    0.00      0.046     0         0      n/a          one round
+signoff-10   fb9dd1c   sign-off      +0.193    0.00      0.047     0         0      944,355      SIGNOFF PASS, 30 checks; 42.65 mW
+release-1.1  fb9dd1c   release       +0.193    0.00      0.047     0         0      944,355      --release on signoff-10's build
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Run ``route-1`` is the first pass of the back-end stages on a working-tree
@@ -74,8 +80,10 @@ fixes.
 
 Run ``signoff-8`` was the first clean-clone run of release 1.1. It failed
 on the core skew and on the floorplan check's rule for the moved clock pin;
-``clock_tree_1.1.rst`` (section 5) records the fix. Run ``signoff-9`` and
-the release run of 1.1 are recorded in ``release_1.1.rst``, with the power
+``clock_tree_1.1.rst`` (section 5) records the fix. Run ``signoff-9`` signed off
+and passed a release run, but left a 2.42 ns slew on a clock-gate enable
+net; run ``signoff-10`` buffered those nets and is release 1.1. Both, and
+the release run of 1.1, are recorded in ``release_1.1.rst``, with the power
 of both releases by kind and unit.
 
 The records of the runs that decided something are in this folder:

@@ -1,16 +1,16 @@
 name,figure,value
 fpc,bench_check_latency_cycles,324
 fpc,bench_pair_interval_cycles,256
-fpc,cell_area_um2,940472
+fpc,cell_area_um2,944355
 fpc,core_area_um2,2.86774e+06
 fpc,die_area_um2,2.94074e+06
 fpc,excepted_endpoints,751
 fpc,exceptions,16
-fpc,hold_slack_ns,0.045043
+fpc,hold_slack_ns,0.047483
 fpc,max_delays_ns,10.5
 fpc,period_ns,7.14
-fpc,power_mw,42.7875
-fpc,setup_slack_ns,0.287716
+fpc,power_mw,42.6526
+fpc,setup_slack_ns,0.192554
 fpc,synth_cells,47141
 fpc,timed_endpoints,31765
-fpc,wire_length_um,2.60233e+06
+fpc,wire_length_um,2.60734e+06

@@ -12,7 +12,7 @@ register file on its own 50 MHz clock.
 
 ![Final layout of release 1.1, cells coloured by unit](runs/fpc_final.png)
 
-The final database of release 1.1 (run `signoff-9`), drawn by
+The final database of release 1.1 (run `signoff-10`), drawn by
 `flow/picture.py`: standard cells coloured by top-level unit, the four SRAMs
 (the Ipatov pair at the north end of the north-west arm, the STS pair at the
 east end of the south-east arm), and the pins by interface group on their
@@ -25,7 +25,7 @@ frozen outline of 1.0 at 140 MHz with the function unchanged: a clock tree
 designed from the floorplan, clock gating of the pipelines that do not load
 every cycle, and the `core_clk` pin moved below the centroid of the L.
 `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of commit
-`fb77003`, with an empty build folder (run `signoff-9`), gave `SIGNOFF PASS
+`fb9dd1c`, with an empty build folder (run `signoff-10`), gave `SIGNOFF PASS
 fpc: 30 passed; not applicable: frozen, rebuilt, levels, record`, built every
 hand-off view and passed every project script and view check.
 `signoff run signoff/fpc.toml --release` on that build then gave `SIGNOFF
@@ -33,8 +33,7 @@ PASS fpc: 31 passed; not applicable: frozen, rebuilt, levels`, with the two
 goals of 1.1 passed and all seven faults of the project's checks caught.
 The figures below come from those runs
 ([runs/release_1.1.rst](runs/release_1.1.rst), which sets 1.0 against 1.1).
-Later commits change only a fault case of the floorplan check (with its make
-target), records and documents.
+Later commits change only records and documents.
 
 Release 1.0 stays as it was signed off: commit `bac629d`, runs `signoff-6`
 and its release run ([runs/release_1.0.rst](runs/release_1.0.rst)), 59.95
@@ -43,33 +42,33 @@ from its own checkout of that commit.
 
 | Target | Limit | Measured in 1.1 | 1.0 | Run | State |
 |---|---|---|---|---|---|
-| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 42.79 mW | 59.95 mW | signoff-9 | met |
-| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.693 ns | 2.713 ns | signoff-9 | met |
-| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.288 ns | +0.315 ns | signoff-9 | met |
-| Hold, func and shift, every corner | >= 0 ns | +0.045 ns (fast) | +0.034 ns | signoff-9 | met |
-| Scan shift timing, 40 ns | >= 0 ns | +16.68 ns setup | +15.63 ns | signoff-9 | met |
-| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | 19 of 19 | signoff-9 | met |
-| Routing, antennas | no violation | 0 router violations, 0 antenna nets | same | signoff-9 | met |
-| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | same | signoff-9 | met |
-| Static IR drop | <= 3% per rail | 0.043% | 0.066% | signoff-9 | met |
-| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | pass | signoff-9 | met |
-| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | same | signoff-9 | met |
-| Check latency | <= 400 cycles | 324 | 324 | signoff-9 bench | met |
-| Pair interval | <= 512 cycles | 256 | 256 | signoff-9 bench | met |
-| Bench runs | all pass | 14 of 14 items, RTL and gate level | same | signoff-9 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | same | signoff-9 | met |
-| Mutants | caught | 90.0% all, 90.0% control; 5 survivors listed | 93.3%, 90.0% | signoff-9 | met |
-| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 44,953 (47,141 in all, 58,771 placed) | 44,761 | signoff-9 | met |
-| Starting utilization over the L | 46% | 46.6% | 46.4% | signoff-9 | met |
-| Region density at global placement | about 60% | at most 43.9% | 44.4% | signoff-9 | met |
-| Scan chains | 8, lengths within 5% | 8 chains of 883 to 884 flops, flushed | 879 to 880 | signoff-9 | met |
-| Clock gating | every bank of 8 bits or more with a load enable | 93.6% of flops gated, 0 ungated banks | 66.2% | signoff-9 | met |
-| Core skew, SRAM clock pins included | <= 0.6 ns | 0.474 ns slow, 0.166 ns fast | 0.396, 0.191 | signoff-9 | met |
-| Hold buffers | < 8% of cell area | 0.92% | 2.50% | signoff-9 | met |
-| Liberty views against the flat block | within 25 ps | 22.9 ps setup at slow, 7.1 ps hold at fast | 21.5, 6.8 | signoff-9 | met |
+| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 42.65 mW | 59.95 mW | signoff-10 | met |
+| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.732 ns | 2.713 ns | signoff-10 | met |
+| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.193 ns | +0.315 ns | signoff-10 | met |
+| Hold, func and shift, every corner | >= 0 ns | +0.047 ns (fast) | +0.034 ns | signoff-10 | met |
+| Scan shift timing, 40 ns | >= 0 ns | +16.67 ns setup | +15.63 ns | signoff-10 | met |
+| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | 19 of 19 | signoff-10 | met |
+| Routing, antennas | no violation | 0 router violations, 0 antenna nets | same | signoff-10 | met |
+| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | same | signoff-10 | met |
+| Static IR drop | <= 3% per rail | 0.045% | 0.066% | signoff-10 | met |
+| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | pass | signoff-10 | met |
+| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | same | signoff-10 | met |
+| Check latency | <= 400 cycles | 324 | 324 | signoff-10 bench | met |
+| Pair interval | <= 512 cycles | 256 | 256 | signoff-10 bench | met |
+| Bench runs | all pass | 14 of 14 items, RTL and gate level | same | signoff-10 | met |
+| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | same | signoff-10 | met |
+| Mutants | caught | 90.0% all, 90.0% control; 5 survivors listed | 93.3%, 90.0% | signoff-10 | met |
+| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 44,953 (47,141 in all, 59,123 placed) | 44,761 | signoff-10 | met |
+| Starting utilization over the L | 46% | 46.6% | 46.4% | signoff-10 | met |
+| Region density at global placement | about 60% | at most 43.9% | 44.4% | signoff-10 | met |
+| Scan chains | 8, lengths within 5% | 8 chains of 883 to 884 flops, flushed | 879 to 880 | signoff-10 | met |
+| Clock gating | every bank of 8 bits or more with a load enable | 93.6% of flops gated, 0 ungated banks | 66.2% | signoff-10 | met |
+| Core skew, SRAM clock pins included | <= 0.6 ns | 0.478 ns slow, 0.166 ns fast | 0.396, 0.191 | signoff-10 | met |
+| Hold buffers | < 8% of cell area | 0.98% | 2.50% | signoff-10 | met |
+| Liberty views against the flat block | within 25 ps | 23.7 ps setup at slow, 7.1 ps hold at fast | 21.5, 6.8 | signoff-10 | met |
 
-Power by kind, 1.0 to 1.1: clock buffers 22.05 to 10.00 mW, scan flip-flops
-22.35 to 15.84 mW, clock gates (with their copies) 0.26 to 2.15 mW, SRAMs
+Power by kind, 1.0 to 1.1: clock buffers 22.05 to 9.82 mW, scan flip-flops
+22.35 to 15.83 mW, clock gates (with their copies) 0.26 to 2.14 mW, SRAMs
 7.38 mW in both. The integration notes (section 3) give the new insertion
 delays, by which the chip's clock budget for the block moves about 1 ns
 earlier at the slow corner.
@@ -96,13 +95,11 @@ Open or not checked:
 - Power recovery by sizing after routing (`repair_timing -recover_power`)
   was not run; the power goal was met without it. The write data of idle
   SRAMs and the window loader's read address stay ungated.
-- The enable nets of the clock gate copies are buffered only to the fanout
-  limit: one of them (`u_compare/buffer_enable[21]`) has a 2.42 ns slew at
-  slow against the Liberty limit of 2.51 ns, sign-off's worst slew, within
-  its limit by 3%.
-- The core skew grew by 0.156 ns from the tree stage's placement estimate to
-  the routed block (0.318 to 0.474 ns at slow); the tree is balanced on
-  placement parasitics only.
+- The core skew grew by about 0.16 ns from the tree stage's placement
+  estimate to the routed block (0.318 to 0.478 ns at slow); the tree is
+  balanced on placement parasitics only. Setup slack is 0.12 ns below
+  1.0's, and the Liberty read-back at slow came within 1.3 ps of its 25 ps
+  tolerance on `scan_in[7]`.
 - The DRC deck did not check density, and the SRAMs are black boxes to DRC
   and LVS.
 - The Liberty views are written with an ideal edge at the clock pins; the
