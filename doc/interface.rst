@@ -130,7 +130,7 @@ The registers are listed below, with their reset values.
 ======  ===============  ====  ==========  =============================================
 Offset  Name             Type  Reset       Content
 ======  ===============  ====  ==========  =============================================
-0x000   ID               RO    0x46504301  Block identifier and version
+0x000   ID               RO    0x46504302  Block identifier and version
 0x004   CONTROL          WO    0           Bit 0 COMMIT: write 1 to send the threshold set
 0x008   STATUS           RO    0           Bit 0 COPY_BUSY, bit 1 CORE_CONFIGURED, bit 2
                                            VERDICT_NEW, bits 31:16 VERDICT_COUNT
@@ -146,9 +146,17 @@ Offset  Name             Type  Reset       Content
 0x048   SAD              RO    0           Snapshot, edge difference, 25 bits
 0x04C   AMPLITUDE        RO    0           Snapshot, amp_ipt in 15:0, amp_sts in 31:16
 0x050   PEAK             RO    0           Snapshot, best lag magnitude m[l*], 24 bits
+0x060   MBIST_CONTROL    WO    0           Bit 0 START: write 1 to run the memory test
+0x064   MBIST_STATUS     RO    0           Memory test status (section 10)
+0x070   MBIST_FAIL0      RO    0           First failure in ``u_ipt_ram0``
+0x074   MBIST_FAIL1      RO    0           First failure in ``u_ipt_ram1``
+0x078   MBIST_FAIL2      RO    0           First failure in ``u_sts_ram0``
+0x07C   MBIST_FAIL3      RO    0           First failure in ``u_sts_ram1``
 ======  ===============  ====  ==========  =============================================
 
-CONTROL reads as 0. The STATUS bits are as follows.
+CONTROL and MBIST_CONTROL read as 0. The ID's low byte is the version of the
+register map, 2 since the memory test registers were added. The STATUS bits
+are as follows.
 
 * COPY_BUSY is high while a configuration copy is in flight or waiting.
 * CORE_CONFIGURED is high while the core side holds a valid configuration.
@@ -262,7 +270,9 @@ With ``test_mode`` high, the reset synchronizers are bypassed so that the
 reset ports control every flip-flop directly. With ``scan_en`` high, every
 clock gate is open and the eight chains shift from ``scan_in`` to
 ``scan_out``. In scan shift both clocks are driven from one tester source at
-25 MHz, in phase. The SRAMs are not in the chains. A capture pulse must pulse
+25 MHz, in phase. The SRAMs are not in the chains; the memory test of
+section 10 covers them, and ``A_BIST_EN`` is held low while ``test_mode`` is
+high. A capture pulse must pulse
 only one of ``core_clk`` and ``pclk``, because paths between the two domains
 are not timed for a common capture edge.
 
@@ -313,3 +323,50 @@ follow, then the reset and test pins, then the APB pins with ``pclk``. The suppl
 straps of the power grid, which run over the whole L and stop at the notch.
 The abstract has no pin and no obstruction in the notch on any layer, and no
 shape at all on TopMetal2, which is free for the chip over the whole block.
+
+10. Memory test
+===============
+
+Software starts the memory test by writing 1 to MBIST_CONTROL.START, and polls
+MBIST_STATUS until RUNNING is low. The algorithm, the two-step start and the
+memory fault rules are given in the block specification (section 6). A test
+takes 15,360 operation cycles, about 110 us at 140 MHz, during which
+``ipt_ready``, ``sts_ready`` and ``vrd_valid`` stay low. Before the START,
+both streams must be stopped between frames and the last verdict taken,
+otherwise the START is refused.
+
+MBIST_STATUS holds the following bits. Bits that are not listed read as 0.
+
+====  ===========  ========================================================
+Bit   Name         Meaning
+====  ===========  ========================================================
+0     RUNNING      A START is in flight or its test runs
+1     DONE         The last START ran a test to its end
+2     PASS         That test found no failure
+3     REFUSED      The last START was refused, as the block was not idle
+4     ABORTED      The last START ended without an answer, by a core reset
+5     MEM_FAULT    Memory fault flag, set by a failed test and cleared only
+                   by a passing one; a core reset keeps it
+11:8  FAIL         Fail flag of macro 3 to 0, from the last completed test
+====  ===========  ========================================================
+
+MBIST_FAIL0 to MBIST_FAIL3 hold the first failure in each macro.
+
+=======  ===========  =====================================================
+Bits     Field        Content
+=======  ===========  =====================================================
+7:0      ADDRESS      Word address
+12:8     BIT          Lowest bit that differed
+18:16    BACKGROUND   Data background, 0 to 5
+22:20    ELEMENT      March element, 0 to 5
+31       VALID        The macro failed (the same as its FAIL bit)
+=======  ===========  =====================================================
+
+A START written while RUNNING is high has no effect. The START write clears
+DONE, PASS, REFUSED and ABORTED and sets RUNNING. The answer of the core sets
+DONE, PASS and FAIL or REFUSED and clears RUNNING. A core reset during the test
+or while the START is in flight sets ABORTED and clears RUNNING. The FAIL bits
+and records keep the values of the last test that ran to its end since the
+last core reset. After an APB reset the status reads its reset values until
+the core's next status copy, which follows the configuration copy that the
+APB reset starts.

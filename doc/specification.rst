@@ -234,9 +234,12 @@ beats), ``ipt_index`` and ``sts_index`` (``fp`` above 255), ``zero_max`` and
 (``|dphi| > PHASE_MAX``, with ``|-32768| = 32768``), ``ratio_fail``,
 ``sad_fail``, ``lag_range``, ``delta_fail`` and ``lag_fail``.
 
-* ``error`` is the OR of the input errors.
+* ``error`` is the OR of the input errors and ``mem_fault``.
 * ``attack`` is the OR of the consistency failures.
 * ``pass`` is set only with neither.
+
+``mem_fault`` copies the memory fault flag (section 6.4), so a verdict computed
+from a memory that failed its last test never passes.
 
 The consistency flags are computed whatever the input errors. A frame with an
 input error never passes, and its attack bit and failure flags may also be
@@ -263,7 +266,7 @@ Bits     Field             Content
 12       ``sts_index``     ``sts_fp > 255``
 13       ``zero_max``      Block maximum is zero
 14       ``zero_fp``       A first-path amplitude is zero
-15       reserved          0
+15       ``mem_fault``     MEM_FAULT set (section 6.4)
 23:16    ``lag``           Refined lag L, signed, 1/8 tap
 31:24    ``sequence``      Pair number since the core reset, modulo 256
 47:32    ``phase``         ``dphi``, signed binary angle
@@ -411,7 +414,7 @@ LANES  Check latency   Back-to-back latency    Occupancy E  Pair interval
 =====  ==============  ======================  ===========  =============
 
 ``LANES`` is set to 6, the value that brings the placed design nearest its
-planned size (section 6).
+planned size (section 7).
 
 4. Clocks, resets and test
 ==========================
@@ -444,7 +447,7 @@ enable timing is larger than the hold logic of so few bits. Full scan uses eight
 flip-flops, stitched by placement after global placement, with lengths within
 5% of each other. A chain changes clock domain only through a lockup latch and
 never ends on the first stage of a synchronizer. The SRAMs are not in the
-chains.
+chains. The memory test of section 6 covers them.
 
 5. Floorplan
 ============
@@ -508,7 +511,7 @@ Inside corner of the core                 (856.80, 858.06) um
 Inside corner of the die                  (866.88, 869.40) um
 ========================================  ==================
 
-The outline is fixed at RTL freeze (section 6). The floorplan stage keeps it
+The outline is fixed at RTL freeze (section 7). The floorplan stage keeps it
 and stops if a netlist moves the utilization by more than two points.
 
 5.2 Measured size
@@ -578,7 +581,161 @@ A change in the ``pclk`` domain takes its clock from a nearby ``pclk`` leaf
 net in metal. ``make check-spares`` reports the spares by kind and region and
 fails if one is missing, loaded or has a floating input.
 
-6. RTL freeze
+6. Memory test
+==============
+
+The memory test checks the four SRAM macros through their BIST ports, at
+140 MHz in mode func. One controller, ``u_mbist`` (``fpc_mbist``), tests all
+four in parallel. Software starts it through MBIST_CONTROL and reads the result
+in MBIST_STATUS and MBIST_FAIL0 to MBIST_FAIL3 (interface specification,
+section 10). Macro i of the status and fail registers is ``u_ipt_ram0``,
+``u_ipt_ram1``, ``u_sts_ram0`` and ``u_sts_ram1`` for i = 0 to 3.
+
+6.1 Algorithm
+-------------
+
+The test runs March C- once for each of six data backgrounds, one operation a
+cycle, over all 256 words of every macro.
+
+=======  =========  ================  ==========
+Element  Order      Operations        Cycles
+=======  =========  ================  ==========
+0        up         w0                256
+1        up         r0, w1            512
+2        up         r1, w0            512
+3        down       r0, w1            512
+4        down       r1, w0            512
+5        up         r0                256
+=======  =========  ================  ==========
+
+Up runs from word 0 to 255 and down from 255 to 0. Both operations of an
+element act on one word before the next word. The backgrounds are taken in the
+order 0x00000000, 0x55555555, 0x33333333, 0x0F0F0F0F, 0x00FF00FF and
+0x0000FFFF (background 0 to 5). Writing 0 writes the background and writing 1
+writes its inverse. A read of 0 or 1 expects the same word. The test detects
+stuck-at, transition and address decoder faults, and coupling faults between
+words and between the bits of one word. The six backgrounds give every pair
+of bits in a word both equal and opposite values. A test takes 15,360
+operation cycles, about 110 us.
+
+A read is compared one cycle after the macro's clock edge, from the wrapper's
+read register, because the macro's clock-to-output leaves no time for a
+compare in the same cycle. Each macro keeps a fail flag and a first-fail
+record: the word address, the lowest failing bit, the background and the
+element of the first read that differed. Later failures change neither. The
+flags and records are cleared when a test starts and by a core reset.
+
+6.2 Start
+---------
+
+A write of 1 to MBIST_CONTROL.START on the pclk side raises a START request of
+its own, which crosses to the core through ``fpc_sync`` by a four-phase level
+handshake outside the configuration copy. A START written while a test is
+running or a START is in flight has no effect. The request rises only once
+the core's acknowledge is seen low, so a START written during a core reset
+waits for the reset to end and then runs.
+
+The core takes a START request only while it holds a valid configuration, no
+status copy is in flight and no test runs. It accepts the request in two
+steps, because its view of a frame lags the pins by two to three cycles.
+
+1. The core drives ``ipt_ready`` and ``sts_ready`` low and blocks the start of
+   a check. Beats already on their way still land in their banks.
+2. Six cycles later it judges the block idle. The block is idle when no beat
+   waits in a port or skid register, neither stream input is inside a frame,
+   all four banks are free, no check runs and ``vrd_valid`` is low. If the
+   block is idle the test runs. Otherwise the readies are released, the START
+   is refused and nothing else changes.
+
+While the test runs, both readies and ``vrd_valid`` stay low and no check
+starts. A configuration copy may complete. When the test ends, every bank is
+empty and both stream inputs are between frames, and the readies rise again.
+The readies fall in the second cycle after the core sees the START request.
+They stay low for 15,374 cycles when the test runs and for 6 cycles when it
+is refused.
+
+The ranging controller must stop both streams between frames, and take the
+last verdict, before it starts the test. A source that holds a beat with
+valid high while the test runs is served once the readies rise.
+
+6.3 Result and status copy
+--------------------------
+
+When a test ends, the core sets DONE, sets PASS if no macro failed, and
+latches the four fail flags. A refused START sets REFUSED and clears DONE and
+PASS. The fail flags and records then keep the values of the last test that
+ran to its end. The START acknowledge rises only after the result has reached
+the pclk side.
+
+The core sends its whole test status (DONE, PASS, REFUSED, MEM_FAULT, the four
+fail flags and the four first-fail records) to the pclk side when a test ends
+or a START is refused, and again after every configuration copy that it loads.
+A status copy that falls due while a test runs is sent when it ends. Since a
+configuration copy follows every release of ``presetn``, the status survives a
+pclk reset alone.
+
+On the pclk side, RUNNING is high from the START write until the answer
+arrives. The START write clears DONE, PASS, REFUSED and ABORTED. ABORTED is set
+when the START handshake completes without an answer, which happens only when
+a core reset ends the test or meets the START in flight.
+
+6.4 Memory fault flag
+---------------------
+
+A failed test sets MEM_FAULT and a passing test clears it. Nothing else
+clears it, because a core reset is a routine recovery step that says nothing
+about the memories. While MEM_FAULT is set, every verdict sets bit 15
+(``mem_fault``), clears ``pass`` and sets ``error``.
+
+The pclk side keeps a copy of MEM_FAULT, taken from each status copy. That
+copy travels with every configuration copy. A core that has lost its
+configuration through a core reset sets MEM_FAULT from the first copy it
+loads, and no check starts before that copy has landed. A copy never clears
+the flag.
+
+A core reset that falls between the end of a failed test and the arrival of
+its status on the pclk side loses the flag. So does a core reset while an
+APB reset has left the pclk copy at 0 and before the next status copy has
+arrived.
+
+6.5 Resets and modes
+--------------------
+
+================  ===================================================
+Event             Effect on the memory test
+================  ===================================================
+``core_rst_n``    Ends a running test. The fail flags, records, DONE,
+                  PASS and REFUSED clear, MEM_FAULT is restored from
+                  the pclk copy, and the status reads ABORTED once the
+                  START handshake completes. A START request found
+                  high after the reset is answered and never run
+``presetn``       The test runs on. The status registers return to
+                  their reset values until the next status copy
+Test mode         ``A_BIST_EN`` is held low
+================  ===================================================
+
+6.6 BIST port
+-------------
+
+The wrapper drives ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``,
+``A_BIST_REN``, ``A_BIST_ADDR`` and ``A_BIST_DIN``, ties ``A_BIST_BM`` to all
+ones and connects ``A_BIST_CLK`` to the net of ``A_CLK``. The macro's Liberty
+view times ``A_DOUT`` only from ``A_CLK``, so a BIST read is timed correctly
+only while both clock pins share one net. The read register and its clock gate
+capture BIST reads as well as functional ones.
+
+``A_BIST_EN`` has no timing arc. It changes only while both ports of its macro
+are idle, with one idle clock edge before and after the change. A core reset
+clears the BIST port's enables at once and ``A_BIST_EN`` two edges later.
+
+The controller drives one register stage for each macro pair, placed in that
+pair's channel, and each macro's comparator and record sit beside its read
+register. Only the fail flags and records travel back to the controller, so
+no path of the test crosses the die within one cycle. The controller's
+registers are clock gated while no test runs, and are scan flip-flops in the
+eight chains.
+
+7. RTL freeze
 =============
 
 The RTL is frozen from the commit that declares it in the README. After

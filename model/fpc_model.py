@@ -49,7 +49,7 @@ QUARTER_TURN  = 16384
 VERDICT_FLAGS = (
     "pass", "attack", "error", "phase_fail", "ratio_fail", "sad_fail",
     "lag_range", "delta_fail", "lag_fail", "ipt_len", "sts_len",
-    "ipt_index", "sts_index", "zero_max", "zero_fp",
+    "ipt_index", "sts_index", "zero_max", "zero_fp", "mem_fault",
 )
 INPUT_ERRORS = ("ipt_len", "sts_len", "ipt_index", "sts_index", "zero_max", "zero_fp")
 CONSISTENCY_FAILURES = ("phase_fail", "ratio_fail", "sad_fail", "lag_range", "delta_fail", "lag_fail")
@@ -296,7 +296,7 @@ def align_edge(window, best, fine, kernel=KERNEL):
     return aligned
 
 
-def check_pair(ipt, sts, config=Config(), sequence=0, tables=DEFAULT_TABLES):
+def check_pair(ipt, sts, config=Config(), sequence=0, tables=DEFAULT_TABLES, mem_fault=False):
     flags = dict.fromkeys(VERDICT_FLAGS, False)
 
     # windows and exponent
@@ -348,7 +348,8 @@ def check_pair(ipt, sts, config=Config(), sequence=0, tables=DEFAULT_TABLES):
     flags["sts_len"] = sts.beats != TAPS
     flags["ipt_index"] = ipt.fp > 255
     flags["sts_index"] = sts.fp > 255
-    flags["error"] = any(flags[name] for name in INPUT_ERRORS)
+    flags["mem_fault"] = mem_fault
+    flags["error"] = any(flags[name] for name in INPUT_ERRORS) or mem_fault
     flags["attack"] = any(flags[name] for name in CONSISTENCY_FAILURES)
     flags["pass"] = not (flags["error"] or flags["attack"])
 
@@ -490,6 +491,11 @@ def read_suite(directory):
         config = Config(**{field.name: fields[field.name] for field in dataclasses.fields(Config)})
         pairs.append((ipt, sts, config, verdicts[index], metrics[index]))
     return pairs
+
+
+def with_mem_fault(verdict):
+    """Verdict of the same pair computed while MEM_FAULT is set."""
+    return (verdict | 1 << 15 | 1 << 2) & ~1
 
 
 def describe_flags(verdict):
