@@ -4,6 +4,7 @@
     "rtl/fpc_clock_gate.sv",
     "rtl/fpc_sync.sv",
     "rtl/fpc_reset_sync.sv",
+    "rtl/fpc_mbist_pattern.sv",
     "rtl/fpc_sram.sv",
     "rtl/fpc_stream_in.sv",
     "rtl/fpc_bank_ctrl.sv",
@@ -16,6 +17,8 @@
     "rtl/fpc_compare.sv",
     "rtl/fpc_seq.sv",
     "rtl/fpc_apb.sv",
+    "rtl/fpc_mbist.sv",
+    "rtl/fpc_mbist_stage.sv",
     "rtl/fpc_cdc.sv",
     "rtl/fpc.sv"
   ],

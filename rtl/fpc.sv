@@ -70,6 +70,59 @@ module fpc #(
   // ==========================================================================
   // Tap streams and banks
   // ==========================================================================
+  logic        test_hold;
+  logic        ipt_idle;
+  logic        sts_idle;
+  logic        engine_idle;
+  logic        block_idle;
+  logic        testing;
+  logic        start_request;
+  logic        start_acknowledge;
+  logic        status_send;
+  logic        status_busy;
+  logic        test_done;
+  logic        test_pass;
+  logic        test_refused;
+  logic        test_mem_fault;
+  logic [3:0]  test_fail;
+  logic [75:0] test_records;
+  logic        cfg_mem_fault;
+  logic        mem_fault_restore;
+  logic        test_bist_enable;
+  logic        test_op_valid;
+  logic        test_op_write;
+  logic        test_op_clear;
+  logic [7:0]  test_op_address;
+  logic [2:0]  test_op_background;
+  logic        test_op_invert;
+  logic [2:0]  test_op_element;
+  logic        mbist_start;
+  logic        mbist_running;
+  logic        mbist_done;
+  logic        mbist_pass;
+  logic        mbist_refused;
+  logic        mbist_aborted;
+  logic        mbist_mem_fault;
+  logic [3:0]  mbist_fail;
+  logic [75:0] mbist_records;
+  logic        ipt_bist_enable;
+  logic        ipt_op_valid;
+  logic        ipt_op_write;
+  logic        ipt_op_clear;
+  logic [7:0]  ipt_op_address;
+  logic [2:0]  ipt_op_background;
+  logic        ipt_op_invert;
+  logic [2:0]  ipt_op_element;
+  logic [31:0] ipt_op_data;
+  logic        sts_bist_enable;
+  logic        sts_op_valid;
+  logic        sts_op_write;
+  logic        sts_op_clear;
+  logic [7:0]  sts_op_address;
+  logic [2:0]  sts_op_background;
+  logic        sts_op_invert;
+  logic [2:0]  sts_op_element;
+  logic [31:0] sts_op_data;
   logic [1:0]  ipt_bank_free;
   logic        ipt_write_enable;
   logic        ipt_write_bank;
@@ -100,6 +153,8 @@ module fpc #(
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
+    .hold_ready         (test_hold),
+    .idle               (ipt_idle),
     .in_valid           (ipt_valid),
     .in_ready           (ipt_ready),
     .in_data            (ipt_data),
@@ -123,6 +178,8 @@ module fpc #(
     .clk                (core_clk),
     .rst_n              (core_rst_sync_n),
     .scan_en            (scan_en),
+    .hold_ready         (test_hold),
+    .idle               (sts_idle),
     .in_valid           (sts_valid),
     .in_ready           (sts_ready),
     .in_data            (sts_data),
@@ -234,43 +291,88 @@ module fpc #(
   );
 
   fpc_sram u_ipt_ram0 (
-    .clk        (core_clk),
-    .scan_en    (scan_en),
-    .enable     (ipt_ram_enable[0]),
-    .write      (ipt_ram_write[0]),
-    .address    (ipt_ram_address[7:0]),
-    .write_data (ipt_ram_write_data[31:0]),
-    .read_data  (ipt_ram_read_data[31:0])
+    .clk             (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .enable          (ipt_ram_enable[0]),
+    .write           (ipt_ram_write[0]),
+    .address         (ipt_ram_address[7:0]),
+    .write_data      (ipt_ram_write_data[31:0]),
+    .read_data       (ipt_ram_read_data[31:0]),
+    .bist_enable     (ipt_bist_enable),
+    .bist_valid      (ipt_op_valid),
+    .bist_write      (ipt_op_write),
+    .bist_clear      (ipt_op_clear),
+    .bist_address    (ipt_op_address),
+    .bist_background (ipt_op_background),
+    .bist_invert     (ipt_op_invert),
+    .bist_element    (ipt_op_element),
+    .bist_data       (ipt_op_data),
+    .fail            (test_fail[0]),
+    .fail_record     (test_records[18:0])
   );
-
   fpc_sram u_ipt_ram1 (
-    .clk        (core_clk),
-    .scan_en    (scan_en),
-    .enable     (ipt_ram_enable[1]),
-    .write      (ipt_ram_write[1]),
-    .address    (ipt_ram_address[15:8]),
-    .write_data (ipt_ram_write_data[63:32]),
-    .read_data  (ipt_ram_read_data[63:32])
+    .clk             (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .enable          (ipt_ram_enable[1]),
+    .write           (ipt_ram_write[1]),
+    .address         (ipt_ram_address[15:8]),
+    .write_data      (ipt_ram_write_data[63:32]),
+    .read_data       (ipt_ram_read_data[63:32]),
+    .bist_enable     (ipt_bist_enable),
+    .bist_valid      (ipt_op_valid),
+    .bist_write      (ipt_op_write),
+    .bist_clear      (ipt_op_clear),
+    .bist_address    (ipt_op_address),
+    .bist_background (ipt_op_background),
+    .bist_invert     (ipt_op_invert),
+    .bist_element    (ipt_op_element),
+    .bist_data       (ipt_op_data),
+    .fail            (test_fail[1]),
+    .fail_record     (test_records[37:19])
   );
-
   fpc_sram u_sts_ram0 (
-    .clk        (core_clk),
-    .scan_en    (scan_en),
-    .enable     (sts_ram_enable[0]),
-    .write      (sts_ram_write[0]),
-    .address    (sts_ram_address[7:0]),
-    .write_data (sts_ram_write_data[31:0]),
-    .read_data  (sts_ram_read_data[31:0])
+    .clk             (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .enable          (sts_ram_enable[0]),
+    .write           (sts_ram_write[0]),
+    .address         (sts_ram_address[7:0]),
+    .write_data      (sts_ram_write_data[31:0]),
+    .read_data       (sts_ram_read_data[31:0]),
+    .bist_enable     (sts_bist_enable),
+    .bist_valid      (sts_op_valid),
+    .bist_write      (sts_op_write),
+    .bist_clear      (sts_op_clear),
+    .bist_address    (sts_op_address),
+    .bist_background (sts_op_background),
+    .bist_invert     (sts_op_invert),
+    .bist_element    (sts_op_element),
+    .bist_data       (sts_op_data),
+    .fail            (test_fail[2]),
+    .fail_record     (test_records[56:38])
   );
-
   fpc_sram u_sts_ram1 (
-    .clk        (core_clk),
-    .scan_en    (scan_en),
-    .enable     (sts_ram_enable[1]),
-    .write      (sts_ram_write[1]),
-    .address    (sts_ram_address[15:8]),
-    .write_data (sts_ram_write_data[63:32]),
-    .read_data  (sts_ram_read_data[63:32])
+    .clk             (core_clk),
+    .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
+    .enable          (sts_ram_enable[1]),
+    .write           (sts_ram_write[1]),
+    .address         (sts_ram_address[15:8]),
+    .write_data      (sts_ram_write_data[63:32]),
+    .read_data       (sts_ram_read_data[63:32]),
+    .bist_enable     (sts_bist_enable),
+    .bist_valid      (sts_op_valid),
+    .bist_write      (sts_op_write),
+    .bist_clear      (sts_op_clear),
+    .bist_address    (sts_op_address),
+    .bist_background (sts_op_background),
+    .bist_invert     (sts_op_invert),
+    .bist_element    (sts_op_element),
+    .bist_data       (sts_op_data),
+    .fail            (test_fail[3]),
+    .fail_record     (test_records[75:57])
   );
 
   // ==========================================================================
@@ -529,6 +631,7 @@ module fpc #(
     .cfg_fp_delta_max (check_fp_delta_max),
     .cfg_lag_max      (check_lag_max),
     .cfg_origin       (check_origin),
+    .mem_fault        (test_mem_fault),
     .idle             (compare_idle),
     .vrd_valid        (vrd_valid),
     .vrd_data         (vrd_data),
@@ -558,7 +661,7 @@ module fpc #(
     .clk                    (core_clk),
     .rst_n                  (core_rst_sync_n),
     .scan_en                (scan_en),
-    .pair_ready             (pair_ready),
+    .pair_ready             (pair_ready & ~test_hold),
     .pair_ipt_fp_index      (pair_ipt_fp_index),
     .pair_ipt_beats         (pair_ipt_beats),
     .pair_ipt_length_error  (pair_ipt_length_error),
@@ -569,6 +672,7 @@ module fpc #(
     .pair_sts_index_error   (pair_sts_index_error),
     .pair_start             (pair_start),
     .pair_release           (pair_release),
+    .idle                   (engine_idle),
     .cfg_valid              (cfg_valid),
     .cfg_phase_max          (cfg_phase_max),
     .cfg_ratio_lo           (cfg_ratio_lo),
@@ -637,6 +741,89 @@ module fpc #(
   // ==========================================================================
   // APB registers and clock crossing
   // ==========================================================================
+  // Memory test
+  // ==========================================================================
+  assign block_idle = ipt_idle & sts_idle & (&ipt_bank_free) & (&sts_bank_free) & engine_idle & ~vrd_valid;
+
+  fpc_mbist u_mbist (
+    .clk               (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .scan_en           (scan_en),
+    .start_request     (start_request),
+    .start_acknowledge (start_acknowledge),
+    .cfg_valid         (cfg_valid),
+    .block_idle        (block_idle),
+    .hold              (test_hold),
+    .testing           (testing),
+    .status_send       (status_send),
+    .status_busy       (status_busy),
+    .fail              (test_fail),
+    .config_loaded     (mem_fault_restore),
+    .copied_mem_fault  (cfg_mem_fault),
+    .done              (test_done),
+    .pass              (test_pass),
+    .refused           (test_refused),
+    .mem_fault         (test_mem_fault),
+    .bist_enable       (test_bist_enable),
+    .op_valid          (test_op_valid),
+    .op_write          (test_op_write),
+    .op_clear          (test_op_clear),
+    .op_address        (test_op_address),
+    .op_background     (test_op_background),
+    .op_invert         (test_op_invert),
+    .op_element        (test_op_element)
+  );
+
+  // One register stage in each macro pair's channel
+  fpc_mbist_stage u_ipt_bist_stage (
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .bist_enable_in   (test_bist_enable),
+    .op_valid_in      (test_op_valid),
+    .op_write_in      (test_op_write),
+    .op_clear_in      (test_op_clear),
+    .op_address_in    (test_op_address),
+    .op_background_in (test_op_background),
+    .op_invert_in     (test_op_invert),
+    .op_element_in    (test_op_element),
+    .bist_enable      (ipt_bist_enable),
+    .op_valid         (ipt_op_valid),
+    .op_write         (ipt_op_write),
+    .op_clear         (ipt_op_clear),
+    .op_address       (ipt_op_address),
+    .op_background    (ipt_op_background),
+    .op_invert        (ipt_op_invert),
+    .op_element       (ipt_op_element),
+    .op_data          (ipt_op_data)
+  );
+
+  fpc_mbist_stage u_sts_bist_stage (
+    .clk              (core_clk),
+    .rst_n            (core_rst_sync_n),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .bist_enable_in   (test_bist_enable),
+    .op_valid_in      (test_op_valid),
+    .op_write_in      (test_op_write),
+    .op_clear_in      (test_op_clear),
+    .op_address_in    (test_op_address),
+    .op_background_in (test_op_background),
+    .op_invert_in     (test_op_invert),
+    .op_element_in    (test_op_element),
+    .bist_enable      (sts_bist_enable),
+    .op_valid         (sts_op_valid),
+    .op_write         (sts_op_write),
+    .op_clear         (sts_op_clear),
+    .op_address       (sts_op_address),
+    .op_background    (sts_op_background),
+    .op_invert        (sts_op_invert),
+    .op_element       (sts_op_element),
+    .op_data          (sts_op_data)
+  );
+
+  // ==========================================================================
   logic [15:0] stage_phase_max;
   logic [15:0] stage_ratio_lo;
   logic [15:0] stage_ratio_hi;
@@ -681,7 +868,16 @@ module fpc #(
     .metrics_sad        (metrics_sad),
     .metrics_amp_ipt    (metrics_amp_ipt),
     .metrics_amp_sts    (metrics_amp_sts),
-    .metrics_peak       (metrics_peak)
+    .metrics_peak       (metrics_peak),
+    .mbist_start        (mbist_start),
+    .mbist_running      (mbist_running),
+    .mbist_done         (mbist_done),
+    .mbist_pass         (mbist_pass),
+    .mbist_refused      (mbist_refused),
+    .mbist_aborted      (mbist_aborted),
+    .mbist_mem_fault    (mbist_mem_fault),
+    .mbist_fail         (mbist_fail),
+    .mbist_records      (mbist_records)
   );
 
   fpc_cdc u_cdc (
@@ -704,6 +900,15 @@ module fpc #(
     .metrics_amp_ipt    (metrics_amp_ipt),
     .metrics_amp_sts    (metrics_amp_sts),
     .metrics_peak       (metrics_peak),
+    .mbist_start        (mbist_start),
+    .mbist_running      (mbist_running),
+    .mbist_done         (mbist_done),
+    .mbist_pass         (mbist_pass),
+    .mbist_refused      (mbist_refused),
+    .mbist_aborted      (mbist_aborted),
+    .mbist_mem_fault    (mbist_mem_fault),
+    .mbist_fail         (mbist_fail),
+    .mbist_records      (mbist_records),
     .core_clk           (core_clk),
     .c_rst_n            (core_rst_sync_n),
     .cfg_valid          (cfg_valid),
@@ -714,6 +919,19 @@ module fpc #(
     .cfg_fp_delta_max   (cfg_fp_delta_max),
     .cfg_lag_max        (cfg_lag_max),
     .cfg_origin         (cfg_origin),
+    .cfg_mem_fault      (cfg_mem_fault),
+    .mem_fault_restore  (mem_fault_restore),
+    .start_request      (start_request),
+    .start_acknowledge  (start_acknowledge),
+    .status_send        (status_send),
+    .testing            (testing),
+    .status_busy        (status_busy),
+    .test_done          (test_done),
+    .test_pass          (test_pass),
+    .test_refused       (test_refused),
+    .test_mem_fault     (test_mem_fault),
+    .test_fail          (test_fail),
+    .test_records       (test_records),
     .verdict_load       (verdict_load),
     .verdict_data       (vrd_data),
     .verdict_sad        (verdict_sad),

@@ -28,7 +28,16 @@ module fpc_apb (
   input  logic [24:0] metrics_sad,
   input  logic [15:0] metrics_amp_ipt,
   input  logic [15:0] metrics_amp_sts,
-  input  logic [23:0] metrics_peak
+  input  logic [23:0] metrics_peak,
+  output logic        mbist_start,
+  input  logic        mbist_running,
+  input  logic        mbist_done,
+  input  logic        mbist_pass,
+  input  logic        mbist_refused,
+  input  logic        mbist_aborted,
+  input  logic        mbist_mem_fault,
+  input  logic [3:0]  mbist_fail,
+  input  logic [75:0] mbist_records
 );
 
   // --------------------------------------------------------------------------
@@ -50,8 +59,14 @@ module fpc_apb (
   localparam logic [11:0] ADDR_SAD          = 12'h048;
   localparam logic [11:0] ADDR_AMPLITUDE    = 12'h04C;
   localparam logic [11:0] ADDR_PEAK         = 12'h050;
+  localparam logic [11:0] ADDR_MBIST_CONTROL = 12'h060;
+  localparam logic [11:0] ADDR_MBIST_STATUS  = 12'h064;
+  localparam logic [11:0] ADDR_MBIST_FAIL0   = 12'h070;
+  localparam logic [11:0] ADDR_MBIST_FAIL1   = 12'h074;
+  localparam logic [11:0] ADDR_MBIST_FAIL2   = 12'h078;
+  localparam logic [11:0] ADDR_MBIST_FAIL3   = 12'h07C;
 
-  localparam logic [31:0] BLOCK_ID          = 32'h4650_4301;
+  localparam logic [31:0] BLOCK_ID          = 32'h4650_4302;
 
   localparam logic [15:0] RESET_PHASE_MAX    = 16'h0C00;
   localparam logic [15:0] RESET_RATIO_LO     = 16'h00C0;
@@ -126,7 +141,7 @@ module fpc_apb (
   logic mapped;
   logic access_error;
 
-  assign select_control   = paddr_q == ADDR_CONTROL;
+  assign select_control   = (paddr_q == ADDR_CONTROL) | (paddr_q == ADDR_MBIST_CONTROL);
   assign select_threshold = (paddr_q == ADDR_PHASE_MAX)    |
                             (paddr_q == ADDR_RATIO_LO)     |
                             (paddr_q == ADDR_RATIO_HI)     |
@@ -140,7 +155,12 @@ module fpc_apb (
                             (paddr_q == ADDR_VERDICT_HI)   |
                             (paddr_q == ADDR_SAD)          |
                             (paddr_q == ADDR_AMPLITUDE)    |
-                            (paddr_q == ADDR_PEAK);
+                            (paddr_q == ADDR_PEAK)         |
+                            (paddr_q == ADDR_MBIST_STATUS) |
+                            (paddr_q == ADDR_MBIST_FAIL0)  |
+                            (paddr_q == ADDR_MBIST_FAIL1)  |
+                            (paddr_q == ADDR_MBIST_FAIL2)  |
+                            (paddr_q == ADDR_MBIST_FAIL3);
   assign mapped           = select_control | select_threshold | select_read_only;
   assign access_error     = ~mapped | (pwrite_q & select_read_only);
 
@@ -171,6 +191,7 @@ module fpc_apb (
   logic [7:0]  lag_max_q;
   logic [10:0] origin_q;
   logic        commit_q;
+  logic        mbist_start_q;
 
   assign write_strobe      = access_write & ~access_error;
   assign phase_max_load    = write_strobe & (paddr_q == ADDR_PHASE_MAX);
@@ -290,12 +311,14 @@ module fpc_apb (
     end
   end
 
-  // Commit pulse
+  // Command pulses
   always_ff @(posedge pclk or negedge p_rst_n) begin
     if (!p_rst_n) begin
-      commit_q <= 1'b0;
+      commit_q      <= 1'b0;
+      mbist_start_q <= 1'b0;
     end else begin
-      commit_q <= write_strobe & select_control & pwdata_q[0];
+      commit_q      <= write_strobe & (paddr_q == ADDR_CONTROL) & pwdata_q[0];
+      mbist_start_q <= write_strobe & (paddr_q == ADDR_MBIST_CONTROL) & pwdata_q[0];
     end
   end
 
@@ -307,6 +330,7 @@ module fpc_apb (
   assign stage_lag_max      = lag_max_q;
   assign stage_origin       = origin_q;
   assign commit             = commit_q;
+  assign mbist_start        = mbist_start_q;
 
   // --------------------------------------------------------------------------
   // Verdict status and snapshot
@@ -381,6 +405,11 @@ module fpc_apb (
 
   logic [31:0] read_value;
 
+  // Record fields: element, background, bit, address
+  function automatic logic [31:0] fail_register(logic valid, logic [18:0] record);
+    return {valid, 8'd0, record[18:16], 1'b0, record[15:13], 3'd0, record[12:8], record[7:0]};
+  endfunction
+
   always_comb begin
     read_value = 32'd0;
     case (paddr_q)
@@ -398,6 +427,12 @@ module fpc_apb (
       ADDR_SAD:          read_value = {7'd0, snapshot_sad_q};
       ADDR_AMPLITUDE:    read_value = {snapshot_amp_sts_q, snapshot_amp_ipt_q};
       ADDR_PEAK:         read_value = {8'd0, snapshot_peak_q};
+      ADDR_MBIST_STATUS: read_value = {20'd0, mbist_fail, 2'd0, mbist_mem_fault, mbist_aborted,
+                                       mbist_refused, mbist_pass, mbist_done, mbist_running};
+      ADDR_MBIST_FAIL0:  read_value = fail_register(mbist_fail[0], mbist_records[18:0]);
+      ADDR_MBIST_FAIL1:  read_value = fail_register(mbist_fail[1], mbist_records[37:19]);
+      ADDR_MBIST_FAIL2:  read_value = fail_register(mbist_fail[2], mbist_records[56:38]);
+      ADDR_MBIST_FAIL3:  read_value = fail_register(mbist_fail[3], mbist_records[75:57]);
       default:           read_value = 32'd0;
     endcase
   end

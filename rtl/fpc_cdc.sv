@@ -21,6 +21,15 @@ module fpc_cdc (
   output logic [15:0] metrics_amp_ipt,
   output logic [15:0] metrics_amp_sts,
   output logic [23:0] metrics_peak,
+  input  logic        mbist_start,
+  output logic        mbist_running,
+  output logic        mbist_done,
+  output logic        mbist_pass,
+  output logic        mbist_refused,
+  output logic        mbist_aborted,
+  output logic        mbist_mem_fault,
+  output logic [3:0]  mbist_fail,
+  output logic [75:0] mbist_records,
   input  logic        core_clk,
   input  logic        c_rst_n,
   output logic        cfg_valid,
@@ -31,6 +40,19 @@ module fpc_cdc (
   output logic [9:0]  cfg_fp_delta_max,
   output logic [7:0]  cfg_lag_max,
   output logic [10:0] cfg_origin,
+  output logic        cfg_mem_fault,
+  output logic        mem_fault_restore,
+  output logic        start_request,
+  input  logic        start_acknowledge,
+  input  logic        status_send,
+  input  logic        testing,
+  output logic        status_busy,
+  input  logic        test_done,
+  input  logic        test_pass,
+  input  logic        test_refused,
+  input  logic        test_mem_fault,
+  input  logic [3:0]  test_fail,
+  input  logic [75:0] test_records,
   input  logic        verdict_load,
   input  logic [63:0] verdict_data,
   input  logic [24:0] verdict_sad,
@@ -119,6 +141,39 @@ module fpc_cdc (
   logic [15:0] metrics_amp_sts_q;
   logic [23:0] metrics_peak_q;
 
+  logic        transfer_mem_fault_q;
+  logic        shadow_mem_fault_q;
+  logic        mem_fault_restore_q;
+  logic        start_request_q;
+  logic        start_pending_q;
+  logic        start_acknowledge_sync;
+  logic        mbist_running_q;
+  logic        mbist_aborted_q;
+  logic        start_accept;
+  logic        status_load;
+  logic        answer_load;
+  logic        status_request_q;
+  logic        status_acknowledge_sync;
+  logic        status_pending_q;
+  logic        answer_pending_q;
+  logic        status_hold_load;
+  logic        status_hold_clk;
+  logic        hold_answer_q;
+  logic        hold_done_q;
+  logic        hold_pass_q;
+  logic        hold_refused_q;
+  logic        hold_mem_fault_q;
+  logic [3:0]  hold_fail_q;
+  logic        status_request_sync;
+  logic        status_acknowledge_q;
+  logic        status_clk;
+  logic        mbist_done_q;
+  logic        mbist_pass_q;
+  logic        mbist_refused_q;
+  logic        mbist_mem_fault_q;
+  logic [3:0]  mbist_fail_q;
+  logic [75:0] mbist_records_q;
+
   // ==========================================================================
   // Configuration copy, pclk side
   // ==========================================================================
@@ -203,6 +258,16 @@ module fpc_cdc (
     transfer_origin_q       <= stage_origin;
   end
 
+  // The memory fault flag travels with every copy as it stands when the
+  // request rises, and is held until the request falls. Like the transfer
+  // set it has no reset.
+
+  always_ff @(posedge pclk) begin
+    if (config_state_next == COPY_REQUEST && config_state_q != COPY_REQUEST) begin
+      transfer_mem_fault_q <= mbist_mem_fault_q;
+    end
+  end
+
   assign copy_busy       = copy_busy_q;
   assign core_configured = configured_sync;
 
@@ -238,7 +303,18 @@ module fpc_cdc (
     .gated_clk   (shadow_clk)
   );
 
+  // The restore pulse marks the first copy after a core reset
+
+  always_ff @(posedge core_clk or negedge c_rst_n) begin
+    if (!c_rst_n) begin
+      mem_fault_restore_q <= 1'b0;
+    end else begin
+      mem_fault_restore_q <= shadow_load & ~cfg_valid_q;
+    end
+  end
+
   always_ff @(posedge shadow_clk) begin
+    shadow_mem_fault_q    <= transfer_mem_fault_q;
     shadow_phase_max_q    <= transfer_phase_max_q;
     shadow_ratio_lo_q     <= transfer_ratio_lo_q;
     shadow_ratio_hi_q     <= transfer_ratio_hi_q;
@@ -248,7 +324,9 @@ module fpc_cdc (
     shadow_origin_q       <= transfer_origin_q;
   end
 
-  assign cfg_valid        = cfg_valid_q;
+  assign cfg_valid         = cfg_valid_q;
+  assign cfg_mem_fault     = shadow_mem_fault_q;
+  assign mem_fault_restore = mem_fault_restore_q;
   assign cfg_phase_max    = shadow_phase_max_q;
   assign cfg_ratio_lo     = shadow_ratio_lo_q;
   assign cfg_ratio_hi     = shadow_ratio_hi_q;
@@ -389,5 +467,201 @@ module fpc_cdc (
   assign metrics_amp_ipt = metrics_amp_ipt_q;
   assign metrics_amp_sts = metrics_amp_sts_q;
   assign metrics_peak    = metrics_peak_q;
+
+  // ==========================================================================
+  // Memory test start, pclk side
+  // ==========================================================================
+
+  // START has its own four-phase handshake. The core's acknowledge rises
+  // only after the test's answer has landed here, so an acknowledge seen
+  // while a START is still unanswered means a core reset took it.
+
+  fpc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_start_acknowledge_sync (
+    .clk   (pclk),
+    .rst_n (p_rst_n),
+    .d     (start_acknowledge),
+    .q     (start_acknowledge_sync)
+  );
+
+  assign start_accept = mbist_start & ~mbist_running_q;
+
+  always_ff @(posedge pclk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      start_pending_q <= 1'b0;
+      start_request_q <= 1'b0;
+      mbist_running_q <= 1'b0;
+      mbist_aborted_q <= 1'b0;
+    end else begin
+      start_pending_q <= start_accept | (start_pending_q & ~start_request_q);
+      if (start_acknowledge_sync) begin
+        start_request_q <= 1'b0;
+      end else if (start_pending_q) begin
+        start_request_q <= 1'b1;
+      end
+
+      if (start_accept) begin
+        mbist_running_q <= 1'b1;
+        mbist_aborted_q <= 1'b0;
+      end else if (answer_load) begin
+        mbist_running_q <= 1'b0;
+      end else if (start_request_q & start_acknowledge_sync & mbist_running_q) begin
+        mbist_running_q <= 1'b0;
+        mbist_aborted_q <= 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Memory test start, core side
+  // ==========================================================================
+
+  // The synchronizer resets to 1, so that after a core reset the
+  // acknowledge, also reset to 1, stays up until the request is truly seen
+  // low, and a request that was high throughout is never run.
+  fpc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_start_request_sync (
+    .clk   (core_clk),
+    .rst_n (c_rst_n),
+    .d     (start_request_q),
+    .q     (start_request)
+  );
+
+  // ==========================================================================
+  // Test status copy, core side
+  // ==========================================================================
+
+  // A copy goes out after each test or refused START, and after every
+  // configuration copy the core loads. None starts while a test runs, so the
+  // macros' fail records, read directly by the pclk side, hold still while a
+  // copy is in flight.
+  copy_state_t status_state_q;
+  copy_state_t status_state_next;
+
+  fpc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_status_acknowledge_sync (
+    .clk   (core_clk),
+    .rst_n (c_rst_n),
+    .d     (status_acknowledge_q),
+    .q     (status_acknowledge_sync)
+  );
+
+  always_comb begin
+    status_state_next = status_state_q;
+    case (status_state_q)
+      COPY_IDLE:    if (status_pending_q && !testing) status_state_next = COPY_LOAD;
+      COPY_LOAD:    status_state_next = COPY_REQUEST;
+      COPY_REQUEST: if (status_acknowledge_sync) status_state_next = COPY_RELEASE;
+      COPY_RELEASE: if (!status_acknowledge_sync) status_state_next = COPY_IDLE;
+      default:      status_state_next = COPY_RELEASE;
+    endcase
+  end
+
+  assign status_hold_load = status_state_q == COPY_LOAD;
+
+  always_ff @(posedge core_clk or negedge c_rst_n) begin
+    if (!c_rst_n) begin
+      status_state_q   <= COPY_RELEASE;
+      status_request_q <= 1'b0;
+      status_pending_q <= 1'b0;
+      answer_pending_q <= 1'b0;
+    end else begin
+      status_state_q   <= status_state_next;
+      status_request_q <= status_state_q == COPY_REQUEST;
+      status_pending_q <= status_send | mem_fault_restore_q | shadow_load
+                        | (status_pending_q & ~status_hold_load);
+      answer_pending_q <= status_send | (answer_pending_q & ~status_hold_load);
+    end
+  end
+
+  assign status_busy = status_pending_q | (status_state_q != COPY_IDLE);
+
+  fpc_clock_gate u_status_hold_gate (
+    .clk         (core_clk),
+    .enable      (status_hold_load),
+    .test_enable (scan_en),
+    .gated_clk   (status_hold_clk)
+  );
+
+  always_ff @(posedge status_hold_clk) begin
+    hold_answer_q    <= answer_pending_q;
+    hold_done_q      <= test_done;
+    hold_pass_q      <= test_pass;
+    hold_refused_q   <= test_refused;
+    hold_mem_fault_q <= test_mem_fault;
+    hold_fail_q      <= test_fail;
+  end
+
+  // ==========================================================================
+  // Test status copy, pclk side
+  // ==========================================================================
+
+  fpc_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_status_request_sync (
+    .clk   (pclk),
+    .rst_n (p_rst_n),
+    .d     (status_request_q),
+    .q     (status_request_sync)
+  );
+
+  assign status_load = status_request_sync & ~status_acknowledge_q;
+  assign answer_load = status_load & hold_answer_q;
+
+  always_ff @(posedge pclk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      status_acknowledge_q <= 1'b0;
+    end else begin
+      status_acknowledge_q <= status_request_sync;
+    end
+  end
+
+  // A START clears the previous outcome until its answer arrives
+  always_ff @(posedge pclk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      mbist_done_q      <= 1'b0;
+      mbist_pass_q      <= 1'b0;
+      mbist_refused_q   <= 1'b0;
+      mbist_mem_fault_q <= 1'b0;
+    end else if (status_load) begin
+      mbist_done_q      <= hold_done_q;
+      mbist_pass_q      <= hold_pass_q;
+      mbist_refused_q   <= hold_refused_q;
+      mbist_mem_fault_q <= hold_mem_fault_q;
+    end else if (start_accept) begin
+      mbist_done_q      <= 1'b0;
+      mbist_pass_q      <= 1'b0;
+      mbist_refused_q   <= 1'b0;
+    end
+  end
+
+  fpc_clock_gate u_status_gate (
+    .clk         (pclk),
+    .enable      (status_load | ~p_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      mbist_fail_q    <= 4'd0;
+      mbist_records_q <= 76'd0;
+    end else begin
+      mbist_fail_q    <= hold_fail_q;
+      mbist_records_q <= test_records;
+    end
+  end
+
+  assign mbist_running   = mbist_running_q;
+  assign mbist_done      = mbist_done_q;
+  assign mbist_pass      = mbist_pass_q;
+  assign mbist_refused   = mbist_refused_q;
+  assign mbist_aborted   = mbist_aborted_q;
+  assign mbist_mem_fault = mbist_mem_fault_q;
+  assign mbist_fail      = mbist_fail_q;
+  assign mbist_records   = mbist_records_q;
 
 endmodule

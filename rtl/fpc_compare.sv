@@ -31,6 +31,7 @@ module fpc_compare (
   input  logic [9:0]     cfg_fp_delta_max,
   input  logic [7:0]     cfg_lag_max,
   input  logic [10:0]    cfg_origin,
+  input  logic           mem_fault,
   output logic           idle,
   output logic           vrd_valid,
   output logic [63:0]    vrd_data,
@@ -804,9 +805,9 @@ module fpc_compare (
   assign input_error = held_ipt_length_error | held_sts_length_error | held_ipt_index_error | held_sts_index_error | held_zero_max | zero_fp;
   assign attack      = phase_fail | ratio_fail | sad_fail | held_lag_range | delta_fail | held_lag_fail;
 
-  assign verdict[0]     = !input_error & !attack;
+  assign verdict[0]     = !input_error & !attack & !mem_fault;
   assign verdict[1]     = attack;
-  assign verdict[2]     = input_error;
+  assign verdict[2]     = input_error | mem_fault;
   assign verdict[3]     = phase_fail;
   assign verdict[4]     = ratio_fail;
   assign verdict[5]     = sad_fail;
@@ -819,7 +820,7 @@ module fpc_compare (
   assign verdict[12]    = held_sts_index_error;
   assign verdict[13]    = held_zero_max;
   assign verdict[14]    = zero_fp;
-  assign verdict[15]    = 1'b0;
+  assign verdict[15]    = mem_fault;
   assign verdict[23:16] = held_lag;
   assign verdict[31:24] = held_sequence;
   assign verdict[47:32] = phi;

@@ -21,6 +21,7 @@ module fpc_seq #(
   input  logic              pair_sts_index_error,
   output logic              pair_start,
   output logic              pair_release,
+  output logic              idle,
 
   // configuration shadow
   input  logic              cfg_valid,
@@ -169,6 +170,8 @@ module fpc_seq #(
   assign ipt_written     = ipt_state_q == STREAM_WRITTEN || (ipt_state_q == STREAM_DONE && ipt_tap_last);
   assign sts_written     = sts_state_q == STREAM_WRITTEN || (sts_state_q == STREAM_DONE && sts_tap_last);
   assign handoff         = front_state_q == FRONT_PASS2 && ipt_written && sts_written;
+  assign idle            = front_state_q == FRONT_IDLE && back_state_q == BACK_IDLE && compare_free
+                        && !pair_start && !pair_release && !release_guard_q;
 
   // --------------------------------------------------------------------------
   // Front end: read passes

@@ -5,6 +5,8 @@ module fpc_stream_in (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        hold_ready,
+  output logic        idle,
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [31:0] in_data,
@@ -134,8 +136,9 @@ module fpc_stream_in (
 
   // Ready for the next cycle
   // Inside a frame every beat is taken. Between frames ready follows the next
-  // bank, which is also the bank that a held skid beat waits for.
-  assign ready_next = in_frame_next | bank_available[bank_next];
+  // bank, which is also the bank that a held skid beat waits for. The memory
+  // test holds it low.
+  assign ready_next = ~hold_ready & (in_frame_next | bank_available[bank_next]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,6 +226,9 @@ module fpc_stream_in (
     frame_index_error_q  <= |candidate_fp_index[9:8];
     frame_fp_index_q     <= candidate_fp_index;
   end
+
+  // Nothing taken is still on its way to a bank
+  assign idle = ~in_frame_q & ~skid_valid_q & ~beat & ~write_enable_q & ~frame_start_q & ~frame_done_q;
 
   assign in_ready           = ready_q;
   assign write_enable       = write_enable_q;
