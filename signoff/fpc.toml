@@ -11,8 +11,11 @@ synth = "build/fpc/synth/fpc.v"
 odb   = "build/fpc/6_final.odb"
 gds   = "build/fpc/6_final.gds"
 
+# The bench's model of the macro injects memory faults by plusarg and flags
+# an A_BIST_EN change while a port is active.
 [[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/fpc_sram_model.sv"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -72,9 +75,20 @@ from   = ["u_cdc.config_request_q", "u_cdc.config_acknowledge_q", "u_cdc.cfg_val
 reason = "request and acknowledge levels of the configuration and verdict copies, and the configured flag"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.start_request_q", "u_mbist.start_acknowledge_q",
+          "u_cdc.status_request_q", "u_cdc.status_acknowledge_q"]
+reason = "request and acknowledge levels of the memory test START and of the test status copy"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.transfer_*", "u_cdc.hold_*"]
-reason = "held copy data, loaded only after the synchronized request"
+reason = "held copy data, loaded only after the synchronized request; the transfer set carries the pclk copy of MEM_FAULT"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ipt_ram*.record_q*", "u_sts_ram*.record_q*"]
+reason = "first-fail records of the memory test, which change only while a test runs, and no status copy is in flight then"
 
 # ----------------------------------------------------------------------------
 # Netlist structure
@@ -84,11 +98,6 @@ reason = "held copy data, loaded only after the synchronized request"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to another"
-
-[[allow]]
-what   = "constant_output"
-names  = ["vrd_data[15]"]
-reason = "verdict bit 15 is reserved and always 0"
 
 [[allow]]
 what   = "unread_input"
