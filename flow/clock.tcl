@@ -140,8 +140,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
-if {$macro_pins != 4} {
-    error "clock.tcl: $macro_pins SRAM clock pins on leaf nets, expected 4"
+if {$macro_pins != 8} {
+    error "clock.tcl: $macro_pins SRAM clock pins on leaf nets, expected 8 (A_CLK and A_BIST_CLK of four macros)"
 }
 
 set max_fanout 8

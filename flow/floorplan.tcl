@@ -13,7 +13,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # side 2 x 846.72 um less its north-east quarter. It was sized for a starting
 # utilization of 46% over the L, to a half side on a 30.24 um step, which puts
 # the inside corner on both the site width (0.48) and the row height (3.78).
-# A netlist that moves the utilization by more than two points stops here.
+# The memory test of release 1.3 added 34,000 um2 of cells inside that
+# outline, 48.4% at synthesis. A netlist that moves the utilization by more
+# than two points from there stops here.
 set half      846.72
 set side      [expr {2 * $half}]
 set cell_area  0.0
@@ -28,8 +30,8 @@ foreach inst [$block getInsts] {
     }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / (3 * $half * $half)}]
-if {abs($utilization - 46.0) > 2.0} {
-    error "floorplan.tcl: utilization [format %.1f $utilization]% over the frozen outline, 46% planned"
+if {abs($utilization - 48.4) > 2.0} {
+    error "floorplan.tcl: utilization [format %.1f $utilization]% over the frozen outline, 48.4% planned"
 }
 
 # Core margins: a whole number of sites across and rows up.

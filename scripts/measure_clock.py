@@ -87,8 +87,8 @@ def corner_arrivals(args):
                 set found""")
             if clocked.strip() == "1":
                 macro_pins += 1
-    if macro_pins != 4:
-        raise MeasureError(f"{macro_pins} SRAM pins carry {CLOCK}, expected 4")
+    if macro_pins != 8:
+        raise MeasureError(f"{macro_pins} SRAM pins carry {CLOCK}, expected 8 (A_CLK and A_BIST_CLK)")
     count = int(tcl("llength $sinks"))
     if count < 100:
         raise MeasureError(f"only {count} {CLOCK} sinks found")
