@@ -8,6 +8,8 @@ set parasitics $::env(PARASITICS)
 set views      $build/views
 set top        $::env(TOP)
 set sram_cell  RM_IHPSG13_1P_256x32_c2_bm_bist
+set driver     sg13g2_buf_4
+set clocks     {core_clk pclk}
 set_thread_count $::env(THREADS)
 
 # ============================================================================
@@ -35,31 +37,78 @@ switch $corner {
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 
-read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
-read_liberty $sram_dir/lib/${sram_cell}_$sram_suffix.lib
+set libraries [list $platform/lib/sg13g2_stdcell_$suffix.lib $sram_dir/lib/${sram_cell}_$sram_suffix.lib]
+foreach library $libraries {
+    read_liberty $library
+}
 read_db $build/6_final.odb
-
-# The SPEF comes before the SDC, so that the port delays take their
-# reference register from the extracted clock tree, as in sign-off.
-read_spef $parasitics/$suffix.spef
 
 # ============================================================================
 # Constraints by mode
 # ============================================================================
+# The SPEF comes before the SDC, so that the port delays take their
+# reference register from the extracted clock tree, as in sign-off.
 if {[info exists ::env(VIEW_MODE)]} {
+    read_spef $parasitics/$suffix.spef
     read_sdc $::env(SDC_FILE)
     write_sdc -no_timestamp $views/${top}_$mode.sdc
     exit
 }
 
 # ============================================================================
+# Input slews of the specified driver
+# ============================================================================
+# The model's port-to-register checks are scalars without an input-slew
+# index, and a driving cell would add its own delay to every arc. Each data
+# input therefore gets, as an input transition, the slew that the port
+# budgets' driver gives at that port's load. The slews are measured in the
+# default mode, because OpenSTA cannot take a driving cell off a port again.
+# The extraction is read once, under a name that both scenes take.
+read_spef -name extracted $parasitics/$suffix.spef
+define_scene default -mode default -liberty $libraries -spef extracted
+
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clocks} { lappend data_inputs $port }
+}
+set_driving_cell -lib_cell $driver -pin X $data_inputs
+
+set slews {}
+foreach port $data_inputs {
+    dict set slews [get_full_name $port] [list \
+        [get_property $port slew_max_rise] [get_property $port slew_max_fall] \
+        [get_property $port slew_min_rise] [get_property $port slew_min_fall]]
+}
+
+# ============================================================================
 # Timing model
 # ============================================================================
-# A model written with a driving cell on the inputs adds that cell's delay
-# to every arc, so the SDC's set_driving_cell is skipped in this session.
+# The new mode replaces the default one, and its scene the default scene,
+# so the model comes from one scene whose constraints hold no driving cell.
+# A measuring scene left beside it moved the slow clock-to-output arcs by
+# 14 ps.
+set_mode model
+define_scene model -mode model -liberty $libraries -spef extracted
+if {[get_modes *] ne "model" || [llength [get_scenes *]] != 1} {
+    error "views.tcl: the timing model needs a single mode and scene"
+}
+
+# The SDC's set_driving_cell is skipped in this mode.
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC_FILE)
+
+set sdc_inputs [all_inputs -no_clocks]
+if {[llength $sdc_inputs] != [dict size $slews]} {
+    error "views.tcl: the SDC's clock ports are not $clocks"
+}
+foreach port $sdc_inputs {
+    lassign [dict get $slews [get_full_name $port]] max_rise max_fall min_rise min_fall
+    set_input_transition -max -rise $max_rise $port
+    set_input_transition -max -fall $max_fall $port
+    set_input_transition -min -rise $min_rise $port
+    set_input_transition -min -fall $min_fall $port
+}
 write_timing_model -library_name ${top}_$suffix -cell_name $top $views/${top}_$suffix.lib
 
 # ============================================================================
