@@ -184,6 +184,9 @@ unit_colors = {
     "u_seq":              0xd000d0,
     "u_apb":              0x654522,
     "u_cdc":              0x00a0b0,
+    "u_mbist":            0xff0000,
+    "u_ipt_bist_stage":   0x202020,
+    "u_sts_bist_stage":   0x202020,
     "spare cells":        0x00ff80,
 }
 spare_colors = [0x5f5f00, 0x00ff80, 0xff4080, 0x404040]
@@ -226,8 +229,8 @@ for group, points in pins_by_group.items():
 # Legend
 # ============================================================================
 notch = (pya.Region(die) - pya.Region(outline)).bbox()
-height = 16 * micron
-line = 27 * micron
+line = min(27 * micron, (notch.height() - 120 * micron) / (len(units) + 4))
+height = line * 16 / 27
 x = notch.left + 50 * micron
 y = notch.top - 60 * micron
 
