@@ -33,7 +33,7 @@ STAGE     = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(OPENROAD) -log $(BUILD)
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place cts route eco finish views pin-order power-breakdown signoff ci-flow check-floorplan check-floorplan-bad check-spares check-spares-bad check-views check-liberty check-power-bad check-paths-bad clean-flow
+.PHONY: synth floorplan place cts route eco finish views pin-order power-breakdown test-power signoff ci-flow check-floorplan check-floorplan-bad check-spares check-spares-bad check-views check-liberty check-power-bad check-paths-bad clean-flow
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(BUILD)/2_5_pdn.odb
@@ -125,6 +125,18 @@ power-breakdown:
 	python3 scripts/power_breakdown.py $(RUN) > $(BUILD)/reports/power_breakdown.txt; \
 	    status=$$?; cat $(BUILD)/reports/power_breakdown.txt; exit $$status
 
+# Power of the memory test at the typical corner: sign-off's power group run
+# on the fault-free memory test run, over its first passing test, in a folder
+# of its own. Needs the final database.
+TEST_POWER_OUT ?= $(dir $(BUILD))signoff-test-power
+
+test-power:
+	test -f $(BUILD)/6_final.odb || { echo "test-power: no final database in $(BUILD)"; exit 1; }
+	signoff run signoff/fpc_test_power.toml --only power --out $(TEST_POWER_OUT)
+	python3 -c "import json, sys; figures = json.load(open(sys.argv[1]))['figures']; \
+	    [print(f'{key:32} {figures[key]}') for key in sorted(figures) if 'power' in key or 'workload' in key]" \
+	    $(TEST_POWER_OUT)/report.json
+
 # ============================================================================
 # Checks
 # ============================================================================
@@ -146,6 +158,7 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	    > $(BUILD)/floorplan_bad/check.log; then \
 	    echo "check_floorplan passed a faulty floorplan"; exit 1; fi
 	grep -q "u_sts_ram1/u_macro is R0" $(BUILD)/floorplan_bad/check.log
+	grep -q "u_ipt_bist_stage/bist_enable_q.*lies outside the ipt channel" $(BUILD)/floorplan_bad/check.log
 	grep -q "pin sts_valid is not on the notch edge" $(BUILD)/floorplan_bad/check.log
 	grep -q "scan flops in no chain" $(BUILD)/floorplan_bad/check.log
 	grep -q "core_clk is not under the south-west quadrant" $(BUILD)/floorplan_bad/check.log

@@ -8,7 +8,8 @@ from pathlib import Path
 
 import odb
 
-UTILIZATION_TARGET = 0.46
+# The memory test of release 1.3 added 34,000 um2 inside the frozen outline.
+UTILIZATION_TARGET = 0.484
 UTILIZATION_TOLERANCE = 0.03
 REGION_DENSITY_MAX = 0.66
 CORNER_SQUARE_UM = 150.0
@@ -21,6 +22,10 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 MACRO_PAIRS = {
     "ipt": ("u_ipt_ram0/u_macro", "u_ipt_ram1/u_macro", "north-west arm"),
     "sts": ("u_sts_ram0/u_macro", "u_sts_ram1/u_macro", "south-east arm"),
+}
+BIST_STAGES = {
+    "ipt": "u_ipt_bist_stage",
+    "sts": "u_sts_bist_stage",
 }
 
 
@@ -117,7 +122,7 @@ def check_utilization(check, block, outline, label):
     utilization = used / outline.l_core_area()
     print(f"{label} utilization over the L: {100 * utilization:.1f}%")
     check.expect(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                 f"{label} utilization {100 * utilization:.1f}% is not {100 * UTILIZATION_TARGET:.0f}% "
+                 f"{label} utilization {100 * utilization:.1f}% is not {100 * UTILIZATION_TARGET:.1f}% "
                  f"within {100 * UTILIZATION_TOLERANCE:.0f} points")
 
 
@@ -317,6 +322,75 @@ def check_macros(check, block, outline):
 
 
 # ============================================================================
+# BIST register stages
+# ============================================================================
+def pair_channel(block, pair):
+    upper_name, lower_name, _ = MACRO_PAIRS[pair]
+    upper = block.findInst(upper_name)
+    lower = block.findInst(lower_name)
+    if upper is None or lower is None:
+        return None
+    top = upper.getBBox()
+    bottom = lower.getBBox()
+    return (max(top.xMin(), bottom.xMin()), bottom.yMax(), min(top.xMax(), bottom.xMax()), top.yMin())
+
+
+def inside(box, area):
+    x0, y0, x1, y1 = area
+    return x0 <= box.xMin() and box.xMax() <= x1 and y0 <= box.yMin() and box.yMax() <= y1
+
+
+def span(block, boxes):
+    x0 = microns(block, min(b.xMin() for b in boxes))
+    y0 = microns(block, min(b.yMin() for b in boxes))
+    x1 = microns(block, max(b.xMax() for b in boxes))
+    y1 = microns(block, max(b.yMax() for b in boxes))
+    return f"x {x0:.2f} to {x1:.2f}, y {y0:.2f} to {y1:.2f} um"
+
+
+def check_bist_stages(check, floorplan, placed):
+    """Stage cells of the netlist in their pair's channel; cells that repair added are listed."""
+    for pair, stage in BIST_STAGES.items():
+        prefix = stage + "/"
+        designed = sorted(i.getName() for i in floorplan.getInsts() if i.getName().startswith(prefix))
+        check.expect(designed, f"no cells of {stage} in the floorplan database")
+        channel = pair_channel(placed, pair)
+        if channel is None or channel[0] >= channel[2] or channel[1] >= channel[3]:
+            check.expect(False, f"no {pair} channel for {stage}")
+            continue
+        x0, y0, x1, y1 = (microns(placed, value) for value in channel)
+        print(f"{pair} channel {x0:.2f} {y0:.2f} {x1:.2f} {y1:.2f} um")
+
+        boxes = []
+        outside = []
+        missing = []
+        for name in designed:
+            inst = placed.findInst(name)
+            if inst is None:
+                missing.append(name)
+                continue
+            boxes.append(inst.getBBox())
+            if not inside(inst.getBBox(), channel):
+                outside.append(inst)
+        check.expect(boxes or not designed, f"no cell of {stage} left after placement")
+        if boxes:
+            print(f"{stage} {len(boxes) - len(outside):4d} of {len(boxes)} cells in the channel, {span(placed, boxes)}")
+        if missing:
+            print(f"{stage} {len(missing):4d} cells removed by repair, {', '.join(missing[:3])}")
+        if outside:
+            x, y = outside[0].getLocation()
+            check.expect(False, f"{stage} cell {outside[0].getName()} lies outside the {pair} channel at "
+                                f"{microns(placed, x):.2f} {microns(placed, y):.2f} um, one of {len(outside)}")
+
+        known = set(designed)
+        added = [i for i in placed.getInsts() if i.getName().startswith(prefix) and i.getName() not in known]
+        if added:
+            within = sum(1 for i in added if inside(i.getBBox(), channel))
+            print(f"{stage} {len(added):4d} cells added by repair, {within} in the channel, "
+                  f"{span(placed, [i.getBBox() for i in added])}")
+
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 def driver_of(net):
@@ -487,7 +561,8 @@ def main():
 
     check = Checker()
 
-    _, floorplan = load(args.floorplan)
+    # The floorplan database stays open for the stage check after placement.
+    floorplan_db, floorplan = load(args.floorplan)
     outline = Outline(floorplan)
     check_outline(check, outline)
     check_utilization(check, floorplan, outline, "floorplan")
@@ -500,6 +575,7 @@ def main():
     check_keepouts(check, placed, outline)
     check_pins(check, placed, outline)
     check_macros(check, placed, outline)
+    check_bist_stages(check, floorplan, placed)
     check_chains(check, placed)
     check_layers(check, placed, args.flow)
 

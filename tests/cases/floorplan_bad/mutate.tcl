@@ -39,4 +39,13 @@ foreach inst [$block getInsts] {
     }
 }
 
+# One register of the Ipatov BIST stage moved out of its channel into the
+# south-west quadrant. The turned STS macro closes the STS channel, so the
+# fault goes to the other pair.
+set inst [$block findInst {u_ipt_bist_stage/bist_enable_q$_DFF_P_}]
+if {$inst eq "NULL"} {
+    error "mutate.tcl: no u_ipt_bist_stage/bist_enable_q\$_DFF_P_"
+}
+$inst setLocation [expr {200 * [$block getDbUnitsPerMicron]}] [expr {200 * [$block getDbUnitsPerMicron]}]
+
 write_db $::env(BAD_ODB)
