@@ -37,6 +37,8 @@ step model           python3 model/check_model.py
 step unit_arith      bash tests/unit/run.sh
 step unit_infra      bash tests/unit/infra/run.sh
 step unit_engine     bash tests/unit/engine/run.sh 6
+step unit_sram_model bash tests/unit/sram_model/run.sh
+step unit_mbist      bash tests/unit/mbist/run.sh
 step signoff_bench   signoff run signoff/fpc.toml -j "${threads}" \
                          --only lock,design,bench,coverage,mutants --out "${ci}/signoff_bench"
 
