@@ -150,14 +150,23 @@ module fpc_sram (
 
   assign mismatch = check_q ? read_data_q ^ expected : 32'd0;
 
-  always_comb begin
-    first_bit = 5'd0;
-    for (int i = 31; i >= 0; i--) begin
-      if (mismatch[i]) begin
-        first_bit = 5'(i);
-      end
-    end
-  end
+  // Lowest failing bit, found by halves
+  // A bit-by-bit priority chain is 32 multiplexers deep and missed the
+  // clock at the slow corner after routing.
+  logic [15:0] half_16;
+  logic [7:0]  half_8;
+  logic [3:0]  half_4;
+  logic [1:0]  half_2;
+
+  assign first_bit[4] = ~|mismatch[15:0];
+  assign half_16      = first_bit[4] ? mismatch[31:16] : mismatch[15:0];
+  assign first_bit[3] = ~|half_16[7:0];
+  assign half_8       = first_bit[3] ? half_16[15:8] : half_16[7:0];
+  assign first_bit[2] = ~|half_8[3:0];
+  assign half_4       = first_bit[2] ? half_8[7:4] : half_8[3:0];
+  assign first_bit[1] = ~|half_4[1:0];
+  assign half_2       = first_bit[1] ? half_4[3:2] : half_4[1:0];
+  assign first_bit[0] = ~half_2[0];
 
   // First-fail record
   logic        fail_q;
