@@ -9,10 +9,11 @@ Design review record
 1. Scope
 ========
 
-The plan went through two design reviews before design work, each of which
-worked concrete cases through the requirements and the plan. Each finding
+The plan went through two design reviews before design work, and its memory
+test (release 1.3) through a third, each of which worked concrete cases
+through the requirements and the plan. Each finding
 below names the failing case, its severity, the fix in the design and the
-test or run that covers it. Section 4 gives the state of each covering test. Bench runs are the runs of ``tb/fpc_tb.sv``
+test or run that covers it. Section 5 gives the state of each covering test. Bench runs are the runs of ``tb/fpc_tb.sv``
 named by their ``+test`` argument. Unit benches are under ``tests/unit``.
 
 2. First review
@@ -91,7 +92,38 @@ R2-6   medium    ``presetn`` falls on the edge at which the  The transfer set ha
                  a mixture of old and reset values           values follow after release                    whole set)
 =====  ========  ==========================================  =============================================  ==============================================
 
-4. State of the covering tests
+4. Review of the memory test
+============================
+
+Section 6 of the block specification was reviewed before its design work,
+against the requirements, the plan, the built RTL and the macro's data. Each
+case below holds for the design as built.
+
+=====  ========  ==========================================  =============================================  ==============================================
+Id     Severity  Failing case                                Fix                                            Covered by
+=====  ========  ==========================================  =============================================  ==============================================
+DR-12  high      START is judged idle in one cycle on state  Two-step accept. START first holds both        Bench ``mbist`` (START at every offset from -4
+                 that lags the pins, while the registered    readies low and blocks check start, and six    to +4 cycles around a first beat on each
+                 readies stay high one more cycle. A first   cycles later idle is judged over port and      stream, every verdict checked against the
+                 beat taken beside the decision is lost or   skid registers, frame state, banks, engine     model); the macro model's ``A_BIST_EN`` rule
+                 written beside the rise of ``A_BIST_EN``    and ``vrd_valid``. Otherwise REFUSED           check in every run
+DR-13  high      A core reset before the pclk side drops     START has its own request line. The core's     Bench ``mbist`` (core reset in each cycle of
+                 its request leaves the request high at      acknowledge and its request synchronizer       the START handshake: readies rise on time,
+                 release, and a test nobody asked for runs   reset to 1, so a request high across a core    status reads ABORTED, no test runs)
+                 for 110 us                                  reset is answered and never run
+DR-14  high      A routine core reset clears MEM_FAULT, and  Only a passing test clears MEM_FAULT. The      Bench ``mbist_fault`` (pairs after the failed
+                 verdicts from a faulty macro pass again     pclk side's copy travels with the first        test and after a core reset carry
+                                                             configuration copy after a core reset          ``mem_fault``, ``pass`` clear, ``error`` set;
+                                                                                                            a second, passing test clears it)
+DR-15  medium    ``presetn`` after a failed test returns     The core sends its whole test status after     Benches ``mbist`` and ``mbist_fault`` (APB
+                 the status registers to reset values while  every configuration copy it loads, and one     reset after DONE, status and records read back)
+                 verdicts still carry ``mem_fault``          follows every release of ``presetn``
+DR-16  medium    Runs planned by scenario leave mutants of   One first-fail record for each macro. Faults   Sign-off mutants at release with ``u_mbist``
+                 the new logic uncaught                      that need several backgrounds and both         in the draw; unit bench ``tests/unit/mbist``
+                                                             orders. Verdicts after a failed test checked   (every fault class in every macro)
+=====  ========  ==========================================  =============================================  ==============================================
+
+5. State of the covering tests
 ==============================
 
 Each covering test or run named above exists and has been run, except for
@@ -132,7 +164,7 @@ R2-6    Unit bench ``tb_cdc``                          CI (unit_infra)          
 The engine smoke bench at LANES 7 to 10 is not part of CI. It was run by
 hand on commit ``34e8f1e`` and passed at every lane count.
 
-5. Surviving mutants
+6. Surviving mutants
 ====================
 
 The mutants check of ``signoff run`` caught 28 of 30 mutants in its full

@@ -139,7 +139,8 @@ Scan shift runs at 25 MHz with ``test_mode`` and ``scan_en`` at 1 and both
 clocks driven from one tester source in phase. The eight chains run from
 ``scan_in[i]`` to ``scan_out[i]``, of 888 or 889 flip-flops each in run ``signoff-11``,
 with lockup latches where a chain passes between the two clock trees. The
-38 spare flip-flops are chain members. The SRAMs are outside the chains.
+38 spare flip-flops are chain members. The SRAMs are outside the chains and
+are covered by the memory test below.
 
 During capture the tester must pulse only one of ``core_clk`` and ``pclk`` in
 each capture cycle. The paths between the two domains are timed in mode func
@@ -149,6 +150,28 @@ take a launched value in place of the held one and fail a good die. The ATPG
 setup must therefore define the two clocks as separate capture clocks that
 are never pulsed in the same cycle (design review case R2-5). The block has
 no ATPG flow of its own, so this rule is not tested in the block.
+
+Memory test
+-----------
+
+The block tests its four SRAMs itself, at 140 MHz in mode func, through the
+macros' BIST ports (block specification, section 6). Software writes 1 to
+MBIST_CONTROL.START and polls MBIST_STATUS until RUNNING falls. The test
+takes 15,360 operation cycles, and the readies stay low for 15,374 cycles,
+about 110 us at 140 MHz. The ranging controller must stop both streams
+between frames and take the last verdict before it writes START, otherwise
+the START is refused and nothing else changes. On a tester the same sequence
+runs over the APB port with both clocks at their functional rates.
+
+A failed test sets MEM_FAULT, and every later verdict then carries
+``mem_fault`` with ``error`` set and ``pass`` clear. A core reset does not
+clear it, and only a passing test does. The first-fail records in
+MBIST_FAIL0 to MBIST_FAIL3 give the word, bit, background and march element
+of each macro's first failure.
+
+``A_BIST_EN`` is held low while ``test_mode`` is high, so scan patterns never
+reach the BIST port. The test's power at the typical corner is given in
+section 4.
 
 7. Spare cells
 ==============

@@ -631,9 +631,9 @@ flags and records are cleared when a test starts and by a core reset.
 A write of 1 to MBIST_CONTROL.START on the pclk side raises a START request of
 its own, which crosses to the core through ``fpc_sync`` by a four-phase level
 handshake outside the configuration copy. A START written while a test is
-running or a START is in flight has no effect. The request rises only once
-the core's acknowledge is seen low, so a START written during a core reset
-waits for the reset to end and then runs.
+running or a START is in flight has no effect. A START that meets a core
+reset anywhere from its write to its answer, including one written while the
+core is in reset, ends as ABORTED and runs no test.
 
 The core takes a START request only while it holds a valid configuration, no
 status copy is in flight and no test runs. It accepts the request in two
@@ -675,9 +675,11 @@ configuration copy follows every release of ``presetn``, the status survives a
 pclk reset alone.
 
 On the pclk side, RUNNING is high from the START write until the answer
-arrives. The START write clears DONE, PASS, REFUSED and ABORTED. ABORTED is set
-when the START handshake completes without an answer, which happens only when
-a core reset ends the test or meets the START in flight.
+arrives. The START write clears DONE, PASS, REFUSED and ABORTED. The core's
+acknowledge and its request synchronizer reset to 1, so a core reset raises
+the acknowledge. ABORTED is set when the pclk side sees the acknowledge high
+while a START is unanswered, other than at the tail of the previous
+handshake.
 
 6.4 Memory fault flag
 ---------------------

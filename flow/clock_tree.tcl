@@ -41,6 +41,58 @@ proc cluster_points {points max_count max_diameter} {
         [cluster_points [lrange $sorted $first end] $max_count $max_diameter]]
 }
 
+# Channels between the macros of a facing pair, as {x0 y0 x1 y1}
+proc macro_channels {} {
+    global dbu
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            expr {$value / double($dbu)}
+        }]
+    }
+    set channels {}
+    foreach lower $boxes {
+        lassign $lower lower_x0 lower_y0 lower_x1 lower_y1
+        foreach upper $boxes {
+            lassign $upper upper_x0 upper_y0 upper_x1 upper_y1
+            if {$lower_y1 < $upper_y0 && $lower_x0 < $upper_x1 && $upper_x0 < $lower_x1} {
+                lappend channels [list [expr {max($lower_x0, $upper_x0)}] $lower_y1 \
+                    [expr {min($lower_x1, $upper_x1)}] $upper_y0]
+            }
+        }
+    }
+    return $channels
+}
+
+# Leaf groups never join sinks inside a macro pair's channel with sinks
+# outside it. Trial t13 put a register below a macro on a leaf in the
+# channel above it; the leaf net went round the macro and the register's
+# clock came 1.06 ns after the mean.
+proc cluster_by_zone {points max_count max_diameter} {
+    set channels [macro_channels]
+    set zones {}
+    foreach point $points {
+        lassign $point key x y
+        set zone outside
+        set index 0
+        foreach channel $channels {
+            lassign $channel x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set zone $index
+            }
+            incr index
+        }
+        dict lappend zones $zone $point
+    }
+    set groups {}
+    dict for {zone members} $zones {
+        lappend groups {*}[cluster_points $members $max_count $max_diameter]
+    }
+    return $groups
+}
+
 proc centroid {points} {
     set sum_x 0.0
     set sum_y 0.0
@@ -155,7 +207,7 @@ proc build_lower_levels {root_net settings report} {
             lappend sinks [iterm_point $iterm]
         }
         set leaves {}
-        foreach group [cluster_points $sinks $leaf_count $leaf_diameter] {
+        foreach group [cluster_by_zone $sinks $leaf_count $leaf_diameter] {
             set leaf [drive_group $leaf_master clkleaf_${leaf_index}_$root \
                 clkleaf_net_${leaf_index}_$root $gated_net $group]
             incr leaf_index
@@ -166,7 +218,7 @@ proc build_lower_levels {root_net settings report} {
 
     # Ungated registers and SRAMs
     set free_leaves {}
-    foreach group [cluster_points $free $leaf_count $leaf_diameter] {
+    foreach group [cluster_by_zone $free $leaf_count $leaf_diameter] {
         set leaf [drive_group $leaf_master clkleaf_${leaf_index}_$root \
             clkleaf_net_${leaf_index}_$root $root_net $group]
         incr leaf_index

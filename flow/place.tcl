@@ -126,6 +126,38 @@ dict for {stage item} $stages {
 }
 
 # ============================================================================
+# SRAM read registers
+# ============================================================================
+# Each read register goes to the channel row next to its A_DOUT pin. Global
+# placement may leave it with its other loads on the far side of the macro:
+# in trial t13 one lay 134 um from its pin, and the wire put 77 fF on a pin
+# that allows 64 fF. Detailed placement legalizes them later.
+set read_registers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "R0"} {
+        set row_y [expr {[$box yMin] - $halo - $row_height}]
+    } else {
+        set row_y [expr {[$box yMax] + $halo}]
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        foreach load [[$iterm getNet] getITerms] {
+            set register [$load getInst]
+            if {$register eq $inst || ![string match *dfrbp* [[$register getMaster] getName]]} continue
+            $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $row_y
+            $register setPlacementStatus PLACED
+            incr read_registers
+        }
+    }
+}
+if {$read_registers != 128} {
+    error "place.tcl: $read_registers SRAM read registers found next to A_DOUT pins, expected 128"
+}
+
+# ============================================================================
 # Spare cells
 # ============================================================================
 source flow/spares.tcl

@@ -150,6 +150,8 @@ module fpc_cdc (
   logic        mbist_running_q;
   logic        mbist_aborted_q;
   logic        start_accept;
+  logic        start_abort;
+  logic        start_closing_q;
   logic        status_load;
   logic        answer_load;
   logic        status_request_q;
@@ -474,7 +476,9 @@ module fpc_cdc (
 
   // START has its own four-phase handshake. The core's acknowledge rises
   // only after the test's answer has landed here, so an acknowledge seen
-  // while a START is still unanswered means a core reset took it.
+  // while a START is unanswered, other than the tail of the previous
+  // handshake, means that a core reset met it. Such a START is aborted,
+  // whether its request had risen or not.
 
   fpc_sync #(
     .RESET_VALUE (1'b1)
@@ -486,15 +490,20 @@ module fpc_cdc (
   );
 
   assign start_accept = mbist_start & ~mbist_running_q;
+  assign start_abort  = mbist_running_q & start_acknowledge_sync & ~start_closing_q;
 
+  // The closing flag covers an acknowledge that is still high from the
+  // previous handshake, and the one seen after an APB reset.
   always_ff @(posedge pclk or negedge p_rst_n) begin
     if (!p_rst_n) begin
+      start_closing_q <= 1'b1;
       start_pending_q <= 1'b0;
       start_request_q <= 1'b0;
       mbist_running_q <= 1'b0;
       mbist_aborted_q <= 1'b0;
     end else begin
-      start_pending_q <= start_accept | (start_pending_q & ~start_request_q);
+      start_closing_q <= start_acknowledge_sync & (start_closing_q | (start_request_q & ~mbist_running_q));
+      start_pending_q <= start_accept | (start_pending_q & ~start_request_q & ~start_abort);
       if (start_acknowledge_sync) begin
         start_request_q <= 1'b0;
       end else if (start_pending_q) begin
@@ -506,7 +515,7 @@ module fpc_cdc (
         mbist_aborted_q <= 1'b0;
       end else if (answer_load) begin
         mbist_running_q <= 1'b0;
-      end else if (start_request_q & start_acknowledge_sync & mbist_running_q) begin
+      end else if (start_abort) begin
         mbist_running_q <= 1'b0;
         mbist_aborted_q <= 1'b1;
       end

@@ -34,12 +34,28 @@ module fpc_tb;
   localparam logic [11:0] ADDR_SAD          = 12'h048;
   localparam logic [11:0] ADDR_AMPLITUDE    = 12'h04C;
   localparam logic [11:0] ADDR_PEAK         = 12'h050;
+  localparam logic [11:0] ADDR_MBIST_CONTROL = 12'h060;
+  localparam logic [11:0] ADDR_MBIST_STATUS  = 12'h064;
+  localparam logic [11:0] ADDR_MBIST_FAIL0   = 12'h070;
 
-  localparam logic [31:0] ID_VALUE          = 32'h4650_4301;
+  localparam logic [31:0] ID_VALUE          = 32'h4650_4302;
 
   localparam int STATUS_COPY_BUSY  = 0;
   localparam int STATUS_CONFIGURED = 1;
   localparam int STATUS_NEW        = 2;
+
+  localparam int MBIST_RUNNING   = 0;
+  localparam int MBIST_DONE      = 1;
+  localparam int MBIST_PASS      = 2;
+  localparam int MBIST_REFUSED   = 3;
+  localparam int MBIST_ABORTED   = 4;
+  localparam int MBIST_MEM_FAULT = 5;
+
+  localparam int MACROS            = 4;
+  localparam int MAX_FAULTS        = 8;
+  localparam int TEST_READY_LOW    = 15374;
+  localparam int REFUSED_READY_LOW = 6;
+  localparam int OFFSET_REACH      = 4;
 
   typedef struct packed {
     logic [15:0] phase_max;
@@ -162,6 +178,8 @@ module fpc_tb;
   // --------------------------------------------------------------------------
 
   longint      core_edge;
+  real         core_edge_time;
+  real         core_edge_step;
   longint      pclk_edge;
 
   logic        sampled_ipt_ready;
@@ -177,8 +195,10 @@ module fpc_tb;
   // process woken by the edge itself would see the old or the new flip-flop
   // values depending on the simulator's order of events.
   initial begin
-    core_clk  = 1'b0;
-    core_edge = 0;
+    core_clk       = 1'b0;
+    core_edge      = 0;
+    core_edge_time = 0.0;
+    core_edge_step = 0.0;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 7.14;
     forever begin
@@ -189,6 +209,8 @@ module fpc_tb;
         sampled_vrd_valid = vrd_valid;
         sampled_vrd_data  = vrd_data;
         core_edge++;
+        core_edge_step = $realtime - core_edge_time;
+        core_edge_time = $realtime;
       end
       core_clk = ~core_clk;
     end
@@ -420,6 +442,16 @@ module fpc_tb;
     return {delta_field, model[51:48], model[47:32], 8'(sequence_number), model[23:16], 1'b0, flags};
   endfunction
 
+  // A verdict computed while MEM_FAULT is set
+  function automatic logic [63:0] with_mem_fault(logic [63:0] verdict, bit mem_fault);
+    if (!mem_fault)
+      return verdict;
+    verdict[15] = 1'b1;
+    verdict[2]  = 1'b1;
+    verdict[0]  = 1'b0;
+    return verdict;
+  endfunction
+
   function automatic void check_case_files(int first, int count);
     for (int c = first; c < first + count; c++) begin
       if (expected_verdict(c, case_config(c), (c - first) % 256) != case_verdict[c])
@@ -442,8 +474,10 @@ module fpc_tb;
   longint  pair_present_edge [MAX_PAIRS];
   bit      pair_taken        [MAX_PAIRS];
   bit      pair_lost         [MAX_PAIRS];
+  bit      pair_mem_fault    [MAX_PAIRS];
   int      pair_total;
   int      sequence_next;
+  bit      mem_fault_now;
 
   int      ipt_jobs     [$];
   int      sts_jobs     [$];
@@ -475,6 +509,8 @@ module fpc_tb;
       fail("bench: pair table full");
       return g;
     end
+    if (verdict_jobs.size() == 0)
+      last_progress_edge = core_edge;
     pair_total++;
     pair_case[g]         = c;
     pair_sequence[g]     = sequence_next;
@@ -484,6 +520,7 @@ module fpc_tb;
     pair_present_edge[g] = -1;
     pair_taken[g]        = 1'b0;
     pair_lost[g]         = 1'b0;
+    pair_mem_fault[g]    = mem_fault_now;
     foreach (live_configs[i])
       add_config(g, live_configs[i]);
     sequence_next = (sequence_next + 1) % 256;
@@ -493,9 +530,13 @@ module fpc_tb;
     return g;
   endfunction
 
+  function automatic logic [63:0] pair_verdict(int g, int i);
+    return with_mem_fault(expected_verdict(pair_case[g], pair_configs[g][i], pair_sequence[g]), pair_mem_fault[g]);
+  endfunction
+
   function automatic bit verdict_matches(int g, logic [63:0] verdict);
     for (int i = 0; i < pair_config_count[g]; i++)
-      if (expected_verdict(pair_case[g], pair_configs[g][i], pair_sequence[g]) == verdict)
+      if (pair_verdict(g, i) == verdict)
         return 1'b1;
     return 1'b0;
   endfunction
@@ -550,6 +591,9 @@ module fpc_tb;
   int     source_follow_pair  [2];
   int     held_beats          [2];
   int     held_pair           [2];
+  bit     source_shown        [2];
+  longint source_first_edge   [2];
+  longint source_first_taken  [2];
   bit     core_checks;
   int     core_release_edges;
   longint last_progress_edge;
@@ -591,6 +635,8 @@ module fpc_tb;
         if (source_valid[s] && ready) begin
           source_beats_total[s]++;
           last_progress_edge = core_edge;
+          if (source_beat[s] == 0)
+            source_first_taken[s] = core_edge;
           if (source_beat[s] == 0 && source_last_edge[s] == core_edge - 1) begin
             source_follow_edge[s] = core_edge;
             source_follow_pair[s] = source_pair[s];
@@ -608,9 +654,10 @@ module fpc_tb;
         // Next beat
         if (!(source_valid[s] && !ready)) begin
           if (!source_busy[s] && next_job(s) >= 0 && source_idle[s] == 0 && !source_hold[s]) begin
-            source_busy[s] = 1'b1;
-            source_pair[s] = next_job(s);
-            source_beat[s] = 0;
+            source_busy[s]  = 1'b1;
+            source_pair[s]  = next_job(s);
+            source_beat[s]  = 0;
+            source_shown[s] = 1'b0;
             drop_job(s);
             if (source_random_gaps)
               case ($urandom_range(3, 0))
@@ -630,6 +677,10 @@ module fpc_tb;
             source_data[s]  <= case_tap(c, s, source_beat[s]);
             source_last[s]  <= source_beat[s] == beats - 1;
             source_fp[s]    <= source_beat[s] == beats - 1 ? 10'(case_fp(c, s)) : 10'($urandom);
+            if (!source_shown[s]) begin
+              source_shown[s]      = 1'b1;
+              source_first_edge[s] = core_edge;
+            end
           end else begin
             source_valid[s] <= 1'b0;
             source_data[s]  <= $urandom;
@@ -722,8 +773,7 @@ module fpc_tb;
             last_progress_edge = core_edge;
             if (!verdict_matches(g, sampled_vrd_data))
               fail($sformatf("pair %0d (case %0d, sequence %0d): verdict %h, expected %h (%s)",
-                             g, pair_case[g], pair_sequence[g], sampled_vrd_data,
-                             expected_verdict(pair_case[g], pair_configs[g][0], pair_sequence[g]),
+                             g, pair_case[g], pair_sequence[g], sampled_vrd_data, pair_verdict(g, 0),
                              config_text(pair_configs[g][0])));
           end
         end
@@ -735,6 +785,62 @@ module fpc_tb;
 
       vrd_ready <= $urandom_range(99, 0) < sink_ready_pct;
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ready gaps
+  // --------------------------------------------------------------------------
+
+  // A gap runs from the first sample with both readies low after one with
+  // both high to the next sample with both high, and a core reset cuts it.
+  // A quiet window and the rise check after a reset ignore the reset and
+  // its release window.
+  bit     gap_open;
+  longint gap_fall;
+  longint gap_rise;
+  bit     gap_verdict;
+  int     gap_count;
+  bit     readies_were_high;
+  bit     quiet_arm;
+  bit     quiet_check;
+  int     quiet_misses;
+  bit     rise_check;
+  bit     rise_pending;
+
+  always @(posedge core_clk) begin
+    bit both_high;
+    bit both_low;
+    both_high = sampled_ipt_ready && sampled_sts_ready;
+    both_low  = !sampled_ipt_ready && !sampled_sts_ready;
+    if (!core_rst_n) begin
+      gap_open     = 1'b0;
+      rise_pending = rise_check;
+      if (quiet_arm)
+        quiet_check = 1'b1;
+    end else if (!in_release_window(core_release_time, core_period)) begin
+      if (rise_pending && !both_high)
+        fail($sformatf("ipt_ready %b sts_ready %b at the first edge after the reset release window",
+                       sampled_ipt_ready, sampled_sts_ready));
+      rise_pending = 1'b0;
+      if (quiet_check && !both_high) begin
+        if (quiet_misses == 0)
+          fail($sformatf("ipt_ready %b sts_ready %b with no START, frame or verdict outstanding",
+                         sampled_ipt_ready, sampled_sts_ready));
+        quiet_misses++;
+      end
+      if (!gap_open && both_low && readies_were_high) begin
+        gap_open    = 1'b1;
+        gap_fall    = core_edge;
+        gap_verdict = 1'b0;
+      end else if (gap_open && both_high) begin
+        gap_open = 1'b0;
+        gap_rise = core_edge;
+        gap_count++;
+      end
+      if (gap_open && sampled_vrd_valid)
+        gap_verdict = 1'b1;
+    end
+    readies_were_high = core_rst_n && both_high;
   end
 
   // --------------------------------------------------------------------------
@@ -1118,8 +1224,7 @@ module fpc_tb;
       found = 1'b0;
       for (int i = 0; i < pair_config_count[pair_total - 1]; i++) begin
         logic [63:0] verdict;
-        verdict = expected_verdict(pair_case[pair_total - 1], pair_configs[pair_total - 1][i],
-                                   pair_sequence[pair_total - 1]);
+        verdict = pair_verdict(pair_total - 1, i);
         if (verdict[31:0] == lo)
           found = 1'b1;
       end
@@ -1409,8 +1514,13 @@ module fpc_tb;
 
     // Errors leave every register as it was
     unmapped = '{12'h00C, 12'h02C, 12'h030, 12'h034, 12'h038, 12'h03C, 12'h054, 12'h058, 12'h100, 12'h400, 12'hFFC};
-    repeat (6)
-      unmapped.push_back(12'({$urandom_range(1023, 21), 2'b00}));
+    repeat (6) begin
+      logic [11:0] address;
+      do
+        address = 12'({$urandom_range(1023, 21), 2'b00});
+      while (is_mbist_address(address));
+      unmapped.push_back(address);
+    end
     foreach (unmapped[i]) begin
       apb_read(unmapped[i], rdata, 1'b1);
       apb_write(unmapped[i], $urandom, 1'b1);
@@ -1522,7 +1632,8 @@ module fpc_tb;
   // Applies a reset of the given kind now, between clock edges. The sources
   // restart at a frame boundary with a beat in the first cycle after the core
   // release, and an APB access starts in the first pclk cycle after release.
-  task automatic reset_episode(int kind, int first, int count, int pairs_after, string what);
+  task automatic reset_episode(int kind, int first, int count, int pairs_after, string what,
+                               real core_cycles = 4.0);
     real start;
     monitor_hold = 1'b1;
     start = $realtime;
@@ -1554,7 +1665,7 @@ module fpc_tb;
     // Release at the minimum lengths
     fork
       if (kind != 1) begin
-        #(4.0 * core_period - ($realtime - start));
+        #(core_cycles * core_period - ($realtime - start));
         core_rst_n = 1'b1;
         if (kind == 0)
           apb_first_cycle_read(what);
@@ -1776,6 +1887,747 @@ module fpc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Memory test registers
+  // --------------------------------------------------------------------------
+
+  logic [31:0] reference_records [MACROS];
+
+  function automatic bit is_mbist_address(logic [11:0] address);
+    return address == ADDR_MBIST_CONTROL || address == ADDR_MBIST_STATUS
+           || (address >= ADDR_MBIST_FAIL0 && address <= ADDR_MBIST_FAIL0 + 12'h00C);
+  endfunction
+
+  function automatic logic [31:0] mbist_word(bit done, bit pass, bit refused, bit aborted, bit mem_fault,
+                                             logic [3:0] fail_flags);
+    logic [31:0] word;
+    word                  = 32'd0;
+    word[MBIST_DONE]      = done;
+    word[MBIST_PASS]      = pass;
+    word[MBIST_REFUSED]   = refused;
+    word[MBIST_ABORTED]   = aborted;
+    word[MBIST_MEM_FAULT] = mem_fault;
+    word[11:8]            = fail_flags;
+    return word;
+  endfunction
+
+  function automatic string mbist_text(logic [31:0] status);
+    return $sformatf("%h (running %b done %b pass %b refused %b aborted %b mem_fault %b fail %b)",
+                     status, status[MBIST_RUNNING], status[MBIST_DONE], status[MBIST_PASS],
+                     status[MBIST_REFUSED], status[MBIST_ABORTED], status[MBIST_MEM_FAULT], status[11:8]);
+  endfunction
+
+  // A record is expected exactly when its FAIL bit is set
+  task automatic expect_mbist(logic [31:0] status, string what);
+    logic [31:0] rdata;
+    apb_read(ADDR_MBIST_STATUS, rdata, 1'b0);
+    if (rdata != status)
+      fail($sformatf("%s: MBIST_STATUS %s, expected %s", what, mbist_text(rdata), mbist_text(status)));
+    for (int m = 0; m < MACROS; m++) begin
+      apb_read(ADDR_MBIST_FAIL0 + 12'(4 * m), rdata, 1'b0);
+      if (rdata != (status[8 + m] ? reference_records[m] : 32'd0))
+        fail($sformatf("%s: MBIST_FAIL%0d %h, expected %h", what, m, rdata,
+                       status[8 + m] ? reference_records[m] : 32'd0));
+    end
+  endtask
+
+  // The bound outlasts a whole test, so that a test started in error ends
+  // before the next step
+  task automatic await_answer(output logic [31:0] status, input string what);
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(ADDR_MBIST_STATUS, status, 1'b0);
+      polls++;
+    end while (status[MBIST_RUNNING] && polls < 2500);
+    if (status[MBIST_RUNNING])
+      fail($sformatf("%s: RUNNING still high, MBIST_STATUS %s", what, mbist_text(status)));
+  endtask
+
+  // Status with no START outstanding, once the status copy has arrived
+  task automatic settle_mbist(logic [31:0] status, string what);
+    logic [31:0] rdata;
+    int          polls;
+    polls = 0;
+    do begin
+      apb_read(ADDR_MBIST_STATUS, rdata, 1'b0);
+      polls++;
+    end while (rdata != status && polls < 100);
+    expect_mbist(status, what);
+  endtask
+
+  // APB reset at its minimum length after a test. MBIST_STATUS reads its
+  // reset value in the first access after release, and then only the whole
+  // status that the core copies after the configuration copy.
+  task automatic apb_reset_readback(logic [31:0] status, string what);
+    logic [31:0] rdata;
+    int          polls;
+    at_random_phase(1'b0);
+    presetn = 1'b0;
+    config_change_begin(reset_config());
+    #(4.0 * PCLK_PERIOD);
+    presetn = 1'b1;
+    apb_read(ADDR_MBIST_STATUS, rdata, 1'b0);
+    if (rdata != 32'd0)
+      fail($sformatf("%s: MBIST_STATUS %s in the first access after release, expected the reset value",
+                     what, mbist_text(rdata)));
+    polls = 0;
+    while (rdata != status && polls < 100) begin
+      if (rdata != 32'd0) begin
+        fail($sformatf("%s: MBIST_STATUS %s on its way back to %s", what, mbist_text(rdata), mbist_text(status)));
+        break;
+      end
+      apb_read(ADDR_MBIST_STATUS, rdata, 1'b0);
+      polls++;
+    end
+    expect_mbist(status, what);
+    wait_copy_done(what);
+    config_change_end(reset_config());
+    active_config = reset_config();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // START placement
+  // --------------------------------------------------------------------------
+
+  // The readies fall a fixed number of core edges after the first core edge
+  // that follows the START write by a whole number of pclk periods. Both are
+  // fitted to every START seen, because the pclk side may act on the write a
+  // cycle or more after it completes.
+  int     start_latency;
+  int     start_pclk_lag;
+  real    start_write_times [$];
+  longint start_fall_edges  [$];
+
+  // First core edge after time t, past or future
+  function automatic longint core_edge_after(real t);
+    return core_edge + longint'($floor((t - core_edge_time) / core_edge_step)) + 1;
+  endfunction
+
+  function automatic longint request_edge(real write_time);
+    return core_edge_after(write_time + start_pclk_lag * PCLK_PERIOD);
+  endfunction
+
+  function automatic void fit_start(real write_time, longint fall);
+    start_write_times.push_back(write_time);
+    start_fall_edges.push_back(fall);
+    for (int lag = 0; lag < 4; lag++) begin
+      bit     fits;
+      longint latency;
+      fits    = 1'b1;
+      latency = fall - core_edge_after(write_time + lag * PCLK_PERIOD);
+      foreach (start_write_times[i])
+        if (start_fall_edges[i] - core_edge_after(start_write_times[i] + lag * PCLK_PERIOD) != latency)
+          fits = 1'b0;
+      if (fits) begin
+        start_pclk_lag = lag;
+        start_latency  = int'(latency);
+        return;
+      end
+    end
+    start_pclk_lag = 0;
+    start_latency  = int'(fall - core_edge_after(write_time));
+  endfunction
+
+  // Waits out any copy in flight, then for a pclk edge. A START written at
+  // once completes three pclk edges later, at the returned time.
+  task automatic start_aligned(output real write_time);
+    repeat (40)
+      @(posedge pclk);
+    write_time = $realtime + 3.0 * PCLK_PERIOD;
+  endtask
+
+  task automatic await_gap(int count_before, int limit, string what, output bit closed);
+    int waited;
+    waited = 0;
+    while (gap_count == count_before && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    closed = gap_count != count_before;
+    if (!closed)
+      fail($sformatf("%s: the readies did not fall and rise again within %0d cycles", what, limit));
+  endtask
+
+  task automatic await_test_start(int count_before, string what);
+    int waited;
+    waited = 0;
+    while (!gap_open && gap_count == count_before && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!gap_open)
+      fail({what, ": the readies are not low after START"});
+  endtask
+
+  // The figures are the cycles in which the readies are low at the ports
+  function automatic void check_gap(bit ran, string what);
+    int low;
+    low = int'(gap_rise - gap_fall);
+    if (low != (ran ? TEST_READY_LOW : REFUSED_READY_LOW))
+      fail($sformatf("%s: readies low for %0d cycles at the ports, expected %0d",
+                     what, low, ran ? TEST_READY_LOW : REFUSED_READY_LOW));
+    if (ran && gap_verdict)
+      fail({what, ": vrd_valid high while the test ran"});
+  endfunction
+
+  function automatic void quiet_begin(bit after_reset);
+    quiet_misses = 0;
+    if (after_reset)
+      quiet_arm = 1'b1;
+    else
+      quiet_check = 1'b1;
+  endfunction
+
+  function automatic void quiet_end();
+    quiet_arm   = 1'b0;
+    quiet_check = 1'b0;
+  endfunction
+
+  // No check starts during a test, so every pair still waiting meets only
+  // the set copied while it ran
+  function automatic void restrict_pairs(config_t cfg);
+    foreach (verdict_jobs[i]) begin
+      pair_config_count[verdict_jobs[i]] = 0;
+      add_config(verdict_jobs[i], cfg);
+    end
+  endfunction
+
+  // One START written at a known pclk phase. With stream s, the first beat
+  // of a held pair's frame on that stream can first be taken target edges
+  // after the readies are expected to fall, and the other frame follows the
+  // answer. A beat taken before the readies fall makes the START refused.
+  task automatic start_episode(int s, int target, bit repeat_start, bit commit, logic [31:0] answer,
+                               int first, int count, string label, output int offset,
+                               output logic [31:0] status);
+    real         write_time;
+    longint      release_edge;
+    logic [31:0] previous;
+    logic [31:0] running;
+    logic [31:0] expected;
+    config_t     written;
+    int          gaps;
+    bit          closed;
+    bit          refused;
+    string       what;
+    what   = label;
+    offset = -1000;
+    status = 32'd0;
+    apb_read(ADDR_MBIST_STATUS, previous, 1'b0);
+    if (s >= 0) begin
+      written = random_config(active_config);
+      source_hold[0] = 1'b1;
+      source_hold[1] = 1'b1;
+      void'(push_pair(commit ? distinguishing_case(first, count, active_config, written)
+                             : first + $urandom_range(count - 1, 0)));
+    end
+    gaps = gap_count;
+    start_aligned(write_time);
+    release_edge = request_edge(write_time) + start_latency + target - 2;
+    fork
+      begin
+        apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0, 1'b1);
+        apb_read(ADDR_MBIST_STATUS, running, 1'b0, repeat_start);
+        if (running != ((previous & ~32'h1E) | 32'h1))
+          fail($sformatf("%s: MBIST_STATUS %s right after START, %s before it", what, mbist_text(running),
+                         mbist_text(previous)));
+
+        // START again while the first is in flight
+        if (repeat_start)
+          apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0);
+      end
+      if (s >= 0) begin
+        while (core_edge < release_edge)
+          @(negedge core_clk);
+        source_hold[s] = 1'b0;
+      end
+    join
+
+    if (repeat_start || commit)
+      await_test_start(gaps, what);
+
+    // START again while the test runs
+    if (repeat_start) begin
+      repeat (1000)
+        @(posedge core_clk);
+      apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0);
+    end
+    if (commit) begin
+      write_staging(written);
+      config_change_begin(written);
+      apb_write(ADDR_CONTROL, 32'h1, 1'b0);
+      wait_copy_done(what);
+      if (!gap_open)
+        fail({what, ": the configuration copy did not complete while the test ran"});
+      restrict_pairs(written);
+      config_change_end(written);
+      active_config = written;
+    end
+
+    await_gap(gaps, TEST_READY_LOW + 400, what, closed);
+    sink_ready_pct = 100;
+    source_hold[0] = 1'b0;
+    source_hold[1] = 1'b0;
+    refused = !answer[MBIST_DONE];
+    if (closed) begin
+      fit_start(write_time, gap_fall);
+      if (s >= 0) begin
+        offset  = int'(source_first_edge[s] + 1 - gap_fall);
+        refused = source_first_taken[s] > source_first_edge[s] && source_first_taken[s] < gap_fall;
+        what    = $sformatf("%s, offset %0d", label, offset);
+      end
+      check_gap(!refused, what);
+    end
+    wait_drain(what);
+    if (!closed)
+      return;
+    expected = refused ? mbist_word(1'b0, 1'b0, 1'b1, 1'b0, previous[MBIST_MEM_FAULT], previous[11:8]) : answer;
+    await_answer(status, what);
+    if (status != expected)
+      fail($sformatf("%s: MBIST_STATUS %s, expected %s", what, mbist_text(status), mbist_text(expected)));
+
+    // No second test
+    quiet_begin(1'b0);
+    repeat (300)
+      @(posedge core_clk);
+    quiet_end();
+    if (gap_count != gaps + 1)
+      fail($sformatf("%s: %0d ready gaps, expected one", what, gap_count - gaps));
+    expect_mbist(expected, what);
+  endtask
+
+  // Core reset in the cycle before edge k of the START request, where edge 0
+  // is the first that can see it. From k = -3 on, a reset of minimum length
+  // ends after the request has risen. A long reset starts before the START
+  // write and ends six cycles after the request reaches the core.
+  task automatic reset_start_episode(int k, bit long_reset, bit during_test, int first, int count, string what);
+    real         write_time;
+    real         request_time;
+    longint      reset_edge;
+    logic [31:0] status;
+    int          gaps;
+    gaps = gap_count;
+    quiet_begin(1'b1);
+    start_aligned(write_time);
+    request_time = write_time + start_pclk_lag * PCLK_PERIOD;
+    reset_edge   = request_edge(write_time) + k - 1;
+    fork
+      apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0);
+      begin
+        if (during_test) begin
+          await_test_start(gaps, what);
+          repeat ($urandom_range(3000, 100))
+            @(posedge core_clk);
+          if (!gap_open)
+            fail({what, ": the readies rose before the reset"});
+          #(core_period * ($urandom_range(900, 100) / 1000.0));
+          reset_episode(0, first, count, 0, what);
+        end else if (long_reset) begin
+          #(write_time - $realtime - core_period);
+          reset_episode(0, first, count, 0, what,
+                        (request_time - $realtime) / core_period + 6.0 + $urandom_range(900, 100) / 1000.0);
+        end else begin
+          while (core_edge < reset_edge)
+            @(posedge core_clk);
+          #(core_period * ($urandom_range(900, 100) / 1000.0));
+          reset_episode(0, first, count, 0, what);
+        end
+      end
+    join
+    await_answer(status, what);
+    if (status != mbist_word(1'b0, 1'b0, 1'b0, 1'b1, mem_fault_now, 4'd0))
+      fail($sformatf("%s: MBIST_STATUS %s, expected %s", what, mbist_text(status),
+                     mbist_text(mbist_word(1'b0, 1'b0, 1'b0, 1'b1, mem_fault_now, 4'd0))));
+    repeat (300)
+      @(posedge core_clk);
+    quiet_end();
+    wait_copy_done(what);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Fault reference
+  // --------------------------------------------------------------------------
+
+  // The macro model's faults, read from the same plusargs, are applied to an
+  // abstract memory under March C- as the block specification defines it.
+  // The record of the first failing read is what the macro's first-fail
+  // register must hold.
+  localparam int FAULT_SA0  = 0;
+  localparam int FAULT_SA1  = 1;
+  localparam int FAULT_TFU  = 2;
+  localparam int FAULT_TFD  = 3;
+  localparam int FAULT_AF   = 4;
+  localparam int FAULT_CFIN = 5;
+  localparam int FAULT_CFID = 6;
+  localparam int FAULT_CFST = 7;
+
+  int          fault_count;
+  int          fault_macro   [MAX_FAULTS];
+  int          fault_kind    [MAX_FAULTS];
+  int          fault_numbers [MAX_FAULTS][6];
+  logic [31:0] reference_memory [256];
+
+  function automatic int field_total(string text);
+    int total;
+    total = 1;
+    for (int i = 0; i < text.len(); i++)
+      if (text[i] == ",")
+        total++;
+    return total;
+  endfunction
+
+  function automatic string field_text(string text, int index);
+    int start;
+    int found;
+    start = 0;
+    found = 0;
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] == ",") begin
+        if (found == index)
+          return text.substr(start, i - 1);
+        found++;
+        start = i + 1;
+      end
+    return "";
+  endfunction
+
+  function automatic int macro_index(string wrapper);
+    case (wrapper)
+      "ipt_ram0", "u_ipt_ram0": return 0;
+      "ipt_ram1", "u_ipt_ram1": return 1;
+      "sts_ram0", "u_sts_ram0": return 2;
+      "sts_ram1", "u_sts_ram1": return 3;
+      default:                  return -1;
+    endcase
+  endfunction
+
+  function automatic void read_faults();
+    string text;
+    string format;
+    string name;
+    int    needed;
+    fault_count = 0;
+    for (int slot = 0; slot < MAX_FAULTS; slot++) begin
+      format = $sformatf("mem_fault_%0d=%%s", slot);
+      if (!$value$plusargs(format, text))
+        continue;
+      name = field_text(text, 1);
+      case (name)
+        "sa0":   fault_kind[fault_count] = FAULT_SA0;
+        "sa1":   fault_kind[fault_count] = FAULT_SA1;
+        "tfu":   fault_kind[fault_count] = FAULT_TFU;
+        "tfd":   fault_kind[fault_count] = FAULT_TFD;
+        "af":    fault_kind[fault_count] = FAULT_AF;
+        "cfin":  fault_kind[fault_count] = FAULT_CFIN;
+        "cfid":  fault_kind[fault_count] = FAULT_CFID;
+        "cfst":  fault_kind[fault_count] = FAULT_CFST;
+        default: fault_kind[fault_count] = -1;
+      endcase
+      needed = fault_kind[fault_count] == FAULT_CFIN ? 4 : fault_kind[fault_count] >= FAULT_CFID ? 6 : 2;
+      fault_macro[fault_count] = macro_index(field_text(text, 0));
+      if (fault_kind[fault_count] < 0 || fault_macro[fault_count] < 0 || field_total(text) != needed + 2) begin
+        fail($sformatf("cannot read +mem_fault_%0d=%s", slot, text));
+        continue;
+      end
+      for (int i = 0; i < 6; i++)
+        fault_numbers[fault_count][i] = i < needed ? field_text(text, i + 2).atoi() : 0;
+      fault_count++;
+    end
+  endfunction
+
+  function automatic logic [31:0] march_background(int b);
+    case (b)
+      0:       return 32'h0000_0000;
+      1:       return 32'h5555_5555;
+      2:       return 32'h3333_3333;
+      3:       return 32'h0F0F_0F0F;
+      4:       return 32'h00FF_00FF;
+      default: return 32'h0000_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] reference_decode(int m, logic [7:0] address);
+    for (int f = 0; f < fault_count; f++)
+      if (fault_macro[f] == m && fault_kind[f] == FAULT_AF && int'(address) == fault_numbers[f][0])
+        return 8'(fault_numbers[f][1]);
+    return address;
+  endfunction
+
+  function automatic logic [31:0] reference_sense(int m, logic [7:0] address);
+    logic [31:0] word;
+    word = reference_memory[address];
+    for (int f = 0; f < fault_count; f++) begin
+      int n [6];
+      n = fault_numbers[f];
+      if (fault_macro[f] != m)
+        continue;
+      if ((fault_kind[f] == FAULT_SA0 || fault_kind[f] == FAULT_SA1) && int'(address) == n[0])
+        word[n[1]] = fault_kind[f] == FAULT_SA1;
+      if (fault_kind[f] == FAULT_CFST && int'(address) == n[2] && reference_memory[n[0]][n[1]] == 1'(n[4]))
+        word[n[3]] = 1'(n[5]);
+    end
+    return word;
+  endfunction
+
+  function automatic void reference_store(int m, logic [7:0] address, logic [31:0] data);
+    logic [31:0] old;
+    logic [31:0] word;
+    old  = reference_memory[address];
+    word = data;
+
+    // Cell faults
+    for (int f = 0; f < fault_count; f++) begin
+      int n [6];
+      n = fault_numbers[f];
+      if (fault_macro[f] != m || int'(address) != n[0])
+        continue;
+      case (fault_kind[f])
+        FAULT_SA0: word[n[1]] = 1'b0;
+        FAULT_SA1: word[n[1]] = 1'b1;
+        FAULT_TFU: if (!old[n[1]] && word[n[1]]) word[n[1]] = 1'b0;
+        FAULT_TFD: if (old[n[1]] && !word[n[1]]) word[n[1]] = 1'b1;
+        default: ;
+      endcase
+    end
+    reference_memory[address] = word;
+
+    // Couplings
+    for (int f = 0; f < fault_count; f++) begin
+      int n [6];
+      n = fault_numbers[f];
+      if (fault_macro[f] != m)
+        continue;
+      if (int'(address) == n[0] && old[n[1]] != word[n[1]]) begin
+        if (fault_kind[f] == FAULT_CFIN)
+          reference_memory[n[2]][n[3]] = ~reference_memory[n[2]][n[3]];
+        if (fault_kind[f] == FAULT_CFID && word[n[1]] == 1'(n[4]))
+          reference_memory[n[2]][n[3]] = 1'(n[5]);
+      end
+      if (fault_kind[f] == FAULT_CFST && int'(address) == n[2] && reference_memory[n[0]][n[1]] == 1'(n[4]))
+        reference_memory[n[2]][n[3]] = 1'(n[5]);
+    end
+  endfunction
+
+  // March C- over the six backgrounds from a memory of zeros, ones or random
+  // words: elements 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down
+  // r1 w0, 5 up r0
+  function automatic logic [31:0] reference_record(int m, int fill);
+    for (int w = 0; w < 256; w++)
+      reference_memory[w] = fill == 0 ? 32'h0000_0000 : fill == 1 ? 32'hFFFF_FFFF : $urandom;
+    for (int b = 0; b < 6; b++)
+      for (int e = 0; e < 6; e++)
+        for (int step = 0; step < 256; step++) begin
+          logic [7:0]  address;
+          logic [31:0] differ;
+          address = 8'(e == 3 || e == 4 ? 255 - step : step);
+          if (e != 0) begin
+            differ = reference_sense(m, reference_decode(m, address))
+                     ^ march_background(b) ^ {32{e == 2 || e == 4}};
+            if (differ != 32'd0) begin
+              int low;
+              low = 0;
+              while (!differ[low])
+                low++;
+              return {1'b1, 8'd0, 3'(e), 1'b0, 3'(b), 3'd0, 5'(low), address};
+            end
+          end
+          if (e != 5)
+            reference_store(m, reference_decode(m, address), march_background(b) ^ {32{e == 1 || e == 3}});
+        end
+    return 32'd0;
+  endfunction
+
+  // Records for the faults named on the command line. The faulty run needs a
+  // fault of its own class in every macro, found whatever the memory held
+  // before the test, and together they must need a later background and a
+  // descending element.
+  function automatic void prepare_references(bit require_set);
+    bit later_background;
+    bit descending;
+    later_background = 1'b0;
+    descending       = 1'b0;
+    for (int m = 0; m < MACROS; m++) begin
+      reference_records[m] = reference_record(m, 0);
+      for (int fill = 1; fill < 3; fill++)
+        if (reference_record(m, fill) != reference_records[m])
+          fail($sformatf("the fault in macro %0d is found differently when the memory starts from other data", m));
+      later_background |= reference_records[m][18:16] != 3'd0;
+      descending       |= reference_records[m][22:20] == 3'd3 || reference_records[m][22:20] == 3'd4;
+      $display("macro %0d first-fail record %h: address %0d, bit %0d, background %0d, element %0d",
+               m, reference_records[m], reference_records[m][7:0], reference_records[m][12:8],
+               reference_records[m][18:16], reference_records[m][22:20]);
+    end
+    if (!require_set)
+      return;
+    for (int m = 0; m < MACROS; m++) begin
+      int kind;
+      kind = -1;
+      for (int f = 0; f < fault_count; f++)
+        if (fault_macro[f] == m)
+          kind = kind < 0 || kind == fault_kind[f] ? fault_kind[f] : -2;
+      if (kind < 0)
+        fail($sformatf("faulty run: macro %0d needs faults of one class", m));
+      for (int f = 0; f < fault_count; f++)
+        if (fault_macro[f] != m && fault_kind[f] == kind)
+          fail($sformatf("faulty run: macro %0d shares its fault class with macro %0d", m, fault_macro[f]));
+      if (!reference_records[m][31])
+        fail($sformatf("faulty run: the fault in macro %0d is never found", m));
+    end
+    if (!later_background || !descending)
+      fail("faulty run: no fault needs a later background and a descending element");
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Run: memory test on fault-free macros
+  // --------------------------------------------------------------------------
+
+  task automatic run_mbist();
+    int          first;
+    int          count;
+    int          offset;
+    bit          seen [2 * OFFSET_REACH + 1];
+    bit          apb_reset_done;
+    logic [31:0] passed;
+    logic [31:0] status;
+    first = load_suite("workload");
+    void'(load_suite("random"));
+    count = case_count - first;
+    rise_check = 1'b1;
+    passed = mbist_word(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 4'd0);
+    foreach (reference_records[m])
+      reference_records[m] = 32'd0;
+
+    // Registers at reset, and writes that start nothing
+    expect_mbist(32'd0, "reset value");
+    apb_expect(ADDR_MBIST_CONTROL, 32'd0, "MBIST_CONTROL read");
+    apb_write(ADDR_MBIST_STATUS, 32'hFFFF_FFFF, 1'b1);
+    for (int m = 0; m < MACROS; m++)
+      apb_write(ADDR_MBIST_FAIL0 + 12'(4 * m), $urandom, 1'b1);
+    quiet_begin(1'b0);
+    apb_write(ADDR_MBIST_CONTROL, 32'hFFFF_FFFE, 1'b0);
+    repeat (300)
+      @(posedge core_clk);
+    quiet_end();
+    expect_mbist(32'd0, "MBIST_CONTROL written without START");
+
+    // Frames before the first test
+    apply_config(random_config(reset_config()));
+    for (int i = 0; i < 4; i++)
+      void'(push_pair(first + $urandom_range(count - 1, 0)));
+    wait_drain("frames before the memory test");
+
+    // START with a verdict waiting, refused. It also gives the first fit of
+    // the START latency.
+    sink_ready_pct = 0;
+    void'(push_pair(first + $urandom_range(count - 1, 0)));
+    while (!sampled_vrd_valid && verdict_jobs.size() > 0)
+      @(posedge core_clk);
+    start_episode(-1, 0, 1'b0, 1'b0, mbist_word(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 4'd0), first, count,
+                  "START with a verdict waiting", offset, status);
+
+    // START around the first beat on each stream. An APB reset follows the
+    // first DONE, one test on the Ipatov stream repeats START, and one on the
+    // STS stream takes a COMMIT while it runs.
+    apb_reset_done = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      foreach (seen[i])
+        seen[i] = 1'b0;
+      for (int round = 0; round < 2; round++)
+        for (int target = -OFFSET_REACH; target <= OFFSET_REACH; target++)
+          if (!seen[target + OFFSET_REACH]) begin
+            start_episode(s, target, s == 0 && target == 2, s == 1 && target == 2, passed, first, count,
+                          $sformatf("START aimed at offset %0d of the first %s beat", target,
+                                    s == 0 ? "Ipatov" : "STS"),
+                          offset, status);
+            if (offset >= -OFFSET_REACH && offset <= OFFSET_REACH)
+              seen[offset + OFFSET_REACH] = 1'b1;
+            if (!apb_reset_done && status == passed) begin
+              apb_reset_readback(passed, "APB reset after a passing test");
+              apb_reset_done = 1'b1;
+            end
+          end
+      foreach (seen[i])
+        if (!seen[i])
+          fail($sformatf("no START reached offset %0d of the first %s beat", i - OFFSET_REACH,
+                         s == 0 ? "Ipatov" : "STS"));
+    end
+    $display("START reaches the readies %0d core_clk edges after the first edge %0d pclk cycles past the write",
+             start_latency, start_pclk_lag);
+
+    // START written during a core reset, then a core reset in each cycle of
+    // the START handshake up to the running test, and during the test
+    reset_start_episode(0, 1'b1, 1'b0, first, count, "START written during a core reset");
+    for (int k = -3; k <= start_latency + 10; k++)
+      reset_start_episode(k, 1'b0, 1'b0, first, count,
+                          $sformatf("core reset in the cycle before edge %0d of the START request", k));
+    reset_start_episode(0, 1'b0, 1'b1, first, count, "core reset during the test");
+
+    // Frames after
+    apply_config(random_config(active_config));
+    for (int i = 0; i < 6; i++)
+      void'(push_pair(first + $urandom_range(count - 1, 0)));
+    wait_drain("frames after the memory tests");
+    expect_mbist(mbist_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 4'd0), "end of run");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: memory test on faulty macros
+  // --------------------------------------------------------------------------
+
+  task automatic run_mbist_fault();
+    int          first;
+    int          count;
+    int          offset;
+    logic [3:0]  failed;
+    logic [31:0] answer;
+    logic [31:0] status;
+    first = load_suite("workload");
+    void'(load_suite("random"));
+    count = case_count - first;
+    rise_check = 1'b1;
+    read_faults();
+    prepare_references(1'b1);
+    for (int m = 0; m < MACROS; m++)
+      failed[m] = reference_records[m][31];
+    answer = mbist_word(1'b1, 1'b0, 1'b0, 1'b0, 1'b1, failed);
+
+    // The faults also act on functional accesses until the first test ends,
+    // so no frame goes before it
+    expect_mbist(32'd0, "reset value");
+    start_episode(-1, 0, 1'b0, 1'b0, answer, first, count, "test of the faulty macros", offset, status);
+    mem_fault_now = 1'b1;
+
+    // Verdicts carry mem_fault until a test passes
+    apply_config(random_config(reset_config()));
+    for (int i = 0; i < 4; i++)
+      void'(push_pair(first + $urandom_range(count - 1, 0)));
+    wait_drain("after the failed test");
+
+    apb_reset_readback(answer, "APB reset after the failed test");
+    for (int i = 0; i < 3; i++)
+      void'(push_pair(first + $urandom_range(count - 1, 0)));
+    wait_drain("after the APB reset");
+
+    // A core reset restores MEM_FAULT through the first configuration copy
+    // and clears the flags and records
+    at_random_phase(1'b1);
+    reset_episode(0, first, count, 3, "core reset after the failed test");
+    wait_drain("core reset after the failed test");
+    settle_mbist(mbist_word(1'b0, 1'b0, 1'b0, 1'b0, 1'b1, 4'd0), "core reset after the failed test");
+    for (int i = 0; i < 3; i++)
+      void'(push_pair(first + $urandom_range(count - 1, 0)));
+    wait_drain("after the core reset");
+
+    // The faults were confined to the first test, so this one passes
+    start_episode(-1, 0, 1'b0, 1'b0, mbist_word(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 4'd0), first, count,
+                  "second test", offset, status);
+    mem_fault_now = 1'b0;
+    for (int i = 0; i < 4; i++)
+      void'(push_pair(first + $urandom_range(count - 1, 0)));
+    wait_drain("after the passing test");
+    expect_mbist(mbist_word(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 4'd0), "end of run");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1812,6 +2664,9 @@ module fpc_tb;
       source_follow_pair[s] = -1;
       held_beats[s]         = 0;
       held_pair[s]          = -1;
+      source_shown[s]       = 1'b0;
+      source_first_edge[s]  = -2;
+      source_first_taken[s] = -2;
     end
     source_random_gaps     = 1'b0;
     source_frame_gap_max   = 0;
@@ -1846,6 +2701,21 @@ module fpc_tb;
     monitor_last_pair      = 0;
     monitor_snapshot_count = 0;
     monitor_count_base     = 0;
+    mem_fault_now          = 1'b0;
+    gap_open               = 1'b0;
+    gap_fall               = 0;
+    gap_rise               = 0;
+    gap_verdict            = 1'b0;
+    gap_count              = 0;
+    readies_were_high      = 1'b0;
+    quiet_arm              = 1'b0;
+    quiet_check            = 1'b0;
+    quiet_misses           = 0;
+    rise_check             = 1'b0;
+    rise_pending           = 1'b0;
+    start_latency          = 0;
+    start_pclk_lag         = 0;
+    fault_count            = 0;
     foreach (apb_seen[g])
       apb_seen[g] = 1'b0;
 
@@ -1871,6 +2741,8 @@ module fpc_tb;
       "edge":         run_suite("edge", 100);
       "attack":       run_suite("attack", 100);
       "random":       run_suite("random", 60);
+      "mbist":        run_mbist();
+      "mbist_fault":  run_mbist_fault();
       default:        fail({"unknown test ", test_name});
     endcase
 
