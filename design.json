@@ -65,7 +65,7 @@
       "+test=attack +seed=9",
       "+test=random +seed=10",
       "+test=mbist +seed=11",
-      "+test=mbist_fault +seed=12 +mem_fault_first +mem_fault_0=ipt_ram0,cfid,200,9,100,22,1,1 +mem_fault_1=ipt_ram1,cfst,90,0,90,16,1,1 +mem_fault_2=sts_ram0,tfu,255,25 +mem_fault_3=sts_ram1,af,180,0"
+      "+test=mbist_fault +seed=12 +mem_fault_first +mem_fault_0=ipt_ram0,cfid,200,9,100,22,1,1 +mem_fault_1=ipt_ram1,cfst,90,0,90,16,1,1 +mem_fault_2=sts_ram0,sa1,77,25 +mem_fault_3=sts_ram1,tfu,255,31"
     ]
   },
   "spec": "doc/specification.rst",
