@@ -158,7 +158,7 @@ check-floorplan-bad: $(BUILD)/3_place.odb
 	    > $(BUILD)/floorplan_bad/check.log; then \
 	    echo "check_floorplan passed a faulty floorplan"; exit 1; fi
 	grep -q "u_sts_ram1/u_macro is R0" $(BUILD)/floorplan_bad/check.log
-	grep -q "u_ipt_bist_stage/bist_enable_q.*lies outside the ipt channel" $(BUILD)/floorplan_bad/check.log
+	grep -q "u_ipt_bist_stage register u_ipt_bist_stage/bist_enable_q.*lies outside the ipt channel" $(BUILD)/floorplan_bad/check.log
 	grep -q "pin sts_valid is not on the notch edge" $(BUILD)/floorplan_bad/check.log
 	grep -q "scan flops in no chain" $(BUILD)/floorplan_bad/check.log
 	grep -q "core_clk is not under the south-west quadrant" $(BUILD)/floorplan_bad/check.log

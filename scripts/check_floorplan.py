@@ -349,11 +349,12 @@ def span(block, boxes):
 
 
 def check_bist_stages(check, floorplan, placed):
-    """Stage cells of the netlist in their pair's channel; cells that repair added are listed."""
+    """Registers of each BIST stage in their pair's channel; other stage cells are listed."""
     for pair, stage in BIST_STAGES.items():
         prefix = stage + "/"
-        designed = sorted(i.getName() for i in floorplan.getInsts() if i.getName().startswith(prefix))
-        check.expect(designed, f"no cells of {stage} in the floorplan database")
+        designed = sorted(i.getName() for i in floorplan.getInsts()
+                          if i.getName().startswith(prefix) and "dfrbp" in i.getMaster().getName())
+        check.expect(designed, f"no registers of {stage} in the floorplan database")
         channel = pair_channel(placed, pair)
         if channel is None or channel[0] >= channel[2] or channel[1] >= channel[3]:
             check.expect(False, f"no {pair} channel for {stage}")
@@ -374,19 +375,19 @@ def check_bist_stages(check, floorplan, placed):
                 outside.append(inst)
         check.expect(boxes or not designed, f"no cell of {stage} left after placement")
         if boxes:
-            print(f"{stage} {len(boxes) - len(outside):4d} of {len(boxes)} cells in the channel, {span(placed, boxes)}")
+            print(f"{stage} {len(boxes) - len(outside):4d} of {len(boxes)} registers in the channel, {span(placed, boxes)}")
         if missing:
             print(f"{stage} {len(missing):4d} cells removed by repair, {', '.join(missing[:3])}")
         if outside:
             x, y = outside[0].getLocation()
-            check.expect(False, f"{stage} cell {outside[0].getName()} lies outside the {pair} channel at "
+            check.expect(False, f"{stage} register {outside[0].getName()} lies outside the {pair} channel at "
                                 f"{microns(placed, x):.2f} {microns(placed, y):.2f} um, one of {len(outside)}")
 
         known = set(designed)
         added = [i for i in placed.getInsts() if i.getName().startswith(prefix) and i.getName() not in known]
         if added:
             within = sum(1 for i in added if inside(i.getBBox(), channel))
-            print(f"{stage} {len(added):4d} cells added by repair, {within} in the channel, "
+            print(f"{stage} {len(added):4d} other cells, {within} in the channel, "
                   f"{span(placed, [i.getBBox() for i in added])}")
 
 
