@@ -35,6 +35,9 @@ proc channel_of {block upper_name lower_name} {
     return [list [$top xMin] [$bottom yMax] [$top xMax] [$top yMin]]
 }
 
+# Legalization shifts cells by a few microns, so the stage registers keep
+# 20 um from either end of the channel.
+set margin      [expr {round(20.0 * $dbu)}]
 set moved_stage 0
 foreach {stage upper_name lower_name} {
     u_ipt_bist_stage u_ipt_ram0/u_macro u_ipt_ram1/u_macro
@@ -45,7 +48,7 @@ foreach {stage upper_name lower_name} {
     foreach inst [$block getInsts] {
         if {![string match $stage/* [$inst getName]] || ![string match *dfrbp* [[$inst getMaster] getName]]} continue
         lassign [$inst getLocation] x y
-        set x [expr {min(max($x, $x0 + $halo), $x1 - $halo - [[$inst getMaster] getWidth])}]
+        set x [expr {min(max($x, $x0 + $margin), $x1 - $margin - [[$inst getMaster] getWidth])}]
         $inst setLocation $x $middle_y
         $inst setPlacementStatus PLACED
         incr moved_stage
