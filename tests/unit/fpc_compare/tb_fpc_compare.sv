@@ -96,6 +96,7 @@ module tb_fpc_compare;
     .cfg_fp_delta_max (cfg_fp_delta_max),
     .cfg_lag_max      (cfg_lag_max),
     .cfg_origin       (cfg_origin),
+    .mem_fault        (1'b0),
     .idle             (idle),
     .vrd_valid        (vrd_valid),
     .vrd_data         (vrd_data),

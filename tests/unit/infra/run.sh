@@ -52,9 +52,9 @@ run_test() {
 }
 
 run_test tb_sync "$here/tb_sync.sv" "$rtl/fpc_sync.sv" "$rtl/fpc_reset_sync.sv"
-run_test tb_sram "$here/tb_sram.sv" "$rtl/fpc_sram.sv" "$rtl/fpc_clock_gate.sv" "$cells" $sram_models
+run_test tb_sram "$here/tb_sram.sv" "$rtl/fpc_sram.sv" "$rtl/fpc_mbist_pattern.sv" "$rtl/fpc_clock_gate.sv" "$cells" $sram_models
 run_test tb_stream "$here/tb_stream.sv" "$rtl/fpc_stream_in.sv" "$rtl/fpc_bank_ctrl.sv" \
-  "$rtl/fpc_sram.sv" "$rtl/fpc_clock_gate.sv" "$rtl/fpc_reset_sync.sv" "$cells" $sram_models
+  "$rtl/fpc_sram.sv" "$rtl/fpc_mbist_pattern.sv" "$rtl/fpc_clock_gate.sv" "$rtl/fpc_reset_sync.sv" "$cells" $sram_models
 run_test tb_cdc "$here/tb_cdc.sv" "$rtl/fpc_apb.sv" "$rtl/fpc_cdc.sv" "$rtl/fpc_sync.sv" \
   "$rtl/fpc_reset_sync.sv" "$rtl/fpc_clock_gate.sv" "$cells"
 

@@ -97,7 +97,16 @@ module tb_cdc;
     .metrics_sad        (metrics_sad),
     .metrics_amp_ipt    (metrics_amp_ipt),
     .metrics_amp_sts    (metrics_amp_sts),
-    .metrics_peak       (metrics_peak)
+    .metrics_peak       (metrics_peak),
+    .mbist_start        (),
+    .mbist_running      (1'b0),
+    .mbist_done         (1'b0),
+    .mbist_pass         (1'b0),
+    .mbist_refused      (1'b0),
+    .mbist_aborted      (1'b0),
+    .mbist_mem_fault    (1'b0),
+    .mbist_fail         (4'd0),
+    .mbist_records      (76'd0)
   );
 
   fpc_cdc u_cdc (
@@ -135,7 +144,29 @@ module tb_cdc;
     .verdict_sad        (verdict_sad),
     .verdict_amp_ipt    (verdict_amp_ipt),
     .verdict_amp_sts    (verdict_amp_sts),
-    .verdict_peak       (verdict_peak)
+    .verdict_peak       (verdict_peak),
+    .mbist_start        (1'b0),
+    .mbist_running      (),
+    .mbist_done         (),
+    .mbist_pass         (),
+    .mbist_refused      (),
+    .mbist_aborted      (),
+    .mbist_mem_fault    (),
+    .mbist_fail         (),
+    .mbist_records      (),
+    .cfg_mem_fault      (),
+    .mem_fault_restore  (),
+    .start_request      (),
+    .start_acknowledge  (1'b0),
+    .status_send        (1'b0),
+    .testing            (1'b0),
+    .status_busy        (),
+    .test_done          (1'b0),
+    .test_pass          (1'b0),
+    .test_refused       (1'b0),
+    .test_mem_fault     (1'b0),
+    .test_fail          (4'd0),
+    .test_records       (76'd0)
   );
 
   // --------------------------------------------------------------------------
@@ -431,7 +462,7 @@ module tb_cdc;
     // ------------------------------------------------------------------
     // Register map and reset values
     // ------------------------------------------------------------------
-    apb_check(12'h000, 32'h4650_4301);
+    apb_check(12'h000, 32'h4650_4302);
     if (last_waits != 1)
       fail($sformatf("access took %0d wait states", last_waits));
     apb_check(12'h004, 32'd0);
@@ -465,7 +496,7 @@ module tb_cdc;
       for (int i = 0; i < 7; i++)
         apb_write(read_only[i], 32'h1234_5678, 1'b1);
     end
-    apb_check(12'h000, 32'h4650_4301);
+    apb_check(12'h000, 32'h4650_4302);
     apb_check(12'h008, 32'h0000_0002);
 
     // Field widths
@@ -612,7 +643,7 @@ module tb_cdc;
         begin
           #(offset * 2 * APB_HALF + 3);
           apb_access(1'b0, 12'h000, 0, value, error);
-          if (value !== 32'h4650_4301 || error !== 1'b0)
+          if (value !== 32'h4650_4302 || error !== 1'b0)
             fail($sformatf("read in the reset window (offset %0d) returned %h", offset, value));
         end
       join

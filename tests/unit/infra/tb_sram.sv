@@ -22,12 +22,24 @@ module tb_sram;
 
   fpc_sram u_dut (
     .clk        (clk),
+    .rst_n      (1'b1),
     .scan_en    (scan_en),
     .enable     (enable),
     .write      (write),
     .address    (address),
     .write_data (write_data),
-    .read_data  (read_data)
+    .read_data  (read_data),
+    .bist_enable     (1'b0),
+    .bist_valid      (1'b0),
+    .bist_write      (1'b0),
+    .bist_clear      (1'b0),
+    .bist_address    (8'd0),
+    .bist_background (3'd0),
+    .bist_invert     (1'b0),
+    .bist_element    (3'd0),
+    .bist_data       (32'd0),
+    .fail            (),
+    .fail_record     ()
   );
 
   // Expected read data

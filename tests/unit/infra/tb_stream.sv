@@ -49,6 +49,8 @@ module tb_stream;
       .clk                (clk),
       .rst_n              (rst_n),
       .scan_en            (1'b0),
+      .hold_ready         (1'b0),
+      .idle               (),
       .in_valid           (valid[s]),
       .in_ready           (ready[s]),
       .in_data            (data[s]),
@@ -148,12 +150,24 @@ module tb_stream;
     for (genvar b = 0; b < 2; b++) begin : gen_ram_bank
       fpc_sram u_ram (
         .clk        (clk),
+        .rst_n      (rst_n),
         .scan_en    (1'b0),
         .enable     (ram_enable[s][b]),
         .write      (ram_write[s][b]),
         .address    (ram_address[s][8*b +: 8]),
         .write_data (ram_write_data[s][32*b +: 32]),
-        .read_data  (ram_read_data[s][32*b +: 32])
+        .read_data  (ram_read_data[s][32*b +: 32]),
+        .bist_enable     (1'b0),
+        .bist_valid      (1'b0),
+        .bist_write      (1'b0),
+        .bist_clear      (1'b0),
+        .bist_address    (8'd0),
+        .bist_background (3'd0),
+        .bist_invert     (1'b0),
+        .bist_element    (3'd0),
+        .bist_data       (32'd0),
+        .fail            (),
+        .fail_record     ()
       );
     end
   end
