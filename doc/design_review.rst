@@ -159,6 +159,13 @@ R2-3    ``model/check_model.py``; unit bench           CI (model, unit_arith)   
 R2-4    Unit bench ``tb_cdc``; bench ``apb``           CI (unit_infra, sign-off bench)  pass
 R2-5    None                                           not run                          open: no ATPG flow
 R2-6    Unit bench ``tb_cdc``                          CI (unit_infra)                  pass
+DR-12   Bench ``mbist`` (offset sweep); macro model's  CI (sign-off bench)              pass
+        ``A_BIST_EN`` rule check in every run
+DR-13   Bench ``mbist`` (core resets around START)     CI (sign-off bench)              pass
+DR-14   Bench ``mbist_fault``                          CI (sign-off bench)              pass
+DR-15   Benches ``mbist`` and ``mbist_fault``          CI (sign-off bench)              pass
+DR-16   Sign-off mutants; unit bench                   CI (sign-off mutants,            26 of 30 and 19 of 20
+        ``tests/unit/mbist``                           unit_mbist)                      caught; unit bench pass
 ======  =============================================  ===============================  ==========================
 
 The engine smoke bench at LANES 7 to 10 is not part of CI. It was run by
@@ -209,6 +216,32 @@ Number  Mutant                                    Reason it survives
                                                   costs power only. The top-level bench is locked
                                                   for release 1.1 and checks no enable, so no test
                                                   was added; sign-off's prover did not decide it.
+======  ========================================  ==================================================
+
+Release 1.3 put the memory test's logic into the draw, whose numbers below
+are those of the 1.3 draw. Bench runs on ``88e14ce`` caught 26 of 30 and 19
+of 20. Survivors 6, 18, 28 and 110 are mutants 5, 15, 19 and 106 of the table
+above under their new numbers. Two mutants of the comparator's lowest-bit
+search survived the first choice of faults in ``mbist_fault``, and the faults
+were moved (to a stuck-at 1 at bit 25 in ``u_sts_ram0`` and the transition
+fault at bit 31 in ``u_sts_ram1``) so that both are caught. One new mutant
+survives. It was analysed against the RTL and the specification, and no test
+was added for release 1.3.
+
+======  ========================================  ==================================================
+Number  Mutant                                    Reason it survives
+======  ========================================  ==================================================
+1       ``u_cdc.status_acknowledge_q`` inverted   Not equivalent. The pclk side takes a test status
+        in ``status_load``                        copy one pclk cycle later and takes it again in
+                                                  each cycle while the request stays high, with the
+                                                  same held values. It differs at the ports only
+                                                  when a START write, which clears DONE, PASS and
+                                                  REFUSED, falls into those two or three cycles
+                                                  after a status copy lands: the status then shows
+                                                  the old DONE beside RUNNING. The benches place no
+                                                  START there. A directed run that writes START
+                                                  right after a COMMIT's status copy would catch it;
+                                                  it was not written.
 ======  ========================================  ==================================================
 
 The edge suite has frames of 200 and 300 beats as its only wrong lengths. Frames

@@ -76,6 +76,19 @@ so the chip must drive ``core_clk`` and ``pclk`` with a sharp edge. Each
 pin drives only its root buffer and presents about 0.019 pF and 0.020 pF
 (slow view of release 1.1; 0.181 pF and 0.056 pF in release 1.0).
 
+From release 1.3 on, each data input of the Liberty views is timed with the
+input slew that ``sg13g2_buf_4``, the driver of the port budgets, gives at
+that port's extracted load, and the arcs leave out the driver's own delay.
+The checks of an input are single values with no slew index, so a chip that
+drives an input much harder or softer than ``sg13g2_buf_4`` sees an
+input-buffer delay that the view does not follow. Release 1.2's views had an
+ideal edge at every input. The read-back then found them up to 24.6 ps
+optimistic at the slow corner, on ``vrd_ready``: the 40.5 ps rise slew of the
+driver at that port's 8.6 fF makes its input buffer 23.9 ps slower, and the
+ideal-edge arc could not show it. With the driver's slews in the views, the
+worst input difference on release 1.2's layout fell to 0.7 ps at every
+corner. The clock pins keep an ideal edge.
+
 4. Power
 ========
 
@@ -170,8 +183,10 @@ MBIST_FAIL0 to MBIST_FAIL3 give the word, bit, background and march element
 of each macro's first failure.
 
 ``A_BIST_EN`` is held low while ``test_mode`` is high, so scan patterns never
-reach the BIST port. The test's power at the typical corner is given in
-section 4.
+reach the BIST port. The test's power at the typical corner is not known
+yet: ``make test-power`` runs sign-off's power group on the fault-free
+memory test run of the bench, and needs a final database of release 1.3,
+which no run has produced so far.
 
 7. Spare cells
 ==============

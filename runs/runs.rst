@@ -71,6 +71,16 @@ signoff-11   8766600   detail route  -0.601    -5.16     0.099     0         0  
 signoff-11   8766600   ECO           +0.075    0.00      0.036     0         0      n/a          one round
 signoff-11   8766600   sign-off      +0.075    0.00      0.042     0         0      950,031      SIGNOFF PASS, 30 checks; 41.07 mW
 release-1.2  8766600   release       +0.075    0.00      0.042     0         0      950,031      --release on signoff-11's build
+t13          c5a0e06   clock tree    +0.276    0.00      0.080     n/a       n/a    n/a          memory test RTL, 8 SRAM clock pins
+t13          c5a0e06   global route  -0.465    -10.27    -0.292    0         n/a    n/a          before repair; scan hold at slow
+t13          c5a0e06   detail route  -0.273    -2.58     0.018     0         0      n/a
+t13          c5a0e06   ECO           +0.039    0.00      0.062     0         0      n/a          record path -0.39 before repair
+t13          c5a0e06   sign-off      +0.039    0.00      0.057     0         0      995,750      partial; clocks, electrical fail
+s12-try      88e14ce   clock tree    +0.366    0.00      0.080     n/a       n/a    992,203      fenced stages, all read registers
+s12-try      88e14ce   global route  -6.148    -76.57    -0.144    4,027     n/a    n/a          Ipatov channel congested, stopped
+signoff-12   16446e2   clock tree    +0.340    0.00      0.080     n/a       n/a    989,665      stage registers and outside read
+                                                                                                  registers moved into channels
+signoff-12   16446e2   global route  -4.786    -98.10    -2.119    57        n/a    n/a          GRT-0232 after repair; stopped
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Runs ``spare-1`` and ``spare-2`` are trials of release 1.2 on a copy of
@@ -112,3 +122,17 @@ placement), ``multiplier_comparison.rst`` (lane multiplier) and
 ``signoff_1.rst`` (first whole sign-off run) and ``signoff_2.rst`` (the two
 runs after it). The power of release 1.0 by cell kind and unit, from the
 sign-off folder of ``signoff-6``, is in ``power_1.0.rst``.
+
+Runs ``t13`` to ``t15`` and ``s12-try`` are trials of release 1.3. t13 ran
+the first memory test RTL through the whole flow and a partial sign-off,
+which found the record's priority chain, a register clocked from a leaf
+across a macro and a read register on the far side of its macro. t14 and
+t15 were stopped once newer RTL or flow made them moot. s12-try was the
+first clean-clone run of ``make signoff`` for 1.3; it fenced each BIST stage
+whole in its channel and moved every read register to its pin, and global
+routing overflowed around the Ipatov macros, so it was stopped. Run
+``signoff-12`` moved only the stage registers and the read registers left
+outside their channel; its global route still overflowed at the STS
+channel's mouth and its clock reached ``u_ipt_ram1`` 3 ns late, and the
+incremental route after repair stopped with GRT-0232. All are recorded in
+``release_1.3.rst``.

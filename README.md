@@ -34,8 +34,24 @@ passed every project script and view check. `signoff run signoff/fpc.toml
 applicable: frozen, rebuilt, levels`, with the two goals
 of 1.1 passed and all eight faults of the project's checks caught. The
 figures below come from those runs ([runs/release_1.2.rst](runs/release_1.2.rst),
-which sets 1.1 against 1.2). Later commits change only records,
-documents and the picture script.
+which sets 1.1 against 1.2). Release 1.2 builds from a checkout of
+`8766600`; later commits belong to release 1.3.
+
+**Release 1.3 (memory test): in progress, not signed off.** The memory
+built-in self-test of the four SRAMs has landed as specification (block
+specification section 6, interface specification section 10), RTL
+(`fpc_mbist`, a register stage per macro pair, a comparator and first-fail
+record beside each read register, START and status crossings), macro model
+for sign-off's bench, two new bench runs, unit tests and flow changes. The
+RTL is frozen again from commit `52fae58`. On the sources, sign-off's
+design, bench (12 runs), coverage (99.64% lines, 98.19% branches) and
+mutants (26 of 30, 19 of 20) pass. The layout does not yet route: the
+clean-clone run `signoff-12` (commit `16446e2`) stopped in global routing
+with overflow at the STS channel's mouth and clock nets running round the
+macros, so no sign-off or release run of 1.3 exists and every figure below
+is still release 1.2's. [runs/release_1.3.rst](runs/release_1.3.rst) gives
+the trials, their figures and what is left; the placed database of
+signoff-12 is drawn in `runs/fpc_place_1.3.png`.
 
 Release 1.1 stays as it was signed off: commit `fb9dd1c`, run `signoff-10`
 and its release run ([runs/release_1.1.rst](runs/release_1.1.rst)). Release
@@ -104,8 +120,17 @@ Open or not checked:
   SRAMs and the window loader's read address stay ungated.
 - Setup slack is +0.075 ns, 0.12 ns below 1.1's, and the Liberty read-back
   at slow came within 0.4 ps of its 25 ps tolerance on `vrd_ready`. The
-  core skew grows by about 0.1 to 0.16 ns from the tree stage's placement
+  cause is the input slew of the specified driver, which the views of 1.2
+  left out; `flow/views.tcl` now carries it, and on 1.2's layout the worst
+  input difference fell to 0.7 ps (integration notes, section 3). The core
+  skew grows by about 0.1 to 0.16 ns from the tree stage's placement
   estimate to the routed block.
+- Release 1.3 is not signed off. Its layout stops in global routing
+  (release_1.3.rst, section 6, says what the clock tree needs next). The
+  test's power is not known, since `make test-power` needs a final
+  database. One mutant of the new logic survives (a status load one pclk
+  cycle late), analysed in the design review record, section 6, without a
+  directed test yet.
 - No metal-only change has been made. The spares are checked for presence,
   ties and loads; the ECO procedure that would use them is not written yet.
 - Hold repair after routing put delay cells ahead of some port buffers, so
