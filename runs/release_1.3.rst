@@ -85,6 +85,7 @@ t13                   c5a0e06   Whole flow and a partial sign-off (15 checks pas
                                 priority chain 0.39 ns short
 t14, t15              29938ba,  Stopped when newer RTL or flow made them moot
                       398b7aa
+t16                   16446e2   signoff-12's placement, tree with 1.2's leaf grouping: see below
 s12-try               88e14ce   Clean clone, BIST stages fenced whole in the channel and every
                                 read register at its pin. Global route overflow 4,027 around
                                 the Ipatov macros; stopped
@@ -101,7 +102,16 @@ that drives both clock pins of the macro, 0.371 pF) hangs behind a branch
 buffer driving 0.300 pF. The leaf groups now stay inside or outside a
 channel, but the tree levels above them do not, so the branch net reaches
 the channel the long way round the macros. The same kind of detour gave
-t13's port skew. Layout pictures of 1.3 are not final; the placed database
+t13's port skew.
+
+Trial ``t16`` separated the two effects. It built the clock tree on
+signoff-12's placed database with the leaf grouping of release 1.2 (no split
+at the channels). Its tree stage gave +0.398 ns setup and +0.080 ns hold,
+global routing overflowed by 48, and on global routes the worst hold was
+-0.515 ns at a lane register, in the range that the route stage's repair
+has always closed. The 3 ns late macro clock therefore came from the
+channel-split leaf groups, and the overflow from the registers moved into
+the channels, which t13 (neither change, overflow 0) did not have. Layout pictures of 1.3 are not final; the placed database
 of signoff-12 is drawn in ``runs/fpc_place_1.3.png``.
 
 4. Bench changes and review items
@@ -134,10 +144,16 @@ and the planted late arc still fails. The tolerance is unchanged.
 6. What is left
 ===============
 
-* Clock tree: keep whole subtrees inside or outside a macro channel, or
-  feed each channel from a buffer at its mouth, so that no clock net runs
-  round a macro; then repeat the clean-clone ``make signoff`` and the
-  release run.
+* Clock tree: drop the channel split of the leaf groups (t16), or extend
+  it to whole subtrees with a buffer at each channel's mouth, so that no
+  clock net runs round a macro. Then fix t13's two sinks across a macro
+  another way, for example by keeping registers out of the rows just
+  outside a macro's far edge.
+* Placement: move fewer cells into the channels, or keep the moved stage
+  registers away from the channel's mouth, until global routing has no
+  overflow; t13 placed by global placement alone routed with none, but
+  left three stage registers and 23 read registers outside their channels.
+* Then repeat the clean-clone ``make signoff`` and the release run.
 * The test's power at typical (``make test-power``) and every 1.3 figure
   of the README wait for that run.
 * The surviving mutant of the status copy needs a directed run.

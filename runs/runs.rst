@@ -81,6 +81,8 @@ s12-try      88e14ce   global route  -6.148    -76.57    -0.144    4,027     n/a
 signoff-12   16446e2   clock tree    +0.340    0.00      0.080     n/a       n/a    989,665      stage registers and outside read
                                                                                                   registers moved into channels
 signoff-12   16446e2   global route  -4.786    -98.10    -2.119    57        n/a    n/a          GRT-0232 after repair; stopped
+t16          16446e2   clock tree    +0.398    0.00      0.080     n/a       n/a    n/a          signoff-12 placement, 1.2 leaf groups
+t16          16446e2   global route  n/a       n/a       -0.515    48        n/a    n/a          hold at slow, before repair
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Runs ``spare-1`` and ``spare-2`` are trials of release 1.2 on a copy of
