@@ -125,7 +125,7 @@ placement), ``multiplier_comparison.rst`` (lane multiplier) and
 runs after it). The power of release 1.0 by cell kind and unit, from the
 sign-off folder of ``signoff-6``, is in ``power_1.0.rst``.
 
-Runs ``t13`` to ``t15`` and ``s12-try`` are trials of release 1.3. t13 ran
+Runs ``t13`` to ``t16`` and ``s12-try`` are trials of release 1.3. t13 ran
 the first memory test RTL through the whole flow and a partial sign-off,
 which found the record's priority chain, a register clocked from a leaf
 across a macro and a read register on the far side of its macro. t14 and
