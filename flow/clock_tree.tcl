@@ -9,10 +9,35 @@
 # until it holds at most max_count points within max_diameter (half
 # perimeter). The first part of each split takes a whole number of full
 # groups, so that most groups come out full.
+#
+# A group with a diameter limit never holds points on both sides of a macro
+# within its width: their net would run round the macro, far longer than
+# the half perimeter says. Trial t13 put a register below a macro on a leaf
+# in the channel above it (1.06 ns of port skew), and a leaf below a macro
+# drove a BIST clock pin on its north edge (185 ps of clock slew). Such a
+# group is split at the macro's middle. The root levels have no diameter
+# limit and may cross.
 proc cluster_points {points max_count max_diameter} {
     set count [llength $points]
     if {$count == 0} {
         return {}
+    }
+    if {$count > 1 && $max_diameter < 1e8} {
+        set middle [straddled_macro $points]
+        if {$middle ne ""} {
+            set below {}
+            set above {}
+            foreach point $points {
+                if {[lindex $point 2] > $middle} {
+                    lappend above $point
+                } else {
+                    lappend below $point
+                }
+            }
+            return [concat \
+                [cluster_points $below $max_count $max_diameter] \
+                [cluster_points $above $max_count $max_diameter]]
+        }
     }
     set xs [lmap point $points {lindex $point 1}]
     set ys [lmap point $points {lindex $point 2}]
@@ -41,56 +66,45 @@ proc cluster_points {points max_count max_diameter} {
         [cluster_points [lrange $sorted $first end] $max_count $max_diameter]]
 }
 
-# Channels between the macros of a facing pair, as {x0 y0 x1 y1}
-proc macro_channels {} {
-    global dbu
-    set boxes {}
+# Macro outlines {x0 y0 x1 y1} in microns, read once.
+proc macro_boxes {} {
+    global dbu macro_box_list
+    if {[info exists macro_box_list]} {
+        return $macro_box_list
+    }
+    set macro_box_list {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set box [$inst getBBox]
-        lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        lappend macro_box_list [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
             expr {$value / double($dbu)}
         }]
     }
-    set channels {}
-    foreach lower $boxes {
-        lassign $lower lower_x0 lower_y0 lower_x1 lower_y1
-        foreach upper $boxes {
-            lassign $upper upper_x0 upper_y0 upper_x1 upper_y1
-            if {$lower_y1 < $upper_y0 && $lower_x0 < $upper_x1 && $upper_x0 < $lower_x1} {
-                lappend channels [list [expr {max($lower_x0, $upper_x0)}] $lower_y1 \
-                    [expr {min($lower_x1, $upper_x1)}] $upper_y0]
-            }
-        }
-    }
-    return $channels
+    return $macro_box_list
 }
 
-# Leaf groups never join sinks inside a macro pair's channel with sinks
-# outside it. Trial t13 put a register below a macro on a leaf in the
-# channel above it; the leaf net went round the macro and the register's
-# clock came 1.06 ns after the mean.
-proc cluster_by_zone {points max_count max_diameter} {
-    set channels [macro_channels]
-    set zones {}
-    foreach point $points {
-        lassign $point key x y
-        set zone outside
-        set index 0
-        foreach channel $channels {
-            lassign $channel x0 y0 x1 y1
-            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-                set zone $index
+# The middle height of the first macro that has points of the group both
+# above and below it within its width, or "" if there is none. A pin on a
+# macro's edge counts on that edge's side.
+proc straddled_macro {points} {
+    foreach box [macro_boxes] {
+        lassign $box x0 y0 x1 y1
+        set above 0
+        set below 0
+        foreach point $points {
+            lassign $point key x y
+            if {$x < $x0 || $x > $x1} continue
+            if {$y >= $y1 - 1.0} {
+                set above 1
+            } elseif {$y <= $y0 + 1.0} {
+                set below 1
             }
-            incr index
         }
-        dict lappend zones $zone $point
+        if {$above && $below} {
+            return [expr {($y0 + $y1) / 2.0}]
+        }
     }
-    set groups {}
-    dict for {zone members} $zones {
-        lappend groups {*}[cluster_points $members $max_count $max_diameter]
-    }
-    return $groups
+    return ""
 }
 
 proc centroid {points} {
@@ -207,7 +221,7 @@ proc build_lower_levels {root_net settings report} {
             lappend sinks [iterm_point $iterm]
         }
         set leaves {}
-        foreach group [cluster_by_zone $sinks $leaf_count $leaf_diameter] {
+        foreach group [cluster_points $sinks $leaf_count $leaf_diameter] {
             set leaf [drive_group $leaf_master clkleaf_${leaf_index}_$root \
                 clkleaf_net_${leaf_index}_$root $gated_net $group]
             incr leaf_index
@@ -218,7 +232,7 @@ proc build_lower_levels {root_net settings report} {
 
     # Ungated registers and SRAMs
     set free_leaves {}
-    foreach group [cluster_by_zone $free $leaf_count $leaf_diameter] {
+    foreach group [cluster_points $free $leaf_count $leaf_diameter] {
         set leaf [drive_group $leaf_master clkleaf_${leaf_index}_$root \
             clkleaf_net_${leaf_index}_$root $root_net $group]
         incr leaf_index

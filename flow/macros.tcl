@@ -51,8 +51,11 @@ set macro_height [expr {[$sample getHeight] / double($dbu)}]
 # ============================================================================
 # Each pair faces across one channel: the upper macro in R0 has its pins on
 # its south edge, the lower one in MX on its north edge. The channel opens
-# west, toward the input registers and the rest of the arm.
-set channel 70.0
+# west, toward the input registers and the rest of the arm. The plan allows
+# 60 to 80 um; the channel takes the most that whole rows give (77.78 um).
+# At 70 um, global routing overflowed by 57 at the STS channel's mouth on
+# Metal3 and Metal5, the layers that carry the channel's nets out west.
+set channel 77.78
 set edge_gap 10.0
 
 # Ipatov pair: north end of the north-west arm, beside the notch

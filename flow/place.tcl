@@ -21,13 +21,15 @@ save_stage 3_1_gpl
 # ============================================================================
 # Channel registers
 # ============================================================================
-# The registers of each BIST stage, and every SRAM read register that global
-# placement left outside its pair's channel, move into the channel. A read
-# register goes next to its A_DOUT pin: in trial t13 one lay 134 um away on
-# the far side of its macro and put 77 fF on a pin that allows 64 fF. A
-# stage is not fenced whole, and read registers already in the channel stay
-# where they are: with a fenced stage and every read register at its pin,
-# run signoff-12 overflowed global routing by 4,027 in the Ipatov channel.
+# Every register of a BIST stage, and every SRAM read register, that global
+# placement left outside its pair's channel moves into the channel; the
+# others stay where they are. A read register goes next to its A_DOUT pin:
+# in trial t13 one lay 134 um away on the far side of its macro and put
+# 77 fF on a pin that allows 64 fF. A stage register goes to the channel's
+# middle row at the nearest point along it. Moving every stage register
+# into that row, as in run signoff-12, stacked 38 registers there, and global
+# routing overflowed by 57 at the STS channel's mouth; a fenced whole stage
+# with every read register at its pin overflowed by 4,027 (run s12-try).
 # Detailed placement legalizes the moved cells later.
 proc channel_of {block upper_name lower_name} {
     set top    [[$block findInst $upper_name] getBBox]
@@ -39,6 +41,7 @@ proc channel_of {block upper_name lower_name} {
 # 20 um from either end of the channel.
 set margin      [expr {round(20.0 * $dbu)}]
 set moved_stage 0
+set stage_registers 0
 foreach {stage upper_name lower_name} {
     u_ipt_bist_stage u_ipt_ram0/u_macro u_ipt_ram1/u_macro
     u_sts_bist_stage u_sts_ram0/u_macro u_sts_ram1/u_macro
@@ -47,15 +50,18 @@ foreach {stage upper_name lower_name} {
     set middle_y [expr {$y0 + (($y1 - $y0) / 2 / $row_height) * $row_height}]
     foreach inst [$block getInsts] {
         if {![string match $stage/* [$inst getName]] || ![string match *dfrbp* [[$inst getMaster] getName]]} continue
+        incr stage_registers
         lassign [$inst getLocation] x y
-        set x [expr {min(max($x, $x0 + $margin), $x1 - $margin - [[$inst getMaster] getWidth])}]
+        set width [[$inst getMaster] getWidth]
+        if {$x >= $x0 + $margin && $x + $width <= $x1 - $margin && $y >= $y0 && $y + $row_height <= $y1} continue
+        set x [expr {min(max($x, $x0 + $margin), $x1 - $margin - $width)}]
         $inst setLocation $x $middle_y
         $inst setPlacementStatus PLACED
         incr moved_stage
     }
 }
-if {$moved_stage < 30} {
-    error "place.tcl: only $moved_stage BIST stage registers found"
+if {$stage_registers < 30} {
+    error "place.tcl: only $stage_registers BIST stage registers found"
 }
 
 set read_registers 0
@@ -87,7 +93,7 @@ foreach inst [$block getInsts] {
 if {$read_registers != 128} {
     error "place.tcl: $read_registers SRAM read registers found next to A_DOUT pins, expected 128"
 }
-puts "place.tcl: $moved_stage BIST stage registers and $moved_read of $read_registers read registers moved into their channels"
+puts "place.tcl: $moved_stage of $stage_registers BIST stage registers and $moved_read of $read_registers read registers moved into their channels"
 
 # ============================================================================
 # Spare cells

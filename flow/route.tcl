@@ -30,9 +30,14 @@ foreach layer_name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 
 # Crowding Metal2 slows detailed routing most, so global routing leaves
-# more of it free than of the layers above.
+# more of it free than of the layers above. Metal3 carries the macro
+# channels' nets out of their mouths: at 0.50, trial t18 overflowed by 57 in
+# the STS channel with 70 um channels (18 of it on Metal3), and at 0.40 the
+# 77.78 um channels of trial t17 routed with none. At 0.50, t17's hold
+# repair also stopped on GRT-0229, an edge whose usage the incremental
+# router had counted below zero.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal3 0.40
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
