@@ -798,6 +798,9 @@ module fpc_tb;
   bit     gap_open;
   longint gap_fall;
   longint gap_rise;
+  realtime gap_fall_time;
+  realtime gap_rise_time;
+  bit     test_window_shown;
   bit     gap_verdict;
   int     gap_count;
   bit     readies_were_high;
@@ -829,12 +832,14 @@ module fpc_tb;
         quiet_misses++;
       end
       if (!gap_open && both_low && readies_were_high) begin
-        gap_open    = 1'b1;
-        gap_fall    = core_edge;
-        gap_verdict = 1'b0;
+        gap_open      = 1'b1;
+        gap_fall      = core_edge;
+        gap_fall_time = $realtime;
+        gap_verdict   = 1'b0;
       end else if (gap_open && both_high) begin
-        gap_open = 1'b0;
-        gap_rise = core_edge;
+        gap_open      = 1'b0;
+        gap_rise      = core_edge;
+        gap_rise_time = $realtime;
         gap_count++;
       end
       if (gap_open && sampled_vrd_valid)
@@ -2184,6 +2189,13 @@ module fpc_tb;
     await_answer(status, what);
     if (status != expected)
       fail($sformatf("%s: MBIST_STATUS %s, expected %s", what, mbist_text(status), mbist_text(expected)));
+
+    // Window of the first passing test, for its power
+    if (!test_window_shown && status[MBIST_DONE] && status[MBIST_PASS]) begin
+      $display("FIGURE mbist_start_ns %0d", longint'(gap_fall_time));
+      $display("FIGURE mbist_done_ns %0d", longint'(gap_rise_time));
+      test_window_shown = 1'b1;
+    end
 
     // No second test
     quiet_begin(1'b0);
