@@ -86,7 +86,9 @@ estimate_parasitics -placement
 # which are of one size and count towards their level's spread. The
 # leaves are balanced twice: their sizes change the load, and so the delay,
 # of the gate copies above them, which the second pass reads. The slew
-# limit at the slow corner, 0.2 ns, stays under 0.15 ns at typical.
+# limit at the slow corner is 0.18 ns on placement estimates. At 0.2 ns,
+# four sinks of run signoff-13 reached 153 ps at typical once routed,
+# against sign-off's 150 ps.
 proc instances_like {pattern} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -97,7 +99,7 @@ proc instances_like {pattern} {
     return $names
 }
 
-set slew_limit  0.2
+set slew_limit  0.18
 set tree_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set leaf_sizes  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set fp [open $reports/cts_levels.rpt a]

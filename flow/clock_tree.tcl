@@ -15,14 +15,16 @@
 # the half perimeter says. Trial t13 put a register below a macro on a leaf
 # in the channel above it (1.06 ns of port skew), and a leaf below a macro
 # drove a BIST clock pin on its north edge (185 ps of clock slew). Such a
-# group is split at the macro's middle. The root levels have no diameter
-# limit and may cross.
-proc cluster_points {points max_count max_diameter} {
+# group is split at the macro's middle. The root levels split so too while
+# that still merges nodes: in run signoff-13 a buf_2 at the lowest root
+# level drove a net round the lower Ipatov macro (0.187 pF), and nine input
+# registers took their clock 0.6 ns after the mean.
+proc cluster_points {points max_count max_diameter {macro_split 1}} {
     set count [llength $points]
     if {$count == 0} {
         return {}
     }
-    if {$count > 1 && $max_diameter < 1e8} {
+    if {$count > 1 && $macro_split} {
         set middle [straddled_macro $points]
         if {$middle ne ""} {
             set below {}
@@ -35,8 +37,8 @@ proc cluster_points {points max_count max_diameter} {
                 }
             }
             return [concat \
-                [cluster_points $below $max_count $max_diameter] \
-                [cluster_points $above $max_count $max_diameter]]
+                [cluster_points $below $max_count $max_diameter $macro_split] \
+                [cluster_points $above $max_count $max_diameter $macro_split]]
         }
     }
     set xs [lmap point $points {lindex $point 1}]
@@ -62,8 +64,8 @@ proc cluster_points {points max_count max_diameter} {
         set first [expr {$count / 2}]
     }
     return [concat \
-        [cluster_points [lrange $sorted 0 [expr {$first - 1}]] $max_count $max_diameter] \
-        [cluster_points [lrange $sorted $first end] $max_count $max_diameter]]
+        [cluster_points [lrange $sorted 0 [expr {$first - 1}]] $max_count $max_diameter $macro_split] \
+        [cluster_points [lrange $sorted $first end] $max_count $max_diameter $macro_split]]
 }
 
 # Macro outlines {x0 y0 x1 y1} in microns, read once.
@@ -317,7 +319,11 @@ proc build_upper_levels {root_net settings report} {
     while {[llength $nodes] > 1} {
         set next {}
         set index 0
-        foreach group [cluster_points $nodes [dict get $settings tree_count] 1e9] {
+        set groups [cluster_points $nodes [dict get $settings tree_count] 1e9]
+        if {[llength $groups] == [llength $nodes]} {
+            set groups [cluster_points $nodes [dict get $settings tree_count] 1e9 0]
+        }
+        foreach group $groups {
             set buffer [drive_group $master clktree_${level}_${index}_$root \
                 clktree_net_${level}_${index}_$root $root_net $group]
             lappend next [iterm_point [$buffer findITerm A]]
@@ -601,7 +607,7 @@ proc buffer_fanout {net master_name max_count prefix} {
     set index 0
     while {[llength [load_iterms $net]] > $max_count} {
         set loads [lmap iterm [load_iterms $net] {iterm_point $iterm}]
-        foreach group [cluster_points $loads $max_count 1e9] {
+        foreach group [cluster_points $loads $max_count 1e9 0] {
             drive_group $master ${prefix}_$index ${prefix}_net_$index $net $group SIGNAL
             incr index
         }

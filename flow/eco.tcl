@@ -61,6 +61,64 @@ proc net_pins {block} {
     return $pins
 }
 
+# The tightest value of an attribute in a Liberty file.
+proc liberty_minimum {file attribute} {
+    set fp [open $file]
+    set text [read $fp]
+    close $fp
+    set values {}
+    foreach {match value} [regexp -all -inline "$attribute\\s*:\\s*\"?(\[0-9.\]+)" $text] {
+        lappend values $value
+    }
+    if {[llength $values] == 0} {
+        error "eco.tcl: no $attribute in $file"
+    }
+    return [tcl::mathfunc::min {*}$values]
+}
+
+# A buffer beside each SRAM input whose slew, or SRAM output whose load,
+# exceeds the given limit (ns, F). An input's buffer drives that pin alone,
+# an output's drives the whole net.
+proc buffer_sram_pins {block round slew_limit cap_limit} {
+    global dbu
+    set scene [sta::find_scene slow]
+    if {$scene eq "NULL" || $scene eq ""} {
+        error "eco.tcl: no slow scene"
+    }
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            set sta_net [get_nets -of_objects $pin]
+            if {[$iterm isInputSignal]} {
+                if {[get_property $pin slew_max] <= $slew_limit} continue
+                set loads [list -load_pins $pin]
+            } elseif {[$iterm isOutputSignal]} {
+                if {[sta::Net_capacitance $sta_net $scene max] <= $cap_limit} continue
+                set loads {}
+            } else {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+                set y [expr {[$box yMin] - 8 * $dbu}]
+            } else {
+                set y [expr {[$box yMax] + 8 * $dbu}]
+            }
+            insert_buffer -buffer_cell sg13g2_buf_4 -net $sta_net {*}$loads \
+                -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+                -buffer_name sram_pin_buffer_${round}_$count -net_name sram_pin_net_${round}_$count
+            puts "eco.tcl: buffer sram_pin_buffer_${round}_$count at [$inst getName]/[[$iterm getMTerm] getName]"
+            incr count
+        }
+    }
+    return $count
+}
+
 # ============================================================================
 # Margins
 # ============================================================================
@@ -72,6 +130,14 @@ set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_T
 set hold_margin  [expr {$hold_target + 0.02}]
 set setup_margin 0.02
 set max_rounds   [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+
+# The SRAMs allow far less input slew and output load than the cells, and
+# repair_design left two A_DOUT pins over 64 fF and four BIST inputs over
+# 0.595 ns on the routed block of run signoff-13. Pins above 90% of the slow
+# view's limits get a buffer of their own in each round.
+set sram_lib        $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib
+set sram_slew_limit [expr {0.9 * [liberty_minimum $sram_lib max_transition]}]
+set sram_cap_limit  [expr {0.9e-12 * [liberty_minimum $sram_lib max_capacitance]}]
 
 # ============================================================================
 # Rounds
@@ -114,6 +180,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     set pins_before  [net_pins $block]
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
+    set sram_buffers [buffer_sram_pins $block $round $sram_slew_limit $sram_cap_limit]
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
 
@@ -188,8 +255,8 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
         set drc_count [routed_violations $reports/eco_drc.rpt]
         set antenna_nets [antenna_net_count $reports/eco_antenna_${round}_$antenna_rounds.rpt]
     }
-    puts $result [format "round %d: %d changed or new cells, %d nets rerouted, %d router violations, %d antenna nets" \
-        $round [llength $changed_cells] $rerouted $drc_count $antenna_nets]
+    puts $result [format "round %d: %d SRAM pin buffers, %d changed or new cells, %d nets rerouted, %d router violations, %d antenna nets" \
+        $round $sram_buffers [llength $changed_cells] $rerouted $drc_count $antenna_nets]
     flush $result
     save_stage 5_eco
     write_def $build/5_eco.def
