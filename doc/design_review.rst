@@ -123,6 +123,30 @@ DR-16  medium    Runs planned by scenario leave mutants of   One first-fail reco
                                                              orders. Verdicts after a failed test checked   (every fault class in every macro)
 =====  ========  ==========================================  =============================================  ==============================================
 
+Two more cases were found after the RTL freeze of ``52fae58``, by the START
+sweeps written to catch the mutant of section 6. Both broke section 6.3 of the
+block specification and were fixed in ``fpc_cdc``.
+
+=====  ========  ==========================================  =============================================  ==============================================
+Id     Severity  Failing case                                Fix                                            Covered by
+=====  ========  ==========================================  =============================================  ==============================================
+R3-1   medium    A COMMIT's status copy that lands just      DONE, PASS and REFUSED load only from the      Bench ``mbist`` (START in each pclk cycle after
+                 after a START write restores the old        answer of a running test, or from any copy     a COMMIT)
+                 outcome, and REFUSED reads beside RUNNING   while no test runs. MEM_FAULT loads from
+                                                             every copy
+R3-2   medium    A START written up to seven pclk cycles     The closing flag rises with the answer and     Bench ``mbist`` (START in each pclk cycle after
+                 after the previous START's answer reads     holds until request and acknowledge are low.   another START)
+                 ABORTED with no core reset: the answered    A new request waits for it
+                 handshake's acknowledge is taken for a
+                 core reset
+=====  ========  ==========================================  =============================================  ==============================================
+
+One case stays open. A core reset that falls in the closing handshake of
+R3-2, after a new START has been written, raises an acknowledge that is
+already high. The pclk side cannot see it, and the new START runs after the
+reset and reads DONE, where section 6.2 asks for ABORTED. No bench run places
+a core reset there.
+
 5. State of the covering tests
 ==============================
 
@@ -164,8 +188,10 @@ DR-12   Bench ``mbist`` (offset sweep); macro model's  CI (sign-off bench)      
 DR-13   Bench ``mbist`` (core resets around START)     CI (sign-off bench)              pass
 DR-14   Bench ``mbist_fault``                          CI (sign-off bench)              pass
 DR-15   Benches ``mbist`` and ``mbist_fault``          CI (sign-off bench)              pass
-DR-16   Sign-off mutants; unit bench                   CI (sign-off mutants,            26 of 30 and 19 of 20
+DR-16   Sign-off mutants; unit bench                   CI (sign-off mutants,            27 of 30 and 19 of 20
         ``tests/unit/mbist``                           unit_mbist)                      caught; unit bench pass
+R3-1    Bench ``mbist`` (START after a COMMIT)         CI (sign-off bench)              pass
+R3-2    Bench ``mbist`` (START after a START)          CI (sign-off bench)              pass
 ======  =============================================  ===============================  ==========================
 
 The engine smoke bench at LANES 7 to 10 is not part of CI. It was run by
@@ -225,11 +251,13 @@ above under their new numbers. Two mutants of the comparator's lowest-bit
 search survived the first choice of faults in ``mbist_fault``, and the faults
 were moved (to a stuck-at 1 at bit 25 in ``u_sts_ram0`` and the transition
 fault at bit 31 in ``u_sts_ram1``) so that both are caught. One new mutant
-survives. It was analysed against the RTL and the specification, and no test
-was added for release 1.3.
+survived the draw on ``88e14ce`` and is analysed below. The START sweeps that
+were then added to ``mbist`` catch it (the mutants check on the corrected
+``fpc_cdc`` caught 27 of 30 and 19 of 20), and they found cases R3-1 and R3-2
+of section 4.
 
 ======  ========================================  ==================================================
-Number  Mutant                                    Reason it survives
+Number  Mutant                                    Reason it survived
 ======  ========================================  ==================================================
 1       ``u_cdc.status_acknowledge_q`` inverted   Not equivalent. The pclk side takes a test status
         in ``status_load``                        copy one pclk cycle later and takes it again in
@@ -238,10 +266,8 @@ Number  Mutant                                    Reason it survives
                                                   when a START write, which clears DONE, PASS and
                                                   REFUSED, falls into those two or three cycles
                                                   after a status copy lands: the status then shows
-                                                  the old DONE beside RUNNING. The benches place no
-                                                  START there. A directed run that writes START
-                                                  right after a COMMIT's status copy would catch it;
-                                                  it was not written.
+                                                  the old DONE beside RUNNING. The START sweeps of
+                                                  ``mbist`` now place a START there and catch it.
 ======  ========================================  ==================================================
 
 The edge suite has frames of 200 and 300 beats as its only wrong lengths. Frames

@@ -502,11 +502,12 @@ module fpc_cdc (
       mbist_running_q <= 1'b0;
       mbist_aborted_q <= 1'b0;
     end else begin
-      start_closing_q <= start_acknowledge_sync & (start_closing_q | (start_request_q & ~mbist_running_q));
-      start_pending_q <= start_accept | (start_pending_q & ~start_request_q & ~start_abort);
+      start_closing_q <= answer_load | start_abort
+                       | (start_closing_q & (start_request_q | start_acknowledge_sync));
+      start_pending_q <= start_accept | (start_pending_q & ~(start_request_q & ~start_closing_q) & ~start_abort);
       if (start_acknowledge_sync) begin
         start_request_q <= 1'b0;
-      end else if (start_pending_q) begin
+      end else if (start_pending_q & ~start_closing_q) begin
         start_request_q <= 1'b1;
       end
 
@@ -635,15 +636,18 @@ module fpc_cdc (
       mbist_pass_q      <= 1'b0;
       mbist_refused_q   <= 1'b0;
       mbist_mem_fault_q <= 1'b0;
-    end else if (status_load) begin
-      mbist_done_q      <= hold_done_q;
-      mbist_pass_q      <= hold_pass_q;
-      mbist_refused_q   <= hold_refused_q;
-      mbist_mem_fault_q <= hold_mem_fault_q;
-    end else if (start_accept) begin
-      mbist_done_q      <= 1'b0;
-      mbist_pass_q      <= 1'b0;
-      mbist_refused_q   <= 1'b0;
+    end else begin
+      if (status_load)
+        mbist_mem_fault_q <= hold_mem_fault_q;
+      if (start_accept) begin
+        mbist_done_q    <= 1'b0;
+        mbist_pass_q    <= 1'b0;
+        mbist_refused_q <= 1'b0;
+      end else if (status_load & (hold_answer_q | ~mbist_running_q)) begin
+        mbist_done_q    <= hold_done_q;
+        mbist_pass_q    <= hold_pass_q;
+        mbist_refused_q <= hold_refused_q;
+      end
     end
   end
 

@@ -234,6 +234,10 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
     owner = text.substr(previous + 1, last - 1);
   endfunction
 
+  function automatic bit ends_with(input string text, input string tail);
+    ends_with = text.len() >= tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
   task automatic add_fault(input int slot, input string text);
     string name;
     string wrapper;
@@ -263,8 +267,9 @@ module RM_IHPSG13_1P_256x32_c2_bm_bist (
         (needed >= 4 && numbers[0] == numbers[2] && numbers[1] == numbers[3]))
       $fatal(1, "%s: +mem_fault_%0d=%s names one location twice", path, slot, text);
 
-    // Faults of other wrappers are left to them
-    if (wrapper == owner(path) || {"u_", wrapper} == owner(path)) begin
+    // Faults of other wrappers are left to them. A flattened netlist names
+    // the macro after its whole path, as u_u_ipt_ram0.u_macro.
+    if (wrapper == owner(path) || ends_with(owner(path), {"u_", wrapper})) begin
       kind[fault_count] = (name == "sa0" || name == "sa1") ? STUCK      :
                           (name == "tfu" || name == "tfd") ? TRANSITION :
                           (name == "af")                   ? DECODER    :

@@ -56,6 +56,8 @@ module fpc_tb;
   localparam int TEST_READY_LOW    = 15374;
   localparam int REFUSED_READY_LOW = 6;
   localparam int OFFSET_REACH      = 4;
+  localparam int COMMIT_REACH      = 15;
+  localparam int ANSWER_REACH      = 18;
 
   typedef struct packed {
     logic [15:0] phase_max;
@@ -2256,6 +2258,132 @@ module fpc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // START right after a status copy
+  // --------------------------------------------------------------------------
+
+  // A verdict waits throughout, so that every START is refused. The delay
+  // counts pclk edges between the completing edges of the two writes, and
+  // is 3 for writes back to back. Each task returns its first miss, or an
+  // empty string.
+  int    late_start_misses;
+  string late_start_delays;
+
+  task automatic start_write_after(input longint first_edge, input int delay, input string label,
+                                   output string what);
+    repeat (delay - 4)
+      @(negedge pclk);
+    apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0, 1'b1);
+    what = $sformatf("START %0d pclk cycles after %s", pclk_edge - first_edge, label);
+    if (pclk_edge - first_edge != delay)
+      fail($sformatf("%s: aimed at %0d cycles", what, delay));
+  endtask
+
+  // The readies stay high after the answer, so no further START runs
+  task automatic late_start_quiet(string what);
+    int gaps;
+    gaps = gap_count;
+    quiet_begin(1'b0);
+    repeat (300)
+      @(posedge core_clk);
+    quiet_end();
+    if (gap_count != gaps)
+      fail($sformatf("%s: %0d ready gaps after the answer, expected none", what, gap_count - gaps));
+  endtask
+
+  // The COMMIT's status copy may land on either side of the START write.
+  // Whichever it is, the START clears the last outcome until its answer.
+  task automatic start_after_commit(input int delay, output string miss);
+    logic [31:0] previous;
+    logic [31:0] running;
+    logic [31:0] status;
+    logic [31:0] refused;
+    longint      commit_edge;
+    int          gaps;
+    bit          closed;
+    string       what;
+    miss = "";
+    apb_read(ADDR_MBIST_STATUS, previous, 1'b0);
+    refused = mbist_word(1'b0, 1'b0, 1'b1, 1'b0, previous[MBIST_MEM_FAULT], previous[11:8]);
+    gaps = gap_count;
+    apb_write(ADDR_CONTROL, 32'h1, 1'b0, delay == 3);
+    commit_edge = pclk_edge;
+    start_write_after(commit_edge, delay, "a COMMIT", what);
+    apb_read(ADDR_MBIST_STATUS, running, 1'b0);
+    if (running != ((previous & ~32'h1E) | 32'h1))
+      miss = $sformatf("%s: MBIST_STATUS %s right after the START, %s before the COMMIT", what,
+                       mbist_text(running), mbist_text(previous));
+    await_answer(status, what);
+    if (miss == "" && status != refused)
+      miss = $sformatf("%s: MBIST_STATUS %s at the answer, expected %s", what, mbist_text(status),
+                       mbist_text(refused));
+    await_gap(gaps, 400, what, closed);
+    if (closed)
+      check_gap(1'b0, what);
+    late_start_quiet(what);
+    if (gap_count != gaps + 1)
+      fail($sformatf("%s: %0d ready gaps, expected one", what, gap_count - gaps));
+    wait_copy_done(what);
+  endtask
+
+  // A second START meets the first in flight and has no effect, or follows
+  // its answer and is refused in turn. Without a core reset it never ends
+  // as ABORTED.
+  task automatic start_after_answer(input int delay, output string miss);
+    logic [31:0] previous;
+    logic [31:0] running;
+    logic [31:0] status;
+    logic [31:0] refused;
+    longint      first_edge;
+    int          gaps;
+    bit          closed;
+    string       what;
+    miss = "";
+    apb_read(ADDR_MBIST_STATUS, previous, 1'b0);
+    refused = mbist_word(1'b0, 1'b0, 1'b1, 1'b0, previous[MBIST_MEM_FAULT], previous[11:8]);
+    gaps = gap_count;
+    apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0, delay == 3);
+    first_edge = pclk_edge;
+    start_write_after(first_edge, delay, "another START", what);
+    apb_read(ADDR_MBIST_STATUS, running, 1'b0);
+    await_answer(status, what);
+    await_gap(gaps, 400, what, closed);
+    if (closed)
+      check_gap(1'b0, what);
+    late_start_quiet(what);
+    if (running != refused && running != ((previous & ~32'h1E) | 32'h1))
+      miss = $sformatf("%s: MBIST_STATUS %s right after the second START, %s before the first", what,
+                       mbist_text(running), mbist_text(previous));
+    else if (status[MBIST_ABORTED])
+      miss = $sformatf("%s: ABORTED with no core reset, MBIST_STATUS %s", what, mbist_text(status));
+    else if (status != refused)
+      miss = $sformatf("%s: MBIST_STATUS %s at the answer, expected %s", what, mbist_text(status),
+                       mbist_text(refused));
+    else if (running == refused && gap_count != gaps + 1)
+      miss = $sformatf("%s: RUNNING low right after the second START, yet %0d ready gaps", what,
+                       gap_count - gaps);
+    else if (gap_count != gaps + 1 && gap_count != gaps + 2)
+      miss = $sformatf("%s: %0d ready gaps, expected one or two", what, gap_count - gaps);
+  endtask
+
+  // Only the first miss of a sweep is reported in full
+  function automatic void late_start_note(string miss, int delay);
+    if (miss == "")
+      return;
+    if (late_start_misses == 0)
+      fail(miss);
+    late_start_misses++;
+    late_start_delays = {late_start_delays, $sformatf(" %0d", delay)};
+  endfunction
+
+  function automatic void late_start_sum(string label, int total);
+    if (late_start_misses > 1)
+      fail($sformatf("%0d of %0d STARTs after %s missed, at delays%s", late_start_misses, total, label,
+                     late_start_delays));
+    late_start_misses = 0;
+    late_start_delays = "";
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Fault reference
   // --------------------------------------------------------------------------
 
@@ -2500,6 +2628,7 @@ module fpc_tb;
     bit          apb_reset_done;
     logic [31:0] passed;
     logic [31:0] status;
+    string       miss;
     first = load_suite("workload");
     void'(load_suite("random"));
     count = case_count - first;
@@ -2564,6 +2693,27 @@ module fpc_tb;
     end
     $display("START reaches the readies %0d core_clk edges after the first edge %0d pclk cycles past the write",
              start_latency, start_pclk_lag);
+
+    // START in each pclk cycle after a COMMIT and after the answer to
+    // another START, twice over, with a verdict waiting
+    sink_ready_pct = 0;
+    void'(push_pair(first + $urandom_range(count - 1, 0)));
+    while (!sampled_vrd_valid && verdict_jobs.size() > 0)
+      @(posedge core_clk);
+    for (int round = 0; round < 2; round++)
+      for (int delay = 3; delay <= COMMIT_REACH; delay++) begin
+        start_after_commit(delay, miss);
+        late_start_note(miss, delay);
+      end
+    late_start_sum("a COMMIT", 2 * (COMMIT_REACH - 2));
+    for (int round = 0; round < 2; round++)
+      for (int delay = 3; delay <= ANSWER_REACH; delay++) begin
+        start_after_answer(delay, miss);
+        late_start_note(miss, delay);
+      end
+    late_start_sum("another START", 2 * (ANSWER_REACH - 2));
+    sink_ready_pct = 100;
+    wait_drain("STARTs after a status copy");
 
     // START written during a core reset, then a core reset in each cycle of
     // the START handshake up to the running test, and during the test
@@ -2728,6 +2878,8 @@ module fpc_tb;
     start_latency          = 0;
     start_pclk_lag         = 0;
     fault_count            = 0;
+    late_start_misses      = 0;
+    late_start_delays      = "";
     foreach (apb_seen[g])
       apb_seen[g] = 1'b0;
 
