@@ -15,10 +15,11 @@
 # the half perimeter says. Trial t13 put a register below a macro on a leaf
 # in the channel above it (1.06 ns of port skew), and a leaf below a macro
 # drove a BIST clock pin on its north edge (185 ps of clock slew). Such a
-# group is split at the macro's middle. The root levels split so too while
-# that still merges nodes: in run signoff-13 a buf_2 at the lowest root
-# level drove a net round the lower Ipatov macro (0.187 pF), and nine input
-# registers took their clock 0.6 ns after the mean.
+# group is split at the macro's middle. The lowest root level splits so too
+# while that still merges nodes: in run signoff-13 a buf_2 there drove a net
+# round the lower Ipatov macro (0.187 pF), and nine input registers took
+# their clock 0.6 ns after the mean. Split at every root level, the tree of
+# trial t19 grew a sixth level and its mean arrival rose by 0.24 ns.
 proc cluster_points {points max_count max_diameter {macro_split 1}} {
     set count [llength $points]
     if {$count == 0} {
@@ -319,7 +320,7 @@ proc build_upper_levels {root_net settings report} {
     while {[llength $nodes] > 1} {
         set next {}
         set index 0
-        set groups [cluster_points $nodes [dict get $settings tree_count] 1e9]
+        set groups [cluster_points $nodes [dict get $settings tree_count] 1e9 [expr {$level == 0}]]
         if {[llength $groups] == [llength $nodes]} {
             set groups [cluster_points $nodes [dict get $settings tree_count] 1e9 0]
         }

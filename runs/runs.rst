@@ -83,6 +83,20 @@ signoff-12   16446e2   clock tree    +0.340    0.00      0.080     n/a       n/a
 signoff-12   16446e2   global route  -4.786    -98.10    -2.119    57        n/a    n/a          GRT-0232 after repair; stopped
 t16          16446e2   clock tree    +0.398    0.00      0.080     n/a       n/a    n/a          signoff-12 placement, 1.2 leaf groups
 t16          16446e2   global route  n/a       n/a       -0.515    48        n/a    n/a          hold at slow, before repair
+t18          16446e2   clock tree    +0.413    0.00      0.080     n/a       n/a    989,643      signoff-12's placement, outside
+                                                                                                  registers moved, groups split at
+                                                                                                  macros
+t18          16446e2   global route  n/a       n/a       n/a       57        n/a    n/a          70 um channels, Metal3 at 0.50
+t17          00aa417   clock tree    +0.071    0.00      0.080     n/a       n/a    989,434      77.78 um channels
+t17          00aa417   global route  -0.801    -14.36    -0.040    0         n/a    n/a          Metal3 at 0.50; hold repair
+                                                                                                  stopped on GRT-0229
+t17b         00aa417   global route  -0.918    -17.07    -0.070    0         n/a    n/a          Metal3 at 0.40, stopped
+signoff-13   00aa417   clock tree    +0.071    0.00      0.080     n/a       n/a    989,434      clean clone, same as t17
+signoff-13   00aa417   global route  -0.918    -17.07    -0.070    0         n/a    n/a          -0.333 and +0.095 after repair
+signoff-13   00aa417   detail route  -0.251    -0.7      0.012     0         0      n/a
+signoff-13   00aa417   ECO           +0.028    0.00      0.051     0         0      997,737      three rounds
+signoff-13   00aa417   sign-off      n/a       n/a       n/a       0         0      n/a          clocks, electrical fail; see
+                                                                                                  release_1.3.rst
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Runs ``spare-1`` and ``spare-2`` are trials of release 1.2 on a copy of
