@@ -80,7 +80,7 @@ proc liberty_minimum {file attribute} {
 # exceeds the given limit (ns, F). An input's buffer drives that pin alone,
 # an output's drives the whole net.
 proc buffer_sram_pins {block round slew_limit cap_limit} {
-    global dbu
+    set dbu   [$block getDbUnitsPerMicron]
     set scene [sta::find_scene slow]
     if {$scene eq "NULL" || $scene eq ""} {
         error "eco.tcl: no slow scene"
