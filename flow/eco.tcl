@@ -125,11 +125,14 @@ proc buffer_sram_pins {block round slew_limit cap_limit} {
 # Fast-corner hold fell by 0.050 ns from the global-route estimate to the
 # routed extraction in signoff-3, and landed at +0.002 ns. The stage now
 # stops only with hold at or above the target below, and repairs with 0.02
-# ns more than the target, which the rerouted repair nets keep.
+# ns more than the target, which the rerouted repair nets keep. Each round's
+# reroute can move a clock gate's enable path by up to 1 ns from the repair's
+# estimate (trial t21: -0.286, -1.129, -0.451, -0.155 ns over four rounds),
+# so the stage allows six rounds.
 set hold_target  [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : 0.03}]
 set hold_margin  [expr {$hold_target + 0.02}]
 set setup_margin 0.02
-set max_rounds   [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
+set max_rounds   [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 6}]
 
 # The SRAMs allow far less input slew and output load than the cells, and
 # repair_design left two A_DOUT pins over 64 fF and four BIST inputs over
@@ -241,7 +244,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
         }
         incr rerouted
     }
-    global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
     set drc_count [routed_violations $reports/eco_drc.rpt]
 
     # Antennas
@@ -249,7 +252,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     set antenna_nets [antenna_net_count $reports/eco_antenna_${round}_0.rpt]
     while {$antenna_nets > 0 && $antenna_rounds < 3} {
         incr antenna_rounds
-        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
         check_placement -verbose
         global_connect
         set drc_count [routed_violations $reports/eco_drc.rpt]

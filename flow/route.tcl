@@ -141,8 +141,11 @@ if {$overflow > 0} {
 # Antennas
 # ============================================================================
 # Each round of repair reroutes the nets it touches, so the margin is
-# generous enough that one round holds after detailed routing.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# generous enough that one round holds after detailed routing. The repair
+# keeps the congestion that the route after timing repair may leave: its own
+# reroute otherwise marks the guides congested, and detailed routing refuses
+# them (DRT-0352 in run signoff-16).
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 global_connect
 
