@@ -182,7 +182,7 @@ set antenna_rounds 0
 set antenna_nets [antenna_net_count $reports/route_antenna_0.rpt]
 while {$antenna_nets > 0 && $antenna_rounds < 3} {
     incr antenna_rounds
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10 -allow_congestion
     check_placement -verbose
     global_connect
     tee -variable detailed_route_log [list detailed_route -output_drc $reports/route_drc.rpt \
