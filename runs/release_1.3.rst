@@ -12,15 +12,12 @@ Release 1.3, memory test: not signed off
 Release 1.3 adds a memory built-in self-test of the four SRAMs through their
 BIST ports (block specification, section 6; interface specification,
 sections 4.2 and 10). The specification, model, RTL, macro model, benches,
-unit tests, constraints and flow changes have landed. Release 1.3 is not
-signed off: the clean-clone run ``signoff-12`` stopped in global routing, so
-no ``make signoff`` and no release run of 1.3 exists yet. Release 1.2 (run
-``signoff-11`` on ``8766600``) stays the signed-off release, and every figure
-of the README's target table is still 1.2's.
-
-The RTL of 1.3 has not changed since ``52fae58``, where the START abort rule
-went in. It is declared frozen again from there in the README, subject to a
-layout change forcing an RTL change.
+unit tests, constraints and flow changes have landed. The RTL was frozen at
+``52fae58``; START sweeps written for the one surviving mutant then found
+two faults of the START and status crossing (design review, R3-1 and R3-2),
+and ``fpc_cdc`` was corrected in ``9c8ba34``, from which the RTL is frozen
+again. Release 1.2 (run ``signoff-11`` on ``8766600``) stays the signed-off
+release until a 1.3 run passes.
 
 2. What landed
 ==============
@@ -62,57 +59,50 @@ layout change forcing an RTL change.
   test run (``signoff/fpc_test_power.toml``). No final database of 1.3
   exists, so it has not run and the test's power is not known.
 
-3. Runs
-=======
+3. Layout runs
+==============
 
-Sign-off parts on the RTL of ``88e14ce`` (bench, coverage and mutants on
-the sources alone) gave ``SIGNOFF PARTIAL ... 4 passed``: design 14 of 14,
-bench 16 of 16, coverage 99.64% of lines and 98.19% of branches, mutants 26
-of 30 (86.7%) and 19 of 20 (95%). CI on ``16446e2`` passed every step but
-the two unit benches that ``a0d2375`` then updated.
+Every run below used 8 threads unless it says otherwise. Trials ran on
+copies of a clean run's build folder, from the stage named.
 
 ====================  ========  ============================================================
 Run                   Commit    Result
 ====================  ========  ============================================================
-t13                   c5a0e06   Whole flow and a partial sign-off (15 checks passed). Setup
-                                +0.039 ns, hold +0.057 ns, crossings, routing, slack, sdc
-                                pass. Failed: port skew 1.06 ns on ``u_ipt_in/data_q[15]``
-                                (its leaf sat in the Ipatov channel and the net went round
-                                the lower macro), capacitance 76.8 fF on
-                                ``u_ipt_ram1/u_macro/A_DOUT[19]`` (read register on the far
-                                side of the macro), clock slew 185.5 ps at three BIST stage
-                                registers. The ECO found the first-fail record's 32-deep
-                                priority chain 0.39 ns short
-t14, t15              29938ba,  Stopped when newer RTL or flow made them moot
-                      398b7aa
-t16                   16446e2   signoff-12's placement, tree with 1.2's leaf grouping: see below
-s12-try               88e14ce   Clean clone, BIST stages fenced whole in the channel and every
-                                read register at its pin. Global route overflow 4,027 around
-                                the Ipatov macros; stopped
-signoff-12            16446e2   Clean clone. Clock tree +0.340 ns setup, 416 hold cells
-                                (0.69%). Global route overflow 57 at the STS channel's
-                                mouth, setup -4.79 ns and hold -3.40 ns at slow on global
-                                routes; the incremental route after repair stopped with
-                                GRT-0232 (congestion too high)
+t13                   c5a0e06   Whole flow and a partial sign-off. Failed port skew (1.06 ns
+                                on ``u_ipt_in/data_q[15]``), capacitance (76.8 fF on an
+                                ``A_DOUT`` pin) and clock slew (185.5 ps at BIST stage
+                                registers), all from nets running round a macro
+s12-try, signoff-12   88e14ce,  Clean clones. Global route overflow 4,027 with fenced stages,
+                      16446e2   then 57 at the STS channel's mouth with the stage registers
+                                stacked in one row; signoff-12 stopped with GRT-0232
+t16, t18              16446e2   signoff-12's placement. With 1.2's leaf grouping the macro
+                                clock came back on time (t16); with macro-split groups and
+                                only outside registers moved, overflow stayed 57 (t18)
+t17, t17b             00aa417   Channels of 77.78 um: overflow 0 at Metal3 adjustments of
+                                0.50 and 0.40. At 0.50 the hold repair stopped on GRT-0229
+signoff-13            00aa417   Clean clone, every stage. ``SIGNOFF FAIL``, 27 passed;
+                                failed gatesim (the macro model missed the flattened names
+                                and injected no fault), clocks (port skew 0.606 ns, clock
+                                slew 153 ps at typical) and electrical (79.1 fF on
+                                ``u_ipt_ram0/u_macro/A_DOUT[0]``, 0.691 ns at BIST inputs).
+                                Setup +0.028 ns, hold +0.022 ns, DRC, LVS, IR, power and goals
+                                passed; ``measure_clock.py`` read 0.918 ns of core skew
+t19, t20              0da5c27,  Tree stage on signoff-13's placement. Splitting every root
+                      2341677   level at a straddled macro added a sixth level (mean arrival
+                                2.333 ns); the lowest level alone kept five (2.046 ns)
+signoff-14            0da5c27   Stopped in the ECO stage on an unset variable
+t21                   98e3cc2   ECO on signoff-14's routed block: the SRAM pin buffers cleared
+                                every slew and load miss; setup -0.155 ns after four rounds
+signoff-15, -16, -17  2341677,  signoff-15 stopped on purpose for the ECO fix. signoff-16
+                      98e3cc2,  stopped with DRT-0352 (guides marked congested by antenna
+                      f18d56b   repair); signoff-17 was stopped when trial t22 showed the
+                                same stop in the antenna rounds after detailed routing
 ====================  ========  ============================================================
 
-In signoff-12 the worst hold path ends at ``u_ipt_ram1/u_macro``, whose
-clock arrives at 5.0 ns with a 2.0 ns slew: its leaf (a ``sg13g2_buf_2``
-that drives both clock pins of the macro, 0.371 pF) hangs behind a branch
-buffer driving 0.300 pF. The leaf groups now stay inside or outside a
-channel, but the tree levels above them do not, so the branch net reaches
-the channel the long way round the macros. The same kind of detour gave
-t13's port skew.
-
-Trial ``t16`` separated the two effects. It built the clock tree on
-signoff-12's placed database with the leaf grouping of release 1.2 (no split
-at the channels). Its tree stage gave +0.398 ns setup and +0.080 ns hold,
-global routing overflowed by 48, and on global routes the worst hold was
--0.515 ns at a lane register, in the range that the route stage's repair
-has always closed. The 3 ns late macro clock therefore came from the
-channel-split leaf groups, and the overflow from the registers moved into
-the channels, which t13 (neither change, overflow 0) did not have. Layout pictures of 1.3 are not final; the placed database
-of signoff-12 is drawn in ``runs/fpc_place_1.3.png``.
+Sign-off parts on the sources of ``88e14ce`` gave bench 16 of 16, coverage
+99.64% of lines and 98.19% of branches, and mutants 26 of 30 and 19 of 20.
+After the fix of ``fpc_cdc`` (section 4) the mutants check caught 27 of 30
+and 19 of 20. CI passed on ``373cfe5`` in 17.6 minutes on 2 threads.
 
 4. Bench changes and review items
 =================================
@@ -125,7 +115,16 @@ checks (ready low times, answer bits, records from a reference march,
 ABORTED after every core reset that meets a START, status after an APB
 reset, quiet readies after each answer) are listed in ``tb/README.rst``.
 The design review record (section 4) maps DR-12 to DR-16 to these runs, and
-its section 6 gives the one new mutant survivor.
+its section 6 gives the one new mutant survivor. Two START sweeps in
+``mbist`` (a START in each pclk cycle after a COMMIT and after another START)
+were written to catch it. On the frozen RTL they failed: a COMMIT's status
+copy restored the old outcome beside RUNNING (R3-1), and a START in the tail
+of the previous handshake read ABORTED with no core reset (R3-2). With
+``fpc_cdc`` corrected both pass and the mutant is caught. A core reset in
+that tail after a new START is still not seen, as the design review says.
+The macro model now also finds its faults in a flattened netlist, whose
+macro names read ``u_u_ipt_ram0.u_macro``; in signoff-13 gate-level
+simulation of ``mbist_fault`` injected no fault for that reason.
 
 5. Views and the 1.2 read-back margin
 =====================================
@@ -144,18 +143,10 @@ and the planted late arc still fails. The tolerance is unchanged.
 6. What is left
 ===============
 
-* Clock tree: drop the channel split of the leaf groups (t16), or extend
-  it to whole subtrees with a buffer at each channel's mouth, so that no
-  clock net runs round a macro. Then fix t13's two sinks across a macro
-  another way, for example by keeping registers out of the rows just
-  outside a macro's far edge.
-* Placement: move fewer cells into the channels, or keep the moved stage
-  registers away from the channel's mouth, until global routing has no
-  overflow; t13 placed by global placement alone routed with none, but
-  left three stage registers and 23 read registers outside their channels.
-* Then repeat the clean-clone ``make signoff`` and the release run.
-* The test's power at typical (``make test-power``) and every 1.3 figure
-  of the README wait for that run.
-* The surviving mutant of the status copy needs a directed run.
-* Not run: the stricter antenna deck, ``repair_timing -recover_power``,
-  an ATPG flow (R2-5).
+* The clean-clone run ``signoff-18`` of ``373cfe5`` and the release run on
+  its build. Their figures, the test's power at typical (``make
+  test-power``) and the comparison with 1.2 wait for them.
+* The core reset in the closing START handshake of design review case R3-2
+  is not seen by the pclk side, and no bench run places one there.
+* Not run: the stricter antenna deck, ``repair_timing -recover_power``, an
+  ATPG flow (R2-5).

@@ -42,16 +42,18 @@ built-in self-test of the four SRAMs has landed as specification (block
 specification section 6, interface specification section 10), RTL
 (`fpc_mbist`, a register stage per macro pair, a comparator and first-fail
 record beside each read register, START and status crossings), macro model
-for sign-off's bench, two new bench runs, unit tests and flow changes. The
-RTL is frozen again from commit `52fae58`. On the sources, sign-off's
-design, bench (12 runs), coverage (99.64% lines, 98.19% branches) and
-mutants (26 of 30, 19 of 20) pass. The layout does not yet route: the
-clean-clone run `signoff-12` (commit `16446e2`) stopped in global routing
-with overflow at the STS channel's mouth and clock nets running round the
-macros, so no sign-off or release run of 1.3 exists and every figure below
-is still release 1.2's. [runs/release_1.3.rst](runs/release_1.3.rst) gives
-the trials, their figures and what is left; the placed database of
-signoff-12 is drawn in `runs/fpc_place_1.3.png`.
+for sign-off's bench, two new bench runs, unit tests and flow changes.
+START sweeps added to the `mbist` run found two faults of the START and
+status crossing after the first freeze (design review, cases R3-1 and
+R3-2), and `fpc_cdc` was corrected in `9c8ba34`; the RTL is frozen again
+from there. The layout of run `signoff-13` (`00aa417`) routed with no
+violation and passed 27 sign-off checks, setup (+0.028 ns), hold, DRC, LVS,
+IR, power and the goals among them, and failed gate-level simulation, the
+clock checks and the SRAM pins' slew and load limits. The fixes for those
+are in, and the clean-clone run `signoff-18` (`373cfe5`) is the candidate
+for release. Until its record lands, every figure below is still release
+1.2's. [runs/release_1.3.rst](runs/release_1.3.rst) gives the runs and
+what is left.
 
 Release 1.1 stays as it was signed off: commit `fb9dd1c`, run `signoff-10`
 and its release run ([runs/release_1.1.rst](runs/release_1.1.rst)). Release
