@@ -119,6 +119,30 @@ proc buffer_sram_pins {block round slew_limit cap_limit} {
     return $count
 }
 
+# Leaf clock buffers whose slowest sink slew at the slow corner exceeds the
+# limit (ns). With resize, each moves up one size.
+proc slow_leaves {block limit resize} {
+    set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match clkleaf_* [$inst getName]]} continue
+        set worst 0.0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $limit} continue
+        incr count
+        set index [lsearch $sizes [[$inst getMaster] getName]]
+        if {$resize && $index >= 0 && $index < [llength $sizes] - 1} {
+            replace_cell [$inst getName] [lindex $sizes [expr {$index + 1}]]
+            puts "eco.tcl: [$inst getName] to [lindex $sizes [expr {$index + 1}]], sink slew [format %.3f $worst] ns"
+        }
+    }
+    return $count
+}
+
 # ============================================================================
 # Margins
 # ============================================================================
@@ -141,6 +165,13 @@ set max_rounds   [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 6
 set sram_lib        $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib
 set sram_slew_limit [expr {0.9 * [liberty_minimum $sram_lib max_transition]}]
 set sram_cap_limit  [expr {0.9e-12 * [liberty_minimum $sram_lib max_capacitance]}]
+
+# Sign-off allows 150 ps of clock slew at the typical corner. A buf_1 leaf of
+# run signoff-18 reached 179.5 ps there once routed, though the tree stage
+# sized it within 0.18 ns at slow on estimates; on the extraction its sinks
+# had 0.296 ns at slow. A leaf whose sinks exceed 0.22 ns at slow, about
+# 135 ps at typical, grows one size.
+set leaf_slew_limit 0.22
 
 # ============================================================================
 # Rounds
@@ -170,10 +201,12 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     set hold_wns   [expr {1e9 * min([sta::worst_slack_scene fast min], [sta::worst_slack_scene slow min])}]
     set slew_count [sta::max_slew_violation_count]
     set cap_count  [sta::max_capacitance_violation_count]
-    puts $result [format "round %d: setup wns %.3f ns, hold wns %.3f ns, slew %d, cap %d" \
-        $round $setup_wns $hold_wns $slew_count $cap_count]
+    set leaf_count [slow_leaves $block $leaf_slew_limit 0]
+    puts $result [format "round %d: setup wns %.3f ns, hold wns %.3f ns, slew %d, cap %d, slow leaves %d" \
+        $round $setup_wns $hold_wns $slew_count $cap_count $leaf_count]
     flush $result
-    if {$setup_wns >= 0.0 && $hold_wns >= $hold_target && $slew_count == 0 && $cap_count == 0} break
+    if {$setup_wns >= 0.0 && $hold_wns >= $hold_target && $slew_count == 0 && $cap_count == 0
+        && $leaf_count == 0} break
     if {$round > $max_rounds} break
 
     # Repair
@@ -184,6 +217,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     set sram_buffers [buffer_sram_pins $block $round $sram_slew_limit $sram_cap_limit]
+    slow_leaves $block $leaf_slew_limit 1
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
 

@@ -97,6 +97,16 @@ signoff-13   00aa417   detail route  -0.251    -0.7      0.012     0         0  
 signoff-13   00aa417   ECO           +0.028    0.00      0.051     0         0      997,737      three rounds
 signoff-13   00aa417   sign-off      n/a       n/a       n/a       0         0      n/a          clocks, electrical fail; see
                                                                                                   release_1.3.rst
+t19          0da5c27   clock tree    +0.078    0.00      0.080     n/a       n/a    n/a          every root level split at macros,
+                                                                                                  six levels
+t20          2341677   clock tree    +0.023    0.00      0.080     n/a       n/a    n/a          lowest root level split, five
+t21          98e3cc2   ECO           -0.155    n/a       0.055     0         0      n/a          signoff-14's route, four rounds
+t22          373cfe5   ECO           -0.577    n/a       0.055     0         0      n/a          signoff-16's tree; stopped in
+                                                                                                  round 2 (6 threads)
+signoff-18   373cfe5   clock tree    +0.208    0.00      0.080     n/a       n/a    991,677      clean clone
+signoff-18   373cfe5   global route  -0.477    -11.21    -0.002    0         n/a    n/a          -0.323 and +0.084 after repair
+signoff-18   373cfe5   detail route  -0.643    -1.82     0.050     0         0      n/a
+signoff-18   373cfe5   ECO           +0.035    0.00      0.050     0         0      998,156      three rounds, 9 SRAM pin buffers
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Runs ``spare-1`` and ``spare-2`` are trials of release 1.2 on a copy of
