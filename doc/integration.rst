@@ -183,10 +183,12 @@ MBIST_FAIL0 to MBIST_FAIL3 give the word, bit, background and march element
 of each macro's first failure.
 
 ``A_BIST_EN`` is held low while ``test_mode`` is high, so scan patterns never
-reach the BIST port. The test's power at the typical corner is not known
-yet: ``make test-power`` runs sign-off's power group on the fault-free
-memory test run of the bench, and needs a final database of release 1.3,
-which no run has produced so far.
+reach the BIST port. The test draws 30.8 mW at the typical corner, against
+42.4 mW for the check workload (run ``signoff-18``). ``make test-power`` ran
+sign-off's power group on the final netlist and parasitics of that run with
+the activity of the bench's fault-free memory test, over the 15,374 cycles
+from the fall of the readies to their rise (47,063 to 156,834 ns of run
+``mbist``). Glitch power is not counted.
 
 7. Spare cells
 ==============

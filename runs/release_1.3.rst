@@ -16,8 +16,18 @@ unit tests, constraints and flow changes have landed. The RTL was frozen at
 ``52fae58``; START sweeps written for the one surviving mutant then found
 two faults of the START and status crossing (design review, R3-1 and R3-2),
 and ``fpc_cdc`` was corrected in ``9c8ba34``, from which the RTL is frozen
-again. Release 1.2 (run ``signoff-11`` on ``8766600``) stays the signed-off
-release until a 1.3 run passes.
+again.
+
+Release 1.3 is not signed off yet. The clean-clone run ``signoff-18``
+(``373cfe5``, ``make signoff THREADS=8 SIGNOFF_ARGS=--record``) gave
+``SIGNOFF FAIL fpc (not signed off): 29 passed; failed: clocks``. Its one
+miss is the clock slew at the typical corner: 179.5 ps against 150 ps at
+four sinks of one ``sg13g2_buf_1`` leaf below the lower Ipatov macro.
+Setup, hold, electrical, port skew, gate-level simulation, DRC, LVS, IR,
+power, the goals and the fault cases passed. The ECO stage of ``703c037``
+grows such leaves, and the clean-clone run ``signoff-19`` of that commit was
+running when this record was written. Release 1.2 (run ``signoff-11`` on
+``8766600``) stays the signed-off release until a 1.3 run passes.
 
 2. What landed
 ==============
@@ -97,7 +107,43 @@ signoff-15, -16, -17  2341677,  signoff-15 stopped on purpose for the ECO fix. s
                       98e3cc2,  stopped with DRT-0352 (guides marked congested by antenna
                       f18d56b   repair); signoff-17 was stopped when trial t22 showed the
                                 same stop in the antenna rounds after detailed routing
+signoff-18            373cfe5   Clean clone. ECO in three rounds (9 SRAM pin buffers), setup
+                                +0.035 ns, hold +0.050 ns. ``SIGNOFF FAIL``, 29 passed,
+                                failed clocks (slew 179.5 ps at typical, 4 of 7,503 pins)
+signoff-19            703c037   Clean clone with the leaf resizing of the ECO stage; running
 ====================  ========  ============================================================
+
+Figures of signoff-18 against release 1.2 (sign-off's ``report.json`` of
+each run; the test's power from ``make test-power`` on signoff-18's build):
+
+=========================================  =====================  =====================
+Figure                                     1.2 (signoff-11)       1.3 (signoff-18)
+=========================================  =====================  =====================
+Placed cells, fill aside                   59,900                 62,619
+Cell area                                  950,031 um2            998,156 um2
+Utilization over the L at synthesis        46.6%                  48.5%
+Die area (goal <= 2,940,744 um2)           2,940,743 um2          2,940,743 um2
+Power, typical, sign-off workload          41.07 mW               42.42 mW
+Power, typical, memory test                none                   30.82 mW
+Memory test time                           none                   15,374 cycles, 110 us
+Clock power (sign-off's group)             10.14 mW               10.93 mW
+Setup slack, func, slow                    +0.075 ns              +0.035 ns
+Hold slack, fast (func and shift)          +0.042 ns              +0.050 ns
+Setup slack, shift, slow                   +16.76 ns              +16.19 ns
+Mean core_clk arrival, slow / typ / fast   1.802 / 1.132 /        1.822 / 1.137 /
+                                           0.751 ns               0.747 ns
+Mean pclk arrival, slow / typ / fast       1.204 / 0.743 /        1.106 / 0.684 /
+                                           0.477 ns               0.444 ns
+Core skew, slow (sign-off)                 0.443 ns               0.573 ns
+Port skew (sign-off)                       within 0.5 ns          0.244 ns
+Clock slew, worst (sign-off)               149 ps                 179.5 ps (miss)
+Hold cells at the tree stage               527, 0.91%             479, 0.79%
+Static IR drop                             0.053%                 0.039%
+Wire length                                2.660e+06 um           3.029e+06 um
+Router violations, DRC, LVS                0, pass, pass          0, pass, pass
+Coverage, lines and branches               99.7%, 98.2%           99.64%, 98.20%
+Mutants, all and control                   90.0%, 90.0%           90.0%, 95.0%
+=========================================  =====================  =====================
 
 Sign-off parts on the sources of ``88e14ce`` gave bench 16 of 16, coverage
 99.64% of lines and 98.19% of branches, and mutants 26 of 30 and 19 of 20.
@@ -143,10 +189,13 @@ and the planted late arc still fails. The tolerance is unchanged.
 6. What is left
 ===============
 
-* The clean-clone run ``signoff-18`` of ``373cfe5`` and the release run on
-  its build. Their figures, the test's power at typical (``make
-  test-power``) and the comparison with 1.2 wait for them.
+* Run ``signoff-19`` of ``703c037`` and, if it passes, the release run on
+  its build, the record figures (``runs/signoff.csv``) and the README's
+  target table for 1.3.
 * The core reset in the closing START handshake of design review case R3-2
   is not seen by the pclk side, and no bench run places one there.
+* The record paths of the STS macros' comparators bind setup after routing
+  (the ECO stage needed three rounds in signoff-18, and more on other
+  layouts): each comparator and record spans the 416 um macro edge.
 * Not run: the stricter antenna deck, ``repair_timing -recover_power``, an
   ATPG flow (R2-5).

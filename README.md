@@ -46,14 +46,17 @@ for sign-off's bench, two new bench runs, unit tests and flow changes.
 START sweeps added to the `mbist` run found two faults of the START and
 status crossing after the first freeze (design review, cases R3-1 and
 R3-2), and `fpc_cdc` was corrected in `9c8ba34`; the RTL is frozen again
-from there. The layout of run `signoff-13` (`00aa417`) routed with no
-violation and passed 27 sign-off checks, setup (+0.028 ns), hold, DRC, LVS,
-IR, power and the goals among them, and failed gate-level simulation, the
-clock checks and the SRAM pins' slew and load limits. The fixes for those
-are in, and the clean-clone run `signoff-18` (`373cfe5`) is the candidate
-for release. Until its record lands, every figure below is still release
-1.2's. [runs/release_1.3.rst](runs/release_1.3.rst) gives the runs and
-what is left.
+from there. The clean-clone run `signoff-18` (`373cfe5`) gave `SIGNOFF FAIL
+fpc (not signed off): 29 passed; failed: clocks`: four clock pins of one
+leaf reach 179.5 ps of slew at typical against 150 ps. Setup (+0.035 ns),
+hold (+0.050 ns), electrical, port skew, gate-level simulation, DRC, LVS,
+IR, power (42.42 mW), the goals and the fault cases passed, and the memory
+test draws 30.82 mW at typical. The ECO stage of `703c037` grows such
+leaves, and the clean-clone run `signoff-19` of that commit is the next
+candidate. Every figure of the table below is still release 1.2's;
+[runs/release_1.3.rst](runs/release_1.3.rst) sets signoff-18 against 1.2
+and lists the runs and what is left. Its final layout is drawn in
+`runs/fpc_final_1.3.png`, its placement in `runs/fpc_place_1.3.png`.
 
 Release 1.1 stays as it was signed off: commit `fb9dd1c`, run `signoff-10`
 and its release run ([runs/release_1.1.rst](runs/release_1.1.rst)). Release
@@ -127,12 +130,11 @@ Open or not checked:
   input difference fell to 0.7 ps (integration notes, section 3). The core
   skew grows by about 0.1 to 0.16 ns from the tree stage's placement
   estimate to the routed block.
-- Release 1.3 is not signed off. Its layout stops in global routing
-  (release_1.3.rst, section 6, says what the clock tree needs next). The
-  test's power is not known, since `make test-power` needs a final
-  database. One mutant of the new logic survives (a status load one pclk
-  cycle late), analysed in the design review record, section 6, without a
-  directed test yet.
+- Release 1.3 is not signed off: run signoff-18 missed the clock slew
+  limit at typical (179.5 ps against 150 ps, four pins), and run
+  signoff-19 with the ECO stage's leaf resizing has not finished. A core
+  reset during the closing START handshake after a new START is not seen
+  (design review, after R3-2), and no bench run covers it.
 - No metal-only change has been made. The spares are checked for presence,
   ties and loads; the ECO procedure that would use them is not written yet.
 - Hold repair after routing put delay cells ahead of some port buffers, so
