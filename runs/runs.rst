@@ -108,6 +108,11 @@ signoff-18   373cfe5   global route  -0.477    -11.21    -0.002    0         n/a
 signoff-18   373cfe5   detail route  -0.643    -1.82     0.050     0         0      n/a
 signoff-18   373cfe5   ECO           +0.035    0.00      0.050     0         0      998,156      three rounds, 9 SRAM pin buffers
 signoff-18   373cfe5   sign-off      +0.035    0.00      0.050     0         0      998,156      29 passed; clock slew fails; 42.42 mW
+signoff-19   703c037   clock tree    +0.208    0.00      0.080     n/a       n/a    991,677      clean clone
+signoff-19   703c037   global route  -0.477    -11.12    -0.002    0         n/a    n/a          -0.323 and +0.084 after repair
+signoff-19   703c037   detail route  -0.419    -1.10     0.032     0         0      n/a
+signoff-19   703c037   ECO           +0.025    0.00      0.055     0         0      998,424      two rounds, 2 clock leaves grown
+signoff-19   703c037   sign-off      +0.025    0.00      0.054     0         0      998,424      SIGNOFF PASS, 30 checks; 42.44 mW
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Runs ``spare-1`` and ``spare-2`` are trials of release 1.2 on a copy of

@@ -10,88 +10,75 @@ flags a distance-reduction attack. The block (`fpc`) is hardened flat in IHP
 SG13G2 at 140 MHz with four 256x32 SRAMs on an L-shaped outline, with an APB3
 register file on its own 50 MHz clock.
 
-![Final layout of release 1.2, cells coloured by unit](runs/fpc_final.png)
+![Final layout of release 1.3, cells coloured by unit](runs/fpc_final.png)
 
-The final database of release 1.2 (run `signoff-11`), drawn by
+The final database of release 1.3 (run `signoff-19`), drawn by
 `flow/picture.py`: standard cells coloured by top-level unit, the four SRAMs
 (the Ipatov pair at the north end of the north-west arm, the STS pair at the
 east end of the south-east arm), and the pins by interface group on their
 edges; `core_clk` is the black pin west of the verdict pins. The 456 spare
-cells are drawn enlarged in bright green. The notch at the north-east is
-left to the chip's STS accumulator. The placed picture of the same run is
-`runs/fpc_place.png`.
+cells are drawn enlarged in bright green, and the memory test's controller
+and register stages have units of their own. The notch at the north-east
+is left to the chip's STS accumulator. The placed picture of the same run
+is `runs/fpc_place.png`.
 
-**Status: release 1.2, signed off.** Release 1.2 adds what a chip team checks at
-hand-off: 456 spare cells for metal-only changes, a diode at each of the 150
-inputs, antenna values for every signal pin of the abstract, and a read-back
-of the typical Liberty view. Function, RTL, clock tree design and outline
-are those of 1.1. `make signoff THREADS=8 SIGNOFF_ARGS=--record` from a
-clean clone of commit `8766600`, with an empty build folder (run
-`signoff-11`), gave `SIGNOFF PASS
-fpc: 30 passed; not applicable: frozen, rebuilt, levels, record`, built every hand-off view and
-passed every project script and view check. `signoff run signoff/fpc.toml
---release` on that build then gave `SIGNOFF PASS fpc: 31 passed; not
-applicable: frozen, rebuilt, levels`, with the two goals
-of 1.1 passed and all eight faults of the project's checks caught. The
-figures below come from those runs ([runs/release_1.2.rst](runs/release_1.2.rst),
-which sets 1.1 against 1.2). Release 1.2 builds from a checkout of
-`8766600`; later commits belong to release 1.3.
+**Status: release 1.3, signed off with one project target missed.**
+Release 1.3 adds a memory built-in self-test of the four SRAMs through
+their BIST ports (block specification section 6, interface specification
+section 10): `fpc_mbist`, a register stage per macro pair, a comparator and
+first-fail record beside each read register, START and status crossings,
+MBIST registers at 0x060 to 0x07C and verdict bit 15 `mem_fault`. The test
+takes 15,374 cycles (110 us) and draws 30.82 mW at typical. START sweeps
+added to the `mbist` run found two faults of the START and status crossing
+after the first freeze (design review, R3-1 and R3-2); `fpc_cdc` was
+corrected in `9c8ba34`, and the RTL is frozen again from there. `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of `703c037`,
+with an empty build folder (run `signoff-19`), gave `SIGNOFF PASS fpc: 30
+passed; not applicable: frozen, rebuilt, levels, record` and built and
+checked every hand-off view. Its project script `measure_clock.py` read a
+core skew of 0.610 ns at slow against the 0.6 ns target, so the make target
+exited with 1; three layouts (signoff-13, -18, -19) missed it, the best by
+2 ps (see the table). The release run on that build is recorded in
+[runs/release_1.3.rst](runs/release_1.3.rst), section 7, which also sets
+1.2 against 1.3. The figures below come from signoff-19 unless the row
+says otherwise.
 
-**Release 1.3 (memory test): in progress, not signed off.** The memory
-built-in self-test of the four SRAMs has landed as specification (block
-specification section 6, interface specification section 10), RTL
-(`fpc_mbist`, a register stage per macro pair, a comparator and first-fail
-record beside each read register, START and status crossings), macro model
-for sign-off's bench, two new bench runs, unit tests and flow changes.
-START sweeps added to the `mbist` run found two faults of the START and
-status crossing after the first freeze (design review, cases R3-1 and
-R3-2), and `fpc_cdc` was corrected in `9c8ba34`; the RTL is frozen again
-from there. The clean-clone run `signoff-18` (`373cfe5`) gave `SIGNOFF FAIL
-fpc (not signed off): 29 passed; failed: clocks`: four clock pins of one
-leaf reach 179.5 ps of slew at typical against 150 ps. Setup (+0.035 ns),
-hold (+0.050 ns), electrical, port skew, gate-level simulation, DRC, LVS,
-IR, power (42.42 mW), the goals and the fault cases passed, and the memory
-test draws 30.82 mW at typical. The ECO stage of `703c037` grows such
-leaves, and the clean-clone run `signoff-19` of that commit is the next
-candidate. Every figure of the table below is still release 1.2's;
-[runs/release_1.3.rst](runs/release_1.3.rst) sets signoff-18 against 1.2
-and lists the runs and what is left. Its final layout is drawn in
-`runs/fpc_final_1.3.png`, its placement in `runs/fpc_place_1.3.png`.
-
+Release 1.2 stays as it was signed off: commit `8766600`, run `signoff-11`
+and its release run ([runs/release_1.2.rst](runs/release_1.2.rst)).
 Release 1.1 stays as it was signed off: commit `fb9dd1c`, run `signoff-10`
 and its release run ([runs/release_1.1.rst](runs/release_1.1.rst)). Release
 1.0 is commit `bac629d`, run `signoff-6` and its release run
 ([runs/release_1.0.rst](runs/release_1.0.rst)). Each builds from its own
 checkout.
 
-| Target | Limit | Measured in 1.2 | 1.1 | Run | State |
+| Target | Limit | Measured in 1.3 | 1.2 | Run | State |
 |---|---|---|---|---|---|
-| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 41.07 mW | 42.65 mW | signoff-11 | met |
-| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.802 ns | 1.732 ns | signoff-11 | met |
-| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.075 ns | +0.193 ns | signoff-11 | met |
-| Hold, func and shift, every corner | >= 0 ns | +0.042 ns (fast) | +0.047 ns | signoff-11 | met |
-| Scan shift timing, 40 ns | >= 0 ns | +16.76 ns setup | +16.67 ns | signoff-11 | met |
-| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | 19 of 19 | signoff-11 | met |
-| Routing, antennas | no violation | 0 router violations, 0 antenna nets | same | signoff-11 | met |
-| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | same | signoff-11 | met |
-| Static IR drop | <= 3% per rail | 0.053% | 0.045% | signoff-11 | met |
-| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | pass | signoff-11 | met |
-| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | same | signoff-11 | met |
-| Check latency | <= 400 cycles | 324 | 324 | signoff-11 bench | met |
-| Pair interval | <= 512 cycles | 256 | 256 | signoff-11 bench | met |
-| Bench runs | all pass | 14 of 14 items, RTL and gate level | same | signoff-11 | met |
-| Coverage | 90% lines and branches | 99.7% lines, 98.2% branches | same | signoff-11 | met |
-| Mutants | caught | 90.0% all, 90.0% control; 5 survivors listed | same | signoff-11 | met |
-| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 44,953 (47,141 in all, 59,900 placed) | 44,953 | signoff-11 | met |
-| Starting utilization over the L | 46% | 46.6% | 46.6% | signoff-11 | met |
-| Region density at global placement | about 60% | at most 43.9% | same | signoff-11 | met |
-| Scan chains | 8, lengths within 5% | 8 chains of 888 to 889 flops, flushed | 883 to 884 | signoff-11 | met |
-| Clock gating | every bank of 8 bits or more with a load enable | 93.6% of flops gated, 0 ungated banks | same | signoff-11 | met |
-| Core skew, SRAM clock pins included | <= 0.6 ns | 0.466 ns slow, 0.158 ns fast | 0.478, 0.166 | signoff-11 | met |
-| Hold buffers | < 8% of cell area | 0.91% | 0.98% | signoff-11 | met |
-| Liberty views against the flat block | within 25 ps | 24.6 ps setup at slow, 13.9 ps at typical, 7.5 ps hold at fast | 23.7, not read, 7.1 | signoff-11 | met |
-| Spare cells | 456 as planned, unloaded, inputs tied | 456, pass | none | signoff-11 | met |
-| Antenna values in the abstract | every signal pin | 259 of 259 pins | none | signoff-11 | met |
+| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 42.44 mW | 41.07 mW | signoff-19 | met |
+| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.823 ns | 1.802 ns | signoff-19 | met |
+| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.025 ns | +0.075 ns | signoff-19 | met |
+| Hold, func and shift, every corner | >= 0 ns | +0.054 ns (fast) | +0.042 ns | signoff-19 | met |
+| Scan shift timing, 40 ns | >= 0 ns | +16.21 ns setup | +16.76 ns | signoff-19 | met |
+| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | 19 of 19 | signoff-19 | met |
+| Routing, antennas | no violation | 0 router violations, 0 antenna nets | same | signoff-19 | met |
+| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | same | signoff-19 | met |
+| Static IR drop | <= 3% per rail | 0.040% | 0.053% | signoff-19 | met |
+| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | pass | signoff-19 | met |
+| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | same | signoff-19 | met |
+| Check latency | <= 400 cycles | 324 | 324 | signoff-19 bench | met |
+| Pair interval | <= 512 cycles | 256 | 256 | signoff-19 bench | met |
+| Bench runs | all pass | 16 of 16 items, 24 of 24 gate level | 14 of 14 | signoff-19 | met |
+| Coverage | 90% lines and branches | 99.6% lines, 98.2% branches | 99.7%, 98.2% | signoff-19 | met |
+| Mutants | caught | 90.0% all, 95.0% control; 4 survivors listed | 90.0%, 90.0% | signoff-19 | met |
+| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 47,078 (49,337 in all, 62,665 placed) | 44,953 | signoff-19 | met |
+| Starting utilization over the L | 46% | 48.5% (memory test, +34,000 um2 in the frozen outline) | 46.6% | signoff-19 | moved by the memory test |
+| Region density at global placement | about 60% | at most 46.5% | 43.9% | signoff-19 | met |
+| Scan chains | 8, lengths within 5% | 8 chains of 937 to 938 flops, flushed | 888 to 889 | signoff-19 | met |
+| Clock gating | every bank of 8 bits or more with a load enable | 93.2% of flops gated, 0 ungated banks | 93.6% | signoff-19 | met |
+| Core skew, SRAM clock pins included | <= 0.6 ns | 0.610 ns slow, 0.201 ns fast (best 0.602 ns in signoff-18) | 0.466, 0.158 | signoff-19 | missed, pending after three layouts |
+| Hold buffers | < 8% of cell area | 0.97% | 0.91% | signoff-19 | met |
+| Liberty views against the flat block | within 25 ps | 18.0 ps setup at slow, 10.7 ps at typical, 5.8 ps hold at fast | 24.6, 13.9, 7.5 | signoff-19 | met |
+| Spare cells | 456 as planned, unloaded, inputs tied | 456, pass | 456 | signoff-19 | met |
+| Antenna values in the abstract | every signal pin | 259 of 259 pins | 259 | signoff-19 | met |
 
 The spares and their tie cells draw 0.24 mW. Power fell by 1.6 mW from 1.1
 because the clock tree's sizing chose smaller buffers at its lowest tree
@@ -108,9 +95,10 @@ RTL at `LANES = 6`, unit benches of every unit against the model, the
 top-level bench, coverage and mutants, the flow from synthesis to GDS with
 an incremental ECO stage, the project's own clock tree, spare cells and
 input diodes, the hand-off views and their checks, and sign-off of the
-block at every target above, released as 1.0, as 1.1 with the power and
-latency goals, and as 1.2 with the hand-off additions. `signoff/pending` is
-empty.
+block, released as 1.0, as 1.1 with the power and latency goals, as 1.2
+with the hand-off additions, and as 1.3 with the memory self-test at every
+target above but the core skew. `signoff/pending` is empty, since the core
+skew is a target of the project's own script, not of sign-off.
 
 Open or not checked:
 
@@ -130,11 +118,14 @@ Open or not checked:
   input difference fell to 0.7 ps (integration notes, section 3). The core
   skew grows by about 0.1 to 0.16 ns from the tree stage's placement
   estimate to the routed block.
-- Release 1.3 is not signed off: run signoff-18 missed the clock slew
-  limit at typical (179.5 ps against 150 ps, four pins), and run
-  signoff-19 with the ECO stage's leaf resizing has not finished. A core
-  reset during the closing START handshake after a new START is not seen
-  (design review, after R3-2), and no bench run covers it.
+- Core skew with the SRAM clock pins is 0.610 ns at slow in signoff-19
+  against 0.6 ns. Three layouts of 1.3 missed it (0.918, 0.602 and 0.610
+  ns): the memory test's cells and wider channels spread the tree, and the
+  routed skew reads about 0.25 ns above the tree stage's estimate. It stays
+  open with its best figure, 0.602 ns (signoff-18).
+- A core reset during the closing START handshake, after a new START has
+  been written, is not seen by the pclk side (design review, after R3-2),
+  and no bench run places one there.
 - No metal-only change has been made. The spares are checked for presence,
   ties and loads; the ECO procedure that would use them is not written yet.
 - Hold repair after routing put delay cells ahead of some port buffers, so
