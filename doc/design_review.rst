@@ -168,8 +168,9 @@ DR-5    Bench ``workload``; engine smoke bench at      CI (sign-off bench, engin
 DR-6    Edge suite lags -8 to +8; bench ``edge``       CI (sign-off bench)              pass
 DR-7    Unit bench ``fpc_reduce`` at LANES 6 to 10;    CI (unit_arith); engine by hand  pass
         engine smoke bench at LANES 6 to 10            at 7 to 10
-DR-8    ``scripts/measure_clock.py``: skew over all    ``make signoff``                 0.478 ns slow, 0.166 ns
-        core sinks, hold-cell area                                                      fast, 0.98% (signoff-10)
+DR-8    ``scripts/measure_clock.py``: skew over all    ``make signoff``                 0.610 ns slow (limit 0.6,
+        core sinks, hold-cell area                                                      missed), 0.201 ns fast,
+                                                                                        0.97% (signoff-19)
 DR-9    ``scripts/check_floorplan.py``; sign-off       CI (flow); ``make signoff``      pass in signoff-10
         checks ``macros`` and ``grid``
 DR-10   ``scripts/check_floorplan.py``; global route   CI (flow); ``make signoff``      pass; overflow 0 in
