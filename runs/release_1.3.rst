@@ -22,7 +22,8 @@ Release 1.3 rests on the clean-clone run ``signoff-19`` of ``703c037``
 (``make signoff THREADS=8 SIGNOFF_ARGS=--record``, empty build folder). Its
 verdict line was ``SIGNOFF PASS fpc: 30 passed; not applicable: frozen,
 rebuilt, levels, record``, and the record check wrote ``runs/signoff.csv``.
-The release run on its build is given in section 7. The run before it,
+The release run on its build failed only on the fault case that needs the
+project's skew script to pass on the clean block (section 7). The run before it,
 ``signoff-18`` of ``373cfe5``, passed every check but the clock slew at the
 typical corner (179.5 ps against 150 ps at four sinks of one
 ``sg13g2_buf_1`` leaf). The ECO stage of ``703c037`` grows such leaves, and
@@ -227,7 +228,15 @@ ns and its port skew 0.226 ns, both within their limits.
 7. Release run, wall time and what was not run
 ==============================================
 
-The release run ``signoff run signoff/fpc.toml --release`` on signoff-19's build was running when this record was written.
+``signoff run signoff/fpc.toml --release -j 6`` on signoff-19's build (its
+own output folder) gave ``SIGNOFF FAIL fpc (not signed off): 30 passed;
+failed: faults; not applicable: frozen, rebuilt, levels``. Goals (5 of 5)
+and the record (19 of 19 figures against ``runs/signoff.csv``) passed. Seven
+of the eight fault cases were caught; the eighth,
+``clock_resistive_macro_pin``, could not run, because the skew script fails
+on the clean block before its fault is planted (section 6). That item is
+listed in ``signoff/pending`` with the three layouts' figures. CI passed on
+``7271351`` in 16.2 minutes on 4 threads.
 
 ``make signoff`` of signoff-19 took 115 minutes, with the ECO stage in
 two rounds, on 8 threads, part of it beside other runs.

@@ -113,6 +113,8 @@ signoff-19   703c037   global route  -0.477    -11.12    -0.002    0         n/a
 signoff-19   703c037   detail route  -0.419    -1.10     0.032     0         0      n/a
 signoff-19   703c037   ECO           +0.025    0.00      0.055     0         0      998,424      two rounds, 2 clock leaves grown
 signoff-19   703c037   sign-off      +0.025    0.00      0.054     0         0      998,424      SIGNOFF PASS, 30 checks; 42.44 mW
+release-1.3  703c037   release       +0.025    0.00      0.054     0         0      998,424      --release: 30 passed, faults fail
+                                                                                                  (skew script fails unfaulted)
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Runs ``spare-1`` and ``spare-2`` are trials of release 1.2 on a copy of

@@ -22,7 +22,7 @@ and register stages have units of their own. The notch at the north-east
 is left to the chip's STS accumulator. The placed picture of the same run
 is `runs/fpc_place.png`.
 
-**Status: release 1.3, signed off with one project target missed.**
+**Status: release 1.3, sign-off passed, release run failed on the missed core skew target.**
 Release 1.3 adds a memory built-in self-test of the four SRAMs through
 their BIST ports (block specification section 6, interface specification
 section 10): `fpc_mbist`, a register stage per macro pair, a comparator and
@@ -38,8 +38,13 @@ passed; not applicable: frozen, rebuilt, levels, record` and built and
 checked every hand-off view. Its project script `measure_clock.py` read a
 core skew of 0.610 ns at slow against the 0.6 ns target, so the make target
 exited with 1; three layouts (signoff-13, -18, -19) missed it, the best by
-2 ps (see the table). The release run on that build is recorded in
-[runs/release_1.3.rst](runs/release_1.3.rst), section 7, which also sets
+2 ps (see the table). `signoff run signoff/fpc.toml --release` on that
+build gave `SIGNOFF FAIL fpc (not signed off): 30 passed; failed: faults`:
+goals and record passed, and the one fault case that needs the skew script
+to pass on the clean block could not run. That item stays in
+`signoff/pending` with its best figure, so release 1.2 (`8766600`) remains
+the last release that passed the release bars.
+[runs/release_1.3.rst](runs/release_1.3.rst) records both runs and sets
 1.2 against 1.3. The figures below come from signoff-19 unless the row
 says otherwise.
 
@@ -97,8 +102,8 @@ an incremental ECO stage, the project's own clock tree, spare cells and
 input diodes, the hand-off views and their checks, and sign-off of the
 block, released as 1.0, as 1.1 with the power and latency goals, as 1.2
 with the hand-off additions, and as 1.3 with the memory self-test at every
-target above but the core skew. `signoff/pending` is empty, since the core
-skew is a target of the project's own script, not of sign-off.
+target above but the core skew. `signoff/pending` holds one row: the fault
+case of the skew script, which cannot run while the skew target is missed.
 
 Open or not checked:
 
