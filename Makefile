@@ -74,7 +74,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(call hashed,flow/clock.tcl flow/clock
 $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(call hashed,flow/route.tcl flow/report.tcl)
 	$(call STAGE,route)
 
-$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(call hashed,flow/eco.tcl flow/report.tcl)
+$(BUILD)/5_eco.odb: $(BUILD)/5_route.odb $(call hashed,flow/eco.tcl flow/clock_tree.tcl flow/report.tcl)
 	$(call STAGE,eco)
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(BUILD)/5_eco.odb $(call hashed,flow/finish.tcl flow/report.tcl)

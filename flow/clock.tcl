@@ -86,9 +86,25 @@ estimate_parasitics -placement
 # which are of one size and count towards their level's spread. The
 # leaves are balanced twice: their sizes change the load, and so the delay,
 # of the gate copies above them, which the second pass reads. The slew
-# limit at the slow corner is 0.18 ns on placement estimates. At 0.2 ns,
+# limit at the slow corner is 0.18 ns. At 0.2 ns on placement estimates,
 # four sinks of run signoff-13 reached 153 ps at typical once routed,
 # against sign-off's 150 ps.
+#
+# The balance reads parasitics from a global route with the route stage's
+# layers and adjustments. Placement estimates give every clock net the
+# platform's mean clock wire, twice the resistance of the Metal4 and Metal5
+# that the long upper nets take once routed. On the routed block of run
+# signoff-19 they put the west arm's branches 0.15 to 0.29 ns late, so the
+# balance slowed every other branch with small buffers, and the spread grew
+# from 0.363 ns at this stage to 0.610 ns. Global-route estimates of the
+# same block fall within a range of 0.26 ns of the extraction, against 0.42.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_iterations 30 -allow_congestion
+set tree_parasitics global_route
 proc instances_like {pattern} {
     set names {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -129,7 +145,10 @@ foreach net $source_nets {
             $leaf_sizes {} $slew_limit]"
     }
 }
+puts $fp [format "core_clk sinks on global routes: mean %.3f ns, %.3f to %.3f ns, spread %.3f ns" \
+    {*}[clock_spread core_clk]]
 close $fp
+set tree_parasitics placement
 detailed_placement
 
 set macro_pins 0

@@ -436,7 +436,7 @@ proc balance_arrivals {names sizes fixed slew_limit} {
     }
     # Input arrivals, and the sinks below the cells of fixed size, as the
     # tree stands
-    estimate_parasitics -placement
+    estimate_tree_parasitics
     set input [dict create]
     foreach name $names {
         dict set input $name [input_arrival $name]
@@ -455,7 +455,7 @@ proc balance_arrivals {names sizes fixed slew_limit} {
         foreach name $names {
             replace_cell [get_cells $name] $size
         }
-        estimate_parasitics -placement
+        estimate_tree_parasitics
         foreach name $names {
             set shift [expr {[dict get $input $name] - [input_arrival $name]}]
             dict set predicted $name $size [concat \
@@ -514,8 +514,21 @@ proc balance_arrivals {names sizes fixed slew_limit} {
         replace_cell [get_cells $name] $chosen
         dict incr histogram $chosen
     }
-    estimate_parasitics -placement
+    estimate_tree_parasitics
     return [list [format "target %.3f ns, predicted spread %.3f ns" $best_target $best_spread] $histogram]
+}
+
+# Parasitics of the balance: placement estimates, global routes, or the
+# routed extraction that the caller has read.
+set tree_parasitics placement
+
+proc estimate_tree_parasitics {} {
+    switch $::tree_parasitics {
+        placement    { estimate_parasitics -placement }
+        global_route { estimate_parasitics -global_routing }
+        extracted    {}
+        default      { error "clock_tree.tcl: unknown tree parasitics $::tree_parasitics" }
+    }
 }
 
 proc choose_size {predicted allowed target} {
@@ -546,7 +559,7 @@ proc cone_sinks {name} {
             set master [[$inst getMaster] getName]
             if {[string match sg13g2_buf_* $master] || [string match sg13g2_*lgcp* $master]} {
                 lappend pending [tree_cell_output $inst]
-            } else {
+            } elseif {$master ne "sg13g2_antennanp"} {
                 lappend sinks [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
             }
         }
@@ -594,6 +607,111 @@ proc output_slew {name} {
         set worst [expr {max($worst, [get_property $pin slew_max])}]
     }
     return $worst
+}
+
+# ============================================================================
+# Clock tuning on the routed block
+# ============================================================================
+# The register clock pins of one clock and the SRAM pins that it reaches.
+proc clock_sinks {clock} {
+    set sinks [all_registers -clock $clock -clock_pins]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            foreach found [get_property $pin clocks] {
+                if {[get_name $found] eq $clock && [lsearch -exact $sinks $pin] < 0} {
+                    lappend sinks $pin
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+# Mean, earliest and latest sink arrival at the slow corner, and the spread.
+proc clock_spread {clock} {
+    lassign [sink_arrivals [clock_sinks $clock]] mean low high
+    return [list $mean $low $high [expr {$high - $low}]]
+}
+
+# The window of the given width that leaves the fewest sinks outside it,
+# as {low high}.
+proc arrival_window {clock width} {
+    set arrivals [lsort -real [lmap pin [clock_sinks $clock] {get_property $pin arrival_max_rise}]]
+    set count [llength $arrivals]
+    set best_outside $count
+    set best_low [lindex $arrivals 0]
+    set last 0
+    for {set first 0} {$first < $count} {incr first} {
+        set low [lindex $arrivals $first]
+        while {$last < $count && [lindex $arrivals $last] <= $low + $width} {
+            incr last
+        }
+        set outside [expr {$count - ($last - $first)}]
+        if {$outside < $best_outside} {
+            set best_outside $outside
+            set best_low $low
+        }
+    }
+    return [list $best_low [expr {$best_low + $width}]]
+}
+
+# Each buffer of a level is tried at each size with the parasitics as they
+# stand, as in balance_arrivals. A buffer changes size only where its cone
+# reaches outside the arrival window and another size brings its earliest
+# and latest sinks closer to the window by more than 5 ps, so cells whose
+# sinks lie inside keep their size. Returns the resized names.
+proc tune_arrivals {names sizes window slew_limit} {
+    lassign $window low high
+    set cones    [dict create]
+    set input    [dict create]
+    set original [dict create]
+    foreach name $names {
+        dict set cones $name [cone_sinks $name]
+        dict set input $name [input_arrival $name]
+        dict set original $name [[[[ord::get_db_block] findInst $name] getMaster] getName]
+    }
+    set predicted [dict create]
+    foreach size $sizes {
+        foreach name $names {
+            replace_cell [get_cells $name] $size
+        }
+        foreach name $names {
+            set shift [expr {[dict get $input $name] - [input_arrival $name]}]
+            dict set predicted $name $size [concat                 [lmap value [sink_arrivals [dict get $cones $name]] {expr {$value + $shift}}]                 [output_slew $name]]
+        }
+    }
+
+    set resized {}
+    foreach name $names {
+        set current [dict get $original $name]
+        set chosen  $current
+        if {[dict exists $predicted $name $current]} {
+            lassign [dict get $predicted $name $current] mean early late
+            set best [expr {max(0.0, $late - $high) + max(0.0, $low - $early)}]
+            set start $best
+            foreach size $sizes {
+                lassign [dict get $predicted $name $size] mean early late slew
+                if {$slew > $slew_limit && $size ne $current} continue
+                set cost [expr {max(0.0, $late - $high) + max(0.0, $low - $early)}]
+                if {$cost < $best} {
+                    set best   $cost
+                    set chosen $size
+                }
+            }
+            if {$start - $best <= 0.005} {
+                set chosen $current
+            }
+        }
+        replace_cell [get_cells $name] $chosen
+        if {$chosen ne $current} {
+            lappend resized $name
+            puts [format "clock tuning: %-32s %-14s to %s" $name $current $chosen]
+        }
+    }
+    return $resized
 }
 
 # ============================================================================

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 source flow/setup.tcl
 source flow/report.tcl
+source flow/clock_tree.tcl
 set ::clock_tree_built 1
 load_stage 5_route
 set block [ord::get_db_block]
@@ -173,6 +174,31 @@ set sram_cap_limit  [expr {0.9e-12 * [liberty_minimum $sram_lib max_capacitance]
 # 135 ps at typical, grows one size.
 set leaf_slew_limit 0.22
 
+# The tree stage balances on global-route estimates, which put the routed
+# arrivals of run signoff-19 within a range of 0.26 ns of their own. Each
+# round therefore tunes the core_clk tree on the extraction until its sinks
+# spread over at most 0.5 ns at the slow corner, against a window of 0.44 ns
+# that leaves room for the reroute. The tuning stops once a round resizes
+# no cell. In trial t24 four buffers took the routed skew from 0.509 to
+# 0.415 ns in one round, and hold at fast stayed at +0.055 ns.
+set skew_goal    0.50
+set skew_window  0.44
+set tune_slew    0.20
+set tune_active  1
+set tree_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_sizes   {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set ::tree_parasitics extracted
+
+proc instances_like {pattern} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return $names
+}
+
 # ============================================================================
 # Rounds
 # ============================================================================
@@ -196,17 +222,21 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
         -log $build/logs/eco_extract_$round.log flow/extract.tcl > /dev/null 2>@ stderr
     read_corner_spefs $build/5_eco
     write_timing_summary $reports/eco_round_$round.rpt
+    tee -quiet -file $reports/eco_round_${round}_endpoints.rpt \
+        {report_checks -path_delay max -scenes slow -group_path_count 20 -format end}
 
     set setup_wns  [expr {1e9 * [sta::worst_slack_scene slow max]}]
     set hold_wns   [expr {1e9 * min([sta::worst_slack_scene fast min], [sta::worst_slack_scene slow min])}]
     set slew_count [sta::max_slew_violation_count]
     set cap_count  [sta::max_capacitance_violation_count]
     set leaf_count [slow_leaves $block $leaf_slew_limit 0]
-    puts $result [format "round %d: setup wns %.3f ns, hold wns %.3f ns, slew %d, cap %d, slow leaves %d" \
-        $round $setup_wns $hold_wns $slew_count $cap_count $leaf_count]
+    lassign [clock_spread core_clk] clock_mean clock_low clock_high clock_skew
+    puts $result [format "round %d: setup wns %.3f ns, hold wns %.3f ns, slew %d, cap %d, slow leaves %d, core_clk skew %.3f ns (%.3f to %.3f, mean %.3f)" \
+        $round $setup_wns $hold_wns $slew_count $cap_count $leaf_count $clock_skew $clock_low $clock_high $clock_mean]
     flush $result
+    set skew_met [expr {!$tune_active || $clock_skew <= $skew_goal}]
     if {$setup_wns >= 0.0 && $hold_wns >= $hold_target && $slew_count == 0 && $cap_count == 0
-        && $leaf_count == 0} break
+        && $leaf_count == 0 && $skew_met} break
     if {$round > $max_rounds} break
 
     # Repair
@@ -215,6 +245,35 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     set cells_before [placement_snapshot $block]
     set pins_before  [net_pins $block]
     global_route -start_incremental
+
+    # Clock tuning
+    # Levels go from the root down, so that a branch that is early or late
+    # as a whole moves at its top buffer. Hold repair below sees the new
+    # arrivals at the fast corner.
+    if {$tune_active && $clock_skew > $skew_goal} {
+        set window [arrival_window core_clk $skew_window]
+        set tuned 0
+        set top_level 0
+        while {[llength [instances_like clktree_[expr {$top_level + 1}]_*_core_clk]]} {
+            incr top_level
+        }
+        for {set level $top_level} {$level >= 0} {incr level -1} {
+            incr tuned [llength [tune_arrivals [instances_like clktree_${level}_*_core_clk] \
+                $tree_sizes $window $tune_slew]]
+        }
+        incr tuned [llength [tune_arrivals [instances_like clkbranch_*_core_clk] \
+            {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} $window $tune_slew]]
+        incr tuned [llength [tune_arrivals [instances_like clkleaf_*_core_clk] \
+            $leaf_sizes $window $tune_slew]]
+        lassign [clock_spread core_clk] tuned_mean tuned_low tuned_high tuned_skew
+        puts $result [format "round %d: clock tuning in %.3f to %.3f ns resized %d buffers, skew %.3f ns predicted, hold wns %.3f ns at fast" \
+            $round {*}$window $tuned $tuned_skew [expr {1e9 * [sta::worst_slack_scene fast min]}]]
+        flush $result
+        if {$tuned == 0} {
+            set tune_active 0
+        }
+    }
+
     repair_design -slew_margin 10 -cap_margin 10
     set sram_buffers [buffer_sram_pins $block $round $sram_slew_limit $sram_cap_limit]
     slow_leaves $block $leaf_slew_limit 1
