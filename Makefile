@@ -33,7 +33,7 @@ STAGE     = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(OPENROAD) -log $(BUILD)
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place cts route eco finish views pin-order power-breakdown test-power signoff ci-flow check-floorplan check-floorplan-bad check-spares check-spares-bad check-views check-liberty check-power-bad check-paths-bad clean-flow
+.PHONY: synth floorplan place cts route eco finish views pin-order power-breakdown test-power signoff ci-flow check-floorplan check-floorplan-bad check-spares check-spares-bad check-views check-liberty check-power-bad check-paths-bad antenna-strict antenna-strict-bad clean-flow
 
 synth: $(SYNTH_DIR)/$(TOP).v
 floorplan: $(BUILD)/2_5_pdn.odb
@@ -253,6 +253,39 @@ check-paths-bad:
 	    echo "path_excerpts passed a faulty run folder"; exit 1; fi
 	grep -q "^PATHS FAIL .*ends before its slack line" $(BUILD)/path_bad/check.log
 	echo "path_excerpts rejects the faulty run folder"
+
+# Stricter antenna deck of the sign-off notes on the final GDS, derived from
+# the kit's deck at run time into $(BUILD)/antenna_strict. It took 11 minutes
+# on one thread for the routed block, so CI leaves it out. ANTENNA_GDS reads
+# the GDS of another build.
+ANTENNA_GDS ?= $(BUILD)/6_final.gds
+
+antenna-strict:
+	python3 scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top $(TOP) \
+	    --out $(BUILD)/antenna_strict --summary $(BUILD)/reports/antenna_strict.txt
+
+# The strict deck must pass a generated layout whose nets are protected or
+# within the allowance, and reject one with a long Metal1 net without a
+# diode and one whose diode joins only through Metal2. It also fails on a
+# missing GDS.
+antenna-strict-bad:
+	rm -rf $(BUILD)/antenna_bad
+	python3 tests/antenna/generate_bad.py --clean $(BUILD)/antenna_bad/clean.gds
+	python3 tests/antenna/generate_bad.py $(BUILD)/antenna_bad/bad.gds
+	python3 scripts/antenna_strict.py --gds $(BUILD)/antenna_bad/clean.gds --top antenna_bad \
+	    --out $(BUILD)/antenna_bad/clean --summary $(BUILD)/antenna_bad/clean.txt
+	if python3 scripts/antenna_strict.py --gds $(BUILD)/antenna_bad/bad.gds --top antenna_bad \
+	    --out $(BUILD)/antenna_bad/bad --summary $(BUILD)/antenna_bad/bad.txt > $(BUILD)/antenna_bad/check.log; then \
+	    echo "antenna_strict passed a faulty layout"; exit 1; fi
+	grep -q "^ *0.000 *40.250 *614.5 *violation *Ant.b_Metal1," $(BUILD)/antenna_bad/bad.txt
+	grep -q "^ *0.000 *60.250 *615.4 *violation *Ant.b_Metal1," $(BUILD)/antenna_bad/bad.txt
+	grep -q "^ *0.000 *0.250 *210.7 *allowed " $(BUILD)/antenna_bad/bad.txt
+	grep -q "^ANTENNA FAIL: 14 items on 2 gates over the limit" $(BUILD)/antenna_bad/bad.txt
+	if python3 scripts/antenna_strict.py --gds $(BUILD)/antenna_bad/missing.gds --top antenna_bad \
+	    --out $(BUILD)/antenna_bad/missing --summary $(BUILD)/antenna_bad/missing.txt > /dev/null; then \
+	    echo "antenna_strict passed a missing GDS"; exit 1; fi
+	grep -q "^ANTENNA FAIL no GDS .*missing.gds" $(BUILD)/antenna_bad/missing.txt
+	echo "antenna_strict rejects the faulty layout and the missing GDS"
 
 # ============================================================================
 # Sign-off

@@ -46,6 +46,7 @@ step signoff_bench   signoff run signoff/fpc.toml -j "${threads}" \
 # Flow through global placement
 # ============================================================================
 step flow            make BUILD="${ci}/fpc" THREADS="${threads}" ci-flow
+step antenna_bad     make BUILD="${ci}/fpc" antenna-strict-bad
 step xcheck          env XCHECK_OUT="${ci}/xcheck" bash scripts/run_xcheck.sh "${ci}/fpc/synth/fpc.v"
 step signoff_early   signoff run signoff/fpc.toml -j "${threads}" \
                          --early "${ci}/fpc/3_place.odb" --out "${ci}/signoff_early"
