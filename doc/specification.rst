@@ -620,10 +620,16 @@ operation cycles, about 110 us.
 
 A read is compared one cycle after the macro's clock edge, from the wrapper's
 read register, because the macro's clock-to-output leaves no time for a
-compare in the same cycle. Each macro keeps a fail flag and a first-fail
-record: the word address, the lowest failing bit, the background and the
-element of the first read that differed. Later failures change neither. The
-flags and records are cleared when a test starts and by a core reset.
+compare in the same cycle. In that cycle each byte of the compare is searched
+for its lowest failing bit, and a byte fail flag and that bit are registered
+for each of the four bytes, with the read's address, background and element.
+One cycle later the lowest failing byte gives the lowest failing bit of the
+word. A fail therefore lands on the third edge after the read's edge. Each
+macro keeps a fail flag and a first-fail record: the word address, the
+lowest failing bit, the background and the element of the first read that
+differed. Later failures change neither. The flags and records are cleared,
+and a byte summary still in its register is dropped, when a test starts and
+by a core reset.
 
 6.2 Start
 ---------
@@ -731,11 +737,13 @@ are idle, with one idle clock edge before and after the change. A core reset
 clears the BIST port's enables at once and ``A_BIST_EN`` two edges later.
 
 The controller drives one register stage for each macro pair, placed in that
-pair's channel, and each macro's comparator and record sit beside its read
-register. Only the fail flags and records travel back to the controller, so
-no path of the test crosses the die within one cycle. The controller's
-registers are clock gated while no test runs, and are scan flip-flops in the
-eight chains.
+pair's channel. Each macro's comparator, byte summary register and record
+sit beside its read register. Only the search within a byte shares the
+compare's cycle, and only the choice among four bytes crosses the macro's
+edge in the next. Only the fail flags and records travel back to the
+controller, so no path of the test crosses the die within one cycle. The
+controller's registers are clock gated while no test runs, and are scan
+flip-flops in the eight chains.
 
 7. RTL freeze
 =============

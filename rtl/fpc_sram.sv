@@ -139,8 +139,6 @@ module fpc_sram (
 
   // Comparator
   logic [31:0] expected;
-  logic [31:0] mismatch;
-  logic [4:0]  first_bit;
 
   fpc_mbist_pattern u_expected (
     .background (check_background_q),
@@ -148,25 +146,74 @@ module fpc_sram (
     .word       (expected)
   );
 
-  assign mismatch = check_q ? read_data_q ^ expected : 32'd0;
+  // Mismatch summary
+  // Each byte of the comparison is searched beside its read register bits,
+  // and only whether it failed and its lowest failing bit are registered.
+  // The next cycle picks the lowest failing byte. The path from the read
+  // register to the records spans the macro edge, and as one 32-bit search
+  // it missed setup at the slow corner even from a registered comparison.
+  logic [31:0] mismatch;
+  logic [3:0]  byte_fail;
+  logic [2:0]  byte_bit [4];
+  logic        summary_valid_q;
+  logic [3:0]  byte_fail_q;
+  logic [2:0]  byte_bit_q [4];
+  logic [7:0]  summary_address_q;
+  logic [2:0]  summary_background_q;
+  logic [2:0]  summary_element_q;
+  logic        summary_clk;
 
-  // Lowest failing bit, found by halves
-  // A bit-by-bit priority chain is 32 multiplexers deep and missed the
-  // clock at the slow corner after routing.
-  logic [15:0] half_16;
-  logic [7:0]  half_8;
-  logic [3:0]  half_4;
-  logic [1:0]  half_2;
+  assign mismatch = read_data_q ^ expected;
 
-  assign first_bit[4] = ~|mismatch[15:0];
-  assign half_16      = first_bit[4] ? mismatch[31:16] : mismatch[15:0];
-  assign first_bit[3] = ~|half_16[7:0];
-  assign half_8       = first_bit[3] ? half_16[15:8] : half_16[7:0];
-  assign first_bit[2] = ~|half_8[3:0];
-  assign half_4       = first_bit[2] ? half_8[7:4] : half_8[3:0];
-  assign first_bit[1] = ~|half_4[1:0];
-  assign half_2       = first_bit[1] ? half_4[3:2] : half_4[1:0];
-  assign first_bit[0] = ~half_2[0];
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      byte_fail[b] = |mismatch[8*b +: 8];
+      byte_bit[b]  = 3'd7;
+      for (int k = 7; k >= 0; k--) begin
+        if (mismatch[8*b + k]) begin
+          byte_bit[b] = 3'(k);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      summary_valid_q <= 1'b0;
+    end else begin
+      summary_valid_q <= check_q & ~bist_clear;
+    end
+  end
+
+  fpc_clock_gate u_summary_gate (
+    .clk         (clk),
+    .enable      (check_q),
+    .test_enable (scan_en),
+    .gated_clk   (summary_clk)
+  );
+
+  always_ff @(posedge summary_clk) begin
+    byte_fail_q          <= byte_fail;
+    byte_bit_q           <= byte_bit;
+    summary_address_q    <= check_address_q;
+    summary_background_q <= check_background_q;
+    summary_element_q    <= check_element_q;
+  end
+
+  // Lowest failing bit
+  logic       word_fail;
+  logic [4:0] first_bit;
+
+  assign word_fail = summary_valid_q && byte_fail_q != 4'd0;
+
+  always_comb begin
+    first_bit = {2'd3, byte_bit_q[3]};
+    for (int b = 2; b >= 0; b--) begin
+      if (byte_fail_q[b]) begin
+        first_bit = {2'(b), byte_bit_q[b]};
+      end
+    end
+  end
 
   // First-fail record
   logic        fail_q;
@@ -174,14 +221,14 @@ module fpc_sram (
   logic        record_clk;
   logic [18:0] record_q;
 
-  assign record_load = (mismatch != 32'd0 && !fail_q) || bist_clear;
+  assign record_load = (word_fail && !fail_q) || bist_clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fail_q <= 1'b0;
     end else if (bist_clear) begin
       fail_q <= 1'b0;
-    end else if (mismatch != 32'd0) begin
+    end else if (word_fail) begin
       fail_q <= 1'b1;
     end
   end
@@ -199,7 +246,7 @@ module fpc_sram (
     end else if (bist_clear) begin
       record_q <= 19'd0;
     end else begin
-      record_q <= {check_element_q, check_background_q, first_bit, check_address_q};
+      record_q <= {summary_element_q, summary_background_q, first_bit, summary_address_q};
     end
   end
 
