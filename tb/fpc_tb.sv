@@ -58,6 +58,8 @@ module fpc_tb;
   localparam int OFFSET_REACH      = 4;
   localparam int COMMIT_REACH      = 15;
   localparam int ANSWER_REACH      = 18;
+  localparam int CLOSING_REACH     = 30;
+  localparam int CLOSING_MARGIN    = 3;
 
   typedef struct packed {
     logic [15:0] phase_max;
@@ -809,6 +811,7 @@ module fpc_tb;
   bit     quiet_arm;
   bit     quiet_check;
   int     quiet_misses;
+  bit     quiet_silent;
   bit     rise_check;
   bit     rise_pending;
 
@@ -828,7 +831,7 @@ module fpc_tb;
                        sampled_ipt_ready, sampled_sts_ready));
       rise_pending = 1'b0;
       if (quiet_check && !both_high) begin
-        if (quiet_misses == 0)
+        if (quiet_misses == 0 && !quiet_silent)
           fail($sformatf("ipt_ready %b sts_ready %b with no START, frame or verdict outstanding",
                          sampled_ipt_ready, sampled_sts_ready));
         quiet_misses++;
@@ -1638,9 +1641,10 @@ module fpc_tb;
 
   // Applies a reset of the given kind now, between clock edges. The sources
   // restart at a frame boundary with a beat in the first cycle after the core
-  // release, and an APB access starts in the first pclk cycle after release.
+  // release, and an APB access starts in the first pclk cycle after release
+  // unless apb_after is clear.
   task automatic reset_episode(int kind, int first, int count, int pairs_after, string what,
-                               real core_cycles = 4.0);
+                               real core_cycles = 4.0, bit apb_after = 1'b1);
     real start;
     monitor_hold = 1'b1;
     start = $realtime;
@@ -1674,7 +1678,7 @@ module fpc_tb;
       if (kind != 1) begin
         #(core_cycles * core_period - ($realtime - start));
         core_rst_n = 1'b1;
-        if (kind == 0)
+        if (kind == 0 && apb_after)
           apb_first_cycle_read(what);
       end
       if (kind != 0) begin
@@ -2384,6 +2388,380 @@ module fpc_tb;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Core reset in the closing START handshake
+  // --------------------------------------------------------------------------
+
+  // A pair is always in flight, so that a START with no reset meets a busy
+  // block and is refused. The first START's answer lands before the core's
+  // acknowledge has risen and fallen again, and a second START written in
+  // that tail holds its request back until the handshake has closed.
+  // Delays count pclk edges from the completing edge of the first write.
+  int    closing_first;
+  int    closing_first_early;
+  int    closing_end;
+  int    closing_tests;
+  int    closing_misses;
+  int    closing_inside;
+  int    closing_untaken;
+  string closing_labels;
+
+  // Time of core_clk edge n, past or future
+  function automatic real core_edge_at(longint n);
+    return core_edge_time + (n - core_edge) * core_period;
+  endfunction
+
+  // A second START with no reset. The returned delay is that of the write
+  // edge from which the fit places the readies' fall where the second
+  // START's readies fell. It equals the START's own delay when the START
+  // went straight through and is later when it waited for the closing
+  // handshake. It is 0 when the START met the first one in flight.
+  task automatic closing_probe(input int delay, output int release_delay);
+    real         first_time;
+    real         second_time;
+    logic [31:0] previous;
+    logic [31:0] running;
+    logic [31:0] status;
+    logic [31:0] refused;
+    longint      first_edge;
+    int          gaps;
+    bit          closed;
+    string       what;
+    string       aimed;
+    release_delay = 0;
+    apb_read(ADDR_MBIST_STATUS, previous, 1'b0);
+    refused = mbist_word(1'b0, 1'b0, 1'b1, 1'b0, previous[MBIST_MEM_FAULT], previous[11:8]);
+    gaps = gap_count;
+    start_aligned(first_time);
+    what = $sformatf("START %0d pclk cycles after another START", delay);
+    fork
+      begin
+        apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0, delay == 3);
+        first_edge = pclk_edge;
+        start_write_after(first_edge, delay, "another START", aimed);
+        apb_read(ADDR_MBIST_STATUS, running, 1'b0);
+      end
+      begin
+        await_gap(gaps, 400, what, closed);
+        if (closed) begin
+          check_gap(1'b0, {what, ", the first START"});
+          fit_start(first_time, gap_fall);
+        end
+      end
+    join
+    if (!closed)
+      return;
+
+    // A second START that was taken is refused before its answer lands
+    await_answer(status, what);
+    if (status != refused)
+      fail($sformatf("%s: MBIST_STATUS %s at the answer, expected %s", what, mbist_text(status),
+                     mbist_text(refused)));
+    if (gap_count != gaps + 1) begin
+      check_gap(1'b0, what);
+      if (running != ((previous & ~32'h1E) | 32'h1))
+        fail($sformatf("%s: MBIST_STATUS %s right after it, %s before the first START", what,
+                       mbist_text(running), mbist_text(previous)));
+      second_time = first_time + delay * PCLK_PERIOD;
+      for (int m = 0; m < 20 && release_delay == 0; m++)
+        if (request_edge(second_time + m * PCLK_PERIOD) + start_latency >= gap_fall)
+          release_delay = delay + m;
+    end
+    repeat (20)
+      @(posedge core_clk);
+    if (gap_count != gaps + 1 && gap_count != gaps + 2)
+      fail($sformatf("%s: %0d ready gaps, expected one or two", what, gap_count - gaps));
+  endtask
+
+  // Two rounds of probes from delay 3 until a second START goes straight
+  // through. The sweeps use the latest first delay seen, so that the
+  // second START is taken at every phase.
+  task automatic closing_measure();
+    closing_first       = 0;
+    closing_first_early = CLOSING_REACH;
+    closing_end         = 0;
+    for (int round = 0; round < 2; round++) begin
+      int first_taken;
+      first_taken = 0;
+      for (int delay = 3; delay <= CLOSING_REACH; delay++) begin
+        int release_delay;
+        closing_probe(delay, release_delay);
+        if (release_delay > 0 && first_taken == 0)
+          first_taken = delay;
+        if (release_delay > closing_end)
+          closing_end = release_delay;
+        if (release_delay == delay)
+          break;
+      end
+      if (first_taken == 0)
+        fail($sformatf("no second START was taken up to %0d pclk cycles after the first", CLOSING_REACH));
+      if (first_taken > closing_first)
+        closing_first = first_taken;
+      if (first_taken > 0 && first_taken < closing_first_early)
+        closing_first_early = first_taken;
+    end
+    if (closing_end <= closing_first)
+      fail($sformatf("no second START waited for the closing handshake (taken from delay %0d, released at %0d)",
+                     closing_first, closing_end));
+    $display("closing handshake: a second START is taken from %0d to %0d pclk cycles after the first and waits until %0d, about %0d core_clk cycles",
+             closing_first_early, closing_first, closing_end,
+             int'((closing_end - closing_first_early + 1) * PCLK_PERIOD / core_period));
+  endtask
+
+  // First status with RUNNING low. The first test that starts in error runs
+  // to its end, so that its answer is read. Later ones are ended by a core
+  // reset after 400 cycles to keep the run short.
+  task automatic closing_answer(input string what, input int first, input int count,
+                                output logic [31:0] status, output bit ran, output bit ended);
+    int polls;
+    ran   = 1'b0;
+    ended = 1'b0;
+    polls = 0;
+    do begin
+      apb_read(ADDR_MBIST_STATUS, status, 1'b0);
+      polls++;
+      if (!ran && status[MBIST_RUNNING] && gap_open && core_edge - gap_fall > 400) begin
+        ran   = 1'b1;
+        ended = closing_tests > 0;
+        if (ended) begin
+          at_random_phase(1'b1);
+          reset_episode(0, first, count, 0, {what, ", test ended by a core reset"});
+        end
+        closing_tests++;
+      end
+    end while (status[MBIST_RUNNING] && polls < 2500);
+    if (status[MBIST_RUNNING])
+      fail($sformatf("%s: RUNNING still high, MBIST_STATUS %s", what, mbist_text(status)));
+  endtask
+
+  // A second START written delay pclk cycles after the first, and a core
+  // reset in core_clk cycle k counted from the one holding the write. With
+  // write_first set the reset follows the write, otherwise the write lands
+  // inside it. Returns the first miss, or an empty string.
+  task automatic closing_case(input int delay, input int k, input bit write_first, input int first, input int count,
+                              output string label, output string miss);
+    real         first_time;
+    real         second_time;
+    real         low;
+    real         high;
+    real         reset_time;
+    real         cycles;
+    longint      second_edge;
+    longint      first_edge;
+    logic [31:0] previous;
+    logic [31:0] running;
+    logic [31:0] status;
+    logic [31:0] aborted;
+    logic [31:0] refused;
+    int          gaps;
+    bit          ran;
+    bit          ended;
+    bit          taken;
+    string       what;
+    string       aimed;
+    miss    = "";
+    if (write_first) begin
+      label = $sformatf("%0d/%0d", delay, k);
+      what  = $sformatf("START %0d pclk cycles after another, core reset from core_clk cycle %0d of its write",
+                        delay, k);
+    end else begin
+      label = $sformatf("%0d/%0dr", delay, k);
+      what  = $sformatf("START %0d pclk cycles after another, written inside a core reset from core_clk cycle %0d",
+                        delay, k);
+    end
+    apb_read(ADDR_MBIST_STATUS, previous, 1'b0);
+    aborted = mbist_word(1'b0, 1'b0, 1'b0, 1'b1, mem_fault_now, 4'd0);
+    refused = mbist_word(1'b0, 1'b0, 1'b1, 1'b0, previous[MBIST_MEM_FAULT], previous[11:8]);
+    gaps    = gap_count;
+    quiet_begin(1'b1);
+    start_aligned(first_time);
+
+    // Reset placement
+    second_time = first_time + delay * PCLK_PERIOD;
+    second_edge = core_edge_after(second_time);
+    low         = core_edge_at(second_edge + k - 1);
+    high        = core_edge_at(second_edge + k);
+    if (write_first && low < second_time)
+      low = second_time;
+    if (!write_first && high > second_time)
+      high = second_time;
+    reset_time = low + (high - low) * ($urandom_range(900, 100) / 1000.0);
+    cycles     = write_first ? 4.0 : (second_time - reset_time) / core_period + 1.5;
+    if (cycles < 4.0)
+      cycles = 4.0;
+    if (reset_time > first_time + (closing_first_early - 1) * PCLK_PERIOD
+        && reset_time < first_time + closing_end * PCLK_PERIOD)
+      closing_inside++;
+
+    fork
+      begin
+        apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0, delay == 3);
+        first_edge = pclk_edge;
+        start_write_after(first_edge, delay, "another START", aimed);
+        apb_read(ADDR_MBIST_STATUS, running, 1'b0);
+      end
+      begin
+        #(reset_time - $realtime);
+        reset_episode(0, first, count, 0, what, cycles);
+      end
+    join
+    what = {what, $sformatf(" (reset at %0.3f ns for %0.1f cycles)", reset_time, cycles)};
+
+    // The first START's answer still stands when the second met it in
+    // flight. The reset may then have met the first before its answer.
+    taken = !running[MBIST_REFUSED] && !running[MBIST_DONE];
+    if (!taken) begin
+      $display("%s: not taken, MBIST_STATUS %s right after it", what, mbist_text(running));
+      closing_untaken++;
+      label = {label, "n"};
+    end
+
+    closing_answer(what, first, count, status, ran, ended);
+    repeat (300)
+      @(posedge core_clk);
+    quiet_end();
+    if (ran && ended)
+      miss = $sformatf("%s: the START ran a test, ended by a core reset after 400 cycles", what);
+    else if (ran)
+      miss = $sformatf("%s: the START ran a test, MBIST_STATUS %s at the answer, expected %s", what,
+                       mbist_text(status), mbist_text(aborted));
+    else if (status != aborted && !(!taken && status == refused))
+      miss = $sformatf("%s: MBIST_STATUS %s at the answer, expected %s", what, mbist_text(status),
+                       mbist_text(aborted));
+    else if (quiet_misses > 0)
+      miss = $sformatf("%s: readies low at %0d edges after the reset", what, quiet_misses);
+    else if (gap_count != gaps + 1)
+      miss = $sformatf("%s: %0d ready gaps, expected the first START's alone", what, gap_count - gaps);
+
+    // A pair in flight refuses the next first START
+    wait_copy_done(what);
+    void'(push_pair(first + $urandom_range(count - 1, 0)));
+  endtask
+
+  function automatic void closing_note(string miss, string label);
+    if (miss == "")
+      return;
+    if (closing_misses == 0)
+      fail(miss);
+    else
+      $display("  %s", miss);
+    closing_misses++;
+    closing_labels = {closing_labels, " ", label};
+  endfunction
+
+  // A second START written after a core reset has ended met no reset. A
+  // pair sent from the release on keeps the block busy, so the START is
+  // refused. While the reset still prolongs the closing handshake, the
+  // first status copy after it also aborts such a START, so ABORTED is
+  // taken too unless strict is set. The reset falls reset_at pclk periods
+  // after the first write and lasts the minimum four cycles.
+  task automatic closing_clear_case(input int delay, input real reset_at, input bit strict, input int first,
+                                    input int count, output string miss, output bit aborted);
+    real         first_time;
+    real         second_time;
+    real         reset_time;
+    longint      first_edge;
+    logic [31:0] running;
+    logic [31:0] status;
+    logic [31:0] refused;
+    int          gaps;
+    string       what;
+    string       aimed;
+    miss    = "";
+    refused = mbist_word(1'b0, 1'b0, 1'b1, 1'b0, mem_fault_now, 4'd0);
+    gaps    = gap_count;
+    start_aligned(first_time);
+    second_time = first_time + delay * PCLK_PERIOD;
+    reset_time  = first_time + reset_at * PCLK_PERIOD + core_period * ($urandom_range(900, 100) / 1000.0);
+    what = $sformatf("START %0d pclk cycles after another, written %0.1f core_clk cycles after a core reset ended",
+                     delay, (second_time - reset_time) / core_period - 4.0);
+    fork
+      begin
+        apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0, delay == 3);
+        first_edge = pclk_edge;
+        start_write_after(first_edge, delay, "another START", aimed);
+        apb_read(ADDR_MBIST_STATUS, running, 1'b0);
+      end
+      begin
+        #(reset_time - $realtime);
+        reset_episode(0, first, count, 1, what, 4.0, 1'b0);
+      end
+    join
+
+    // The readies rise before the answer lands
+    await_answer(status, what);
+    aborted = status == mbist_word(1'b0, 1'b0, 1'b0, 1'b1, mem_fault_now, 4'd0) && !strict;
+    if (running != 32'h1)
+      miss = $sformatf("%s: MBIST_STATUS %s right after it, expected RUNNING alone", what, mbist_text(running));
+    else if (status != refused && !aborted)
+      miss = $sformatf("%s: MBIST_STATUS %s at the answer, expected %s%s", what, mbist_text(status),
+                       mbist_text(refused), strict ? "" : " or ABORTED alone");
+    else if (aborted && gap_count != gaps + 1)
+      miss = $sformatf("%s: aborted, yet %0d ready gaps", what, gap_count - gaps);
+    else if (!aborted && (gap_count != gaps + 2 || gap_rise - gap_fall != REFUSED_READY_LOW))
+      miss = $sformatf("%s: %0d ready gaps, the last %0d cycles low, expected a refusal after the first START's",
+                       what, gap_count - gaps, gap_rise - gap_fall);
+    late_start_quiet(what);
+    wait_copy_done(what);
+  endtask
+
+  // Resets in every core_clk cycle from the earliest write that is taken
+  // to a few cycles past the measured release, first after the write and
+  // then around each later write edge with the write inside the reset.
+  // Then writes after a reset has ended, refused once the handshake that
+  // the reset prolonged has closed.
+  task automatic closing_sweep(int first, int count);
+    int    span;
+    int    total;
+    real   reset_at;
+    real   bound;
+    bit    aborted;
+    string label;
+    string miss;
+    string outcomes;
+    closing_tests   = 0;
+    closing_misses  = 0;
+    closing_inside  = 0;
+    closing_untaken = 0;
+    closing_labels  = "";
+    quiet_silent    = 1'b1;
+    total = 0;
+    span  = int'($ceil((closing_end - closing_first) * PCLK_PERIOD / core_period)) + CLOSING_MARGIN;
+    for (int k = 0; k <= span; k++) begin
+      closing_case(closing_first, k, 1'b1, first, count, label, miss);
+      closing_note(miss, label);
+      total++;
+    end
+    for (int delay = closing_first; delay <= closing_end; delay++)
+      for (int k = -CLOSING_MARGIN; k <= 0; k++) begin
+        closing_case(delay, k, 1'b0, first, count, label, miss);
+        closing_note(miss, label);
+        total++;
+      end
+    quiet_silent = 1'b0;
+
+    // Writes at a growing distance after a reset early in the window. After
+    // the release the core has only to see the request low and drop its
+    // acknowledge, a part of the measured handshake, so a whole measured
+    // tail after the release bounds the prolonged one.
+    reset_at = closing_first + 1.0;
+    bound    = reset_at + 4.0 * core_period / PCLK_PERIOD + (closing_end - closing_first_early + 1);
+    outcomes = "";
+    for (int delay = closing_first + 3; delay <= int'($ceil(bound)) + 2; delay++) begin
+      closing_clear_case(delay, reset_at, delay > bound, first, count, miss, aborted);
+      closing_note(miss, $sformatf("%0d/c", delay));
+      outcomes = {outcomes, $sformatf(" %0d:%s", delay, aborted ? "aborted" : "refused")};
+      total++;
+    end
+    $display("closing handshake: after a reset at pclk cycle %0.1f,%s, refused required after %0.1f", reset_at,
+             outcomes, bound);
+    $display("closing handshake: %0d cases, %0d resets inside the measured window, %0d second STARTs not taken, %0d tests run",
+             total, closing_inside, closing_untaken, closing_tests);
+    if (closing_misses > 1)
+      fail($sformatf("%0d of %0d cases in the closing handshake missed (delay/cycle, r: write inside the reset, c: write after a reset ended):%s",
+                     closing_misses, total, closing_labels));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Fault reference
   // --------------------------------------------------------------------------
 
@@ -2712,6 +3090,12 @@ module fpc_tb;
         late_start_note(miss, delay);
       end
     late_start_sum("another START", 2 * (ANSWER_REACH - 2));
+
+    // Core reset in each core_clk cycle of the closing handshake after a
+    // second START, written before the reset and inside it
+    closing_measure();
+    closing_sweep(first, count);
+
     sink_ready_pct = 100;
     wait_drain("STARTs after a status copy");
 
@@ -2873,6 +3257,7 @@ module fpc_tb;
     quiet_arm              = 1'b0;
     quiet_check            = 1'b0;
     quiet_misses           = 0;
+    quiet_silent           = 1'b0;
     rise_check             = 1'b0;
     rise_pending           = 1'b0;
     start_latency          = 0;
@@ -2880,6 +3265,14 @@ module fpc_tb;
     fault_count            = 0;
     late_start_misses      = 0;
     late_start_delays      = "";
+    closing_first          = 0;
+    closing_first_early    = 0;
+    closing_end            = 0;
+    closing_tests          = 0;
+    closing_misses         = 0;
+    closing_inside         = 0;
+    closing_untaken        = 0;
+    closing_labels         = "";
     foreach (apb_seen[g])
       apb_seen[g] = 1'b0;
 
