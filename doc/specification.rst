@@ -685,7 +685,10 @@ arrives. The START write clears DONE, PASS, REFUSED and ABORTED. The core's
 acknowledge and its request synchronizer reset to 1, so a core reset raises
 the acknowledge. ABORTED is set when the pclk side sees the acknowledge high
 while a START is unanswered, other than at the tail of the previous
-handshake.
+handshake. A core reset during that tail only prolongs an acknowledge that is
+already high. A START written during the tail is therefore also aborted when
+the first status copy after a core reset arrives before its answer. That copy
+always arrives before the core can take the request.
 
 6.4 Memory fault flag
 ---------------------

@@ -152,15 +152,18 @@ module fpc_cdc (
   logic        start_accept;
   logic        start_abort;
   logic        start_closing_q;
+  logic        start_delayed_q;
   logic        status_load;
   logic        answer_load;
   logic        status_request_q;
   logic        status_acknowledge_sync;
   logic        status_pending_q;
   logic        answer_pending_q;
+  logic        status_reset_q;
   logic        status_hold_load;
   logic        status_hold_clk;
   logic        hold_answer_q;
+  logic        hold_reset_q;
   logic        hold_done_q;
   logic        hold_pass_q;
   logic        hold_refused_q;
@@ -489,14 +492,20 @@ module fpc_cdc (
     .q     (start_acknowledge_sync)
   );
 
+  // A core reset in the closing handshake only prolongs an acknowledge that
+  // is already high, so a START written in that window is aborted by the
+  // first status copy after a core reset. That copy always lands before the
+  // core can take a request, and the request falls with the abort.
   assign start_accept = mbist_start & ~mbist_running_q;
-  assign start_abort  = mbist_running_q & start_acknowledge_sync & ~start_closing_q;
+  assign start_abort  = mbist_running_q & ((start_acknowledge_sync & ~start_closing_q)
+                                         | (start_delayed_q & status_load & hold_reset_q));
 
   // The closing flag covers an acknowledge that is still high from the
   // previous handshake, and the one seen after an APB reset.
   always_ff @(posedge pclk or negedge p_rst_n) begin
     if (!p_rst_n) begin
       start_closing_q <= 1'b1;
+      start_delayed_q <= 1'b0;
       start_pending_q <= 1'b0;
       start_request_q <= 1'b0;
       mbist_running_q <= 1'b0;
@@ -504,8 +513,9 @@ module fpc_cdc (
     end else begin
       start_closing_q <= answer_load | start_abort
                        | (start_closing_q & (start_request_q | start_acknowledge_sync));
+      start_delayed_q <= start_accept ? start_closing_q : start_delayed_q;
       start_pending_q <= start_accept | (start_pending_q & ~(start_request_q & ~start_closing_q) & ~start_abort);
-      if (start_acknowledge_sync) begin
+      if (start_acknowledge_sync | start_abort) begin
         start_request_q <= 1'b0;
       end else if (start_pending_q & ~start_closing_q) begin
         start_request_q <= 1'b1;
@@ -578,12 +588,14 @@ module fpc_cdc (
       status_request_q <= 1'b0;
       status_pending_q <= 1'b0;
       answer_pending_q <= 1'b0;
+      status_reset_q   <= 1'b1;
     end else begin
       status_state_q   <= status_state_next;
       status_request_q <= status_state_q == COPY_REQUEST;
       status_pending_q <= status_send | mem_fault_restore_q | shadow_load
                         | (status_pending_q & ~status_hold_load);
       answer_pending_q <= status_send | (answer_pending_q & ~status_hold_load);
+      status_reset_q   <= status_reset_q & ~status_hold_load;
     end
   end
 
@@ -598,6 +610,7 @@ module fpc_cdc (
 
   always_ff @(posedge status_hold_clk) begin
     hold_answer_q    <= answer_pending_q;
+    hold_reset_q     <= status_reset_q;
     hold_done_q      <= test_done;
     hold_pass_q      <= test_pass;
     hold_refused_q   <= test_refused;
