@@ -123,9 +123,10 @@ DR-16  medium    Runs planned by scenario leave mutants of   One first-fail reco
                                                              orders. Verdicts after a failed test checked   (every fault class in every macro)
 =====  ========  ==========================================  =============================================  ==============================================
 
-Two more cases were found after the RTL freeze of ``52fae58``, by the START
-sweeps written to catch the mutant of section 6. Both broke section 6.3 of the
-block specification and were fixed in ``fpc_cdc``.
+Three more cases were found after the RTL freeze of ``52fae58``. The START
+sweeps written to catch the mutant of section 6 found R3-1 and R3-2. Both broke
+section 6.3 of the block specification and were fixed in ``fpc_cdc`` in
+``9c8ba34``. R3-3 was recorded with that fix and stayed open in release 1.3.
 
 =====  ========  ==========================================  =============================================  ==============================================
 Id     Severity  Failing case                                Fix                                            Covered by
@@ -139,13 +140,20 @@ R3-2   medium    A START written up to seven pclk cycles     The closing flag ri
                  ABORTED with no core reset: the answered    A new request waits for it
                  handshake's acknowledge is taken for a
                  core reset
+R3-3   medium    A core reset in the closing handshake of    The first status copy after a core reset       Bench ``mbist`` (core reset in each core_clk
+                 R3-2, after a new START is written,         carries a reset mark. A START written in the   cycle of the closing handshake after a second
+                 raises an acknowledge that is already       closing handshake is aborted when such a copy  START, with that START also written inside
+                 high. The pclk side cannot see it, and the  lands before its answer                        the reset, and STARTs after such a reset)
+                 new START runs after the reset and reads
+                 DONE, where section 6.2 asks for ABORTED
 =====  ========  ==========================================  =============================================  ==============================================
 
-One case stays open. A core reset that falls in the closing handshake of
-R3-2, after a new START has been written, raises an acknowledge that is
-already high. The pclk side cannot see it, and the new START runs after the
-reset and reads DONE, where section 6.2 asks for ABORTED. No bench run places
-a core reset there.
+In release 1.3 no bench run placed a core reset in the closing handshake.
+Bench run ``mbist`` has done so since ``2ade63d``, and on the RTL of 1.3 it
+failed: 67 of 98 cases ran a test and read DONE and PASS where ABORTED is
+required. With the ``fpc_cdc`` change of ``26b6f48`` all 98 cases pass and
+none runs a test. Section 6.3 of the block specification now states the rule,
+and the RTL is frozen again from ``26b6f48``.
 
 5. State of the covering tests
 ==============================
@@ -193,6 +201,8 @@ DR-16   Sign-off mutants; unit bench                   CI (sign-off mutants,    
         ``tests/unit/mbist``                           unit_mbist)                      caught; unit bench pass
 R3-1    Bench ``mbist`` (START after a COMMIT)         CI (sign-off bench)              pass
 R3-2    Bench ``mbist`` (START after a START)          CI (sign-off bench)              pass
+R3-3    Bench ``mbist`` (core resets in the closing    CI (sign-off bench)              pass on ``26b6f48``, 67 of
+        handshake)                                                                      98 missed on 1.3's RTL
 ======  =============================================  ===============================  ==========================
 
 The engine smoke bench at LANES 7 to 10 is not part of CI. It was run by

@@ -66,8 +66,11 @@ signoff-19's worst clock slew is 131.3 ps.
 * Views: each data input is timed with the input slew of the specified
   driver (section 5).
 * ``make test-power`` runs sign-off's power group on the fault-free memory
-  test run (``signoff/fpc_test_power.toml``). No final database of 1.3
-  exists, so it has not run and the test's power is not known.
+  test run (``signoff/fpc_test_power.toml``) and needs a final database. It
+  ran after ``make signoff`` on the builds of signoff-18 and signoff-19. On
+  signoff-19's build the test draws 30.82 mW at the typical corner, over the
+  first passing test of run ``mbist`` from 47,063 to 156,834 ns (15,374
+  cycles). Section 3 gives the figure of both runs.
 
 3. Layout runs
 ==============
@@ -127,7 +130,7 @@ Cell area                                  950,031 um2            998,424 um2   
 Utilization over the L at synthesis        46.6%                  48.5%                  48.5%
 Die area (goal <= 2,940,744 um2)           2,940,743 um2          2,940,743 um2          2,940,743 um2
 Power, typical, sign-off workload          41.07 mW               42.44 mW               42.42 mW
-Power, typical, memory test                none                   30.82 mW                   30.82 mW
+Power, typical, memory test                none                   30.82 mW               30.82 mW
 Memory test time                           none                   15,374 cycles, 110 us  same
 Clock power (sign-off's group)             10.14 mW               10.94 mW               10.93 mW
 Setup slack, func, slow                    +0.075 ns              +0.025 ns              +0.035 ns

@@ -109,35 +109,39 @@ Open or not checked:
 
 - Design review case R2-5 (one capture clock per cycle) has no covering test,
   because the project has no ATPG flow.
-- Five mutants survive. Their analysis (design review section 5) finds four
-  equivalent under the interface rules or in function and one that the
-  specification allows. The top-level bench stayed locked for releases 1.1
-  and 1.2, so the survivor of 1.1 (a clock enable stuck at 1) got no test.
+- Four mutants survive in signoff-19, numbers 6, 18, 28 and 110 of the 1.3
+  draw. Their analysis (design review, section 6) finds three equivalent
+  under the interface rules or in function and one that the specification
+  allows. The survivor of 1.1 (a clock enable stuck at 1, now number 6)
+  still has no test. The top-level bench stayed locked for releases 1.1 and
+  1.2, and 1.3 added only the memory test's checks.
 - Power recovery by sizing after routing (`repair_timing -recover_power`)
   was not run; the power goal was met without it. The write data of idle
   SRAMs and the window loader's read address stay ungated.
-- Setup slack is +0.075 ns, 0.12 ns below 1.1's, and the Liberty read-back
-  at slow came within 0.4 ps of its 25 ps tolerance on `vrd_ready`. The
-  cause is the input slew of the specified driver, which the views of 1.2
-  left out; `flow/views.tcl` now carries it, and on 1.2's layout the worst
-  input difference fell to 0.7 ps (integration notes, section 3). The core
-  skew grows by about 0.1 to 0.16 ns from the tree stage's placement
-  estimate to the routed block.
+- Setup slack is +0.025 ns in signoff-19, 0.05 ns below 1.2's and 0.17 ns
+  below 1.1's. The record paths of the STS macros' comparators bind it after
+  routing, and the ECO stage took two rounds to close it (release record,
+  section 7). The Liberty read-back at slow, which came within 0.4 ps of its
+  25 ps tolerance in 1.2, is within 18.0 ps in signoff-19, since
+  `flow/views.tcl` now gives each input the slew of the specified driver
+  (integration notes, section 3).
 - Core skew with the SRAM clock pins is 0.610 ns at slow in signoff-19
   against 0.6 ns. Three layouts of 1.3 missed it (0.918, 0.602 and 0.610
   ns): the memory test's cells and wider channels spread the tree, and the
   routed skew reads about 0.25 ns above the tree stage's estimate. It stays
   open with its best figure, 0.602 ns (signoff-18).
 - A core reset during the closing START handshake, after a new START has
-  been written, is not seen by the pclk side (design review, after R3-2),
-  and no bench run places one there.
+  been written, is not seen by the pclk side of 1.3's RTL (design review,
+  R3-3), and the bench of 1.3 places no core reset there.
 - No metal-only change has been made. The spares are checked for presence,
   ties and loads; the ECO procedure that would use them is not written yet.
 - Hold repair after routing put delay cells ahead of some port buffers, so
-  an input diode can lie up to 40.8 um from its first gate, on the same
-  net. The antenna values of the abstract were not checked by a chip's
-  antenna run, and the stricter antenna deck of `signoff help closing` was
-  not run on the block's GDS.
+  an input diode can lie some way from its first gate on the same net. In
+  signoff-19 `scripts/lef_antenna.py` finds it up to 33.2 um away, on
+  `apb_paddr[11]`. The antenna values of the abstract were not checked by a
+  chip's antenna run. The stricter antenna deck of `signoff help closing`
+  was not run in signoff-19. Run afterwards on its GDS with `make
+  antenna-strict`, it passed with no item in 11.3 minutes.
 - The DRC deck did not check density, and the SRAMs are black boxes to DRC
   and LVS.
 - The Liberty views are written with an ideal edge at the clock pins; the
