@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # clock_branches.py  Clock arrivals by tree branch and parasitics source
 # ----------------------------------------------------------------------------
-# Run as: python3 scripts/clock_branches.py --source NAME=ODB:PARASITICS ...
+# Run as: python3 scripts/clock_branches.py [--corner C] --source NAME=ODB:PARASITICS ...
 # PARASITICS is a SPEF file, "placement" or "global_route". The first source
 # is the reference for the stage differences.
 import argparse
@@ -14,14 +14,19 @@ import tempfile
 
 CLOCK = "core_clk"
 SRAM_CELL = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+CORNERS = {
+    "slow": ("slow_1p08V_125C", "slow_1p08V_125C"),
+    "typ":  ("typ_1p20V_25C", "typ_1p20V_25C"),
+    "fast": ("fast_1p32V_m40C", "fast_1p32V_m55C"),
+}
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TREE_CELLS = ("sg13g2_buf_", "sg13g2_slgcp", "sg13g2_lgcp")
 
 SESSION = r"""
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_lib/{sram}_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_{stdcell_corner}.lib
+read_liberty $sram_lib/{sram}_{sram_corner}.lib
 read_db {odb}
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
@@ -87,14 +92,15 @@ class BranchError(Exception):
 # ============================================================================
 # One source, in a session of its own
 # ============================================================================
-def read_source(name, odb, parasitics, sdc, workdir):
+def read_source(name, odb, parasitics, sdc, corner, workdir):
     for path in [odb, sdc] + ([] if parasitics in ("placement", "global_route") else [parasitics]):
         if not os.path.isfile(path):
             raise BranchError(f"{name}: missing input {path}")
     out = os.path.join(workdir, f"{name}.txt")
     script = os.path.join(workdir, f"{name}.tcl")
     with open(script, "w") as handle:
-        handle.write(SESSION.format(sram=SRAM_CELL, odb=os.path.abspath(odb), sdc=os.path.abspath(sdc),
+        stdcell_corner, sram_corner = CORNERS[corner]
+        handle.write(SESSION.format(sram=SRAM_CELL, stdcell_corner=stdcell_corner, sram_corner=sram_corner, odb=os.path.abspath(odb), sdc=os.path.abspath(sdc),
                                     parasitics=parasitics if parasitics in ("placement", "global_route")
                                     else os.path.abspath(parasitics),
                                     out=out, clock=CLOCK))
@@ -133,7 +139,7 @@ def level_of(instance):
     return "gate"
 
 
-def report(sources):
+def report(sources, corner):
     names = list(sources)
     reference = sources[names[0]]
     tree_input = {pin.rsplit("/", 1)[0]: pin for pin, value in reference.items() if value["kind"] == "tree"}
@@ -151,13 +157,24 @@ def report(sources):
             path.append(tree_input[reference[path[-1]]["driver"]])
         return path[::-1]
 
-    print("Sinks of %s at the slow corner" % CLOCK)
+    print("Sinks of %s at the %s corner" % (CLOCK, corner))
     print()
     print("%-14s %6s %8s %8s %8s %8s" % ("source", "sinks", "mean", "earliest", "latest", "spread"))
     for name in names:
         arrivals = [sources[name][pin]["arrival"] for pin in common]
         print("%-14s %6d %8.3f %8.3f %8.3f %8.3f" % (name, len(arrivals), statistics.mean(arrivals),
                                                     min(arrivals), max(arrivals), max(arrivals) - min(arrivals)))
+
+    print()
+    print("SRAM clock pins against the registers' mean arrival (ns)")
+    print()
+    print("%-34s" % "pin" + "".join(" %14s" % name for name in names))
+    macro_pins = sorted(pin for pin in common if reference[pin]["master"] == SRAM_CELL)
+    for pin in macro_pins:
+        print("%-34s" % pin + "".join(" %14.3f" % sources[name][pin]["arrival"] for name in names))
+    registers = [pin for pin in common if reference[pin]["master"] != SRAM_CELL]
+    print("%-34s" % "register mean" + "".join(
+        " %14.3f" % statistics.mean(sources[name][pin]["arrival"] for pin in registers) for name in names))
 
     branches = collections.defaultdict(list)
     for pin in common:
@@ -209,6 +226,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", action="append", required=True, help="NAME=ODB:PARASITICS")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "flow", "fpc.sdc"))
+    parser.add_argument("--corner", choices=sorted(CORNERS), default="slow")
     args = parser.parse_args()
     try:
         sources = {}
@@ -218,8 +236,8 @@ def main():
                     raise BranchError(f"cannot parse source {text}")
                 name, rest = text.split("=", 1)
                 odb, parasitics = rest.split(":", 1)
-                sources[name] = read_source(name, odb, parasitics, args.sdc, workdir)
-        report(sources)
+                sources[name] = read_source(name, odb, parasitics, args.sdc, args.corner, workdir)
+        report(sources, args.corner)
     except BranchError as error:
         print(f"BRANCHES ERROR {error}")
         return 2
