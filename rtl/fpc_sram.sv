@@ -154,10 +154,10 @@ module fpc_sram (
   // it missed setup at the slow corner even from a registered comparison.
   logic [31:0] mismatch;
   logic [3:0]  byte_fail;
-  logic [2:0]  byte_bit [4];
+  logic [11:0] byte_bit;
   logic        summary_valid_q;
   logic [3:0]  byte_fail_q;
-  logic [2:0]  byte_bit_q [4];
+  logic [11:0] byte_bit_q;
   logic [7:0]  summary_address_q;
   logic [2:0]  summary_background_q;
   logic [2:0]  summary_element_q;
@@ -165,16 +165,13 @@ module fpc_sram (
 
   assign mismatch = read_data_q ^ expected;
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      byte_fail[b] = |mismatch[8*b +: 8];
-      byte_bit[b]  = 3'd7;
-      for (int k = 7; k >= 0; k--) begin
-        if (mismatch[8*b + k]) begin
-          byte_bit[b] = 3'(k);
-        end
-      end
-    end
+  for (genvar b = 0; b < 4; b++) begin : gen_byte
+    logic [7:0] bits;
+
+    assign bits               = mismatch[8*b +: 8];
+    assign byte_fail[b]       = |bits;
+    assign byte_bit[3*b +: 3] = bits[0] ? 3'd0 : bits[1] ? 3'd1 : bits[2] ? 3'd2 : bits[3] ? 3'd3 :
+                                bits[4] ? 3'd4 : bits[5] ? 3'd5 : bits[6] ? 3'd6 : 3'd7;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -206,14 +203,9 @@ module fpc_sram (
 
   assign word_fail = summary_valid_q && byte_fail_q != 4'd0;
 
-  always_comb begin
-    first_bit = {2'd3, byte_bit_q[3]};
-    for (int b = 2; b >= 0; b--) begin
-      if (byte_fail_q[b]) begin
-        first_bit = {2'(b), byte_bit_q[b]};
-      end
-    end
-  end
+  assign first_bit = byte_fail_q[0] ? {2'd0, byte_bit_q[2:0]} :
+                     byte_fail_q[1] ? {2'd1, byte_bit_q[5:3]} :
+                     byte_fail_q[2] ? {2'd2, byte_bit_q[8:6]} : {2'd3, byte_bit_q[11:9]};
 
   // First-fail record
   logic        fail_q;
