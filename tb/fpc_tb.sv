@@ -2689,10 +2689,10 @@ module fpc_tb;
 
     // The readies rise before the answer lands
     await_answer(status, what);
-    aborted = status == mbist_word(1'b0, 1'b0, 1'b0, 1'b1, mem_fault_now, 4'd0) && !strict;
+    aborted = status == mbist_word(1'b0, 1'b0, 1'b0, 1'b1, mem_fault_now, 4'd0);
     if (running != 32'h1)
       miss = $sformatf("%s: MBIST_STATUS %s right after it, expected RUNNING alone", what, mbist_text(running));
-    else if (status != refused && !aborted)
+    else if (status != refused && !(aborted && !strict))
       miss = $sformatf("%s: MBIST_STATUS %s at the answer, expected %s%s", what, mbist_text(status),
                        mbist_text(refused), strict ? "" : " or ABORTED alone");
     else if (aborted && gap_count != gaps + 1)
