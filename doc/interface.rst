@@ -366,8 +366,11 @@ A START written while RUNNING is high has no effect. The START write clears
 DONE, PASS, REFUSED and ABORTED and sets RUNNING. The answer of the core sets
 DONE, PASS and FAIL or REFUSED and clears RUNNING. A core reset anywhere from
 the START write to its answer, including a START written during a core reset,
-sets ABORTED and clears RUNNING, and no test runs for that START. The FAIL bits
-and records keep the values of the last test that ran to its end since the
-last core reset. After an APB reset the status reads its reset values until
-the core's next status copy, which follows the configuration copy that the
-APB reset starts.
+sets ABORTED and clears RUNNING, and no test runs for that START. A START
+written just after a core reset, while the handshake of the START before it
+is still closing, can also end ABORTED, since the core may report the reset
+only with its first status copy (block specification, section 6.3). The
+FAIL bits and records keep the values of the last test that ran to its end
+since the last core reset. After an APB reset the status reads its reset
+values until the core's next status copy, which follows the configuration
+copy that the APB reset starts.
