@@ -120,6 +120,42 @@ proc buffer_sram_pins {block round slew_limit cap_limit} {
     return $count
 }
 
+# Nets with a slew or capacitance violation on the extraction. Each gets a
+# buf_8 beside its driver that drives all its loads.
+proc violating_nets {} {
+    tee -quiet -variable log {report_check_types -max_slew -max_capacitance -violators}
+    set nets {}
+    set names {}
+    foreach line [split $log \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            error "eco.tcl: no pin $name from the violation report"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [get_full_name $net] in $names} continue
+        lappend names [get_full_name $net]
+        lappend nets $net
+    }
+    return $nets
+}
+
+proc buffer_violating_nets {nets round} {
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set count 0
+    foreach net $nets {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name violation_buffer_${round}_$count -net_name violation_net_${round}_$count
+        puts "eco.tcl: buffer violation_buffer_${round}_$count on [get_full_name $net]"
+        incr count
+    }
+    return $count
+}
+
 # Leaf clock buffers whose slowest sink slew at the slow corner exceeds the
 # limit (ns). With resize, each moves up one size.
 proc slow_leaves {block limit resize} {
@@ -230,6 +266,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     set slew_count [sta::max_slew_violation_count]
     set cap_count  [sta::max_capacitance_violation_count]
     set leaf_count [slow_leaves $block $leaf_slew_limit 0]
+    set violating  [violating_nets]
     lassign [clock_spread core_clk] clock_mean clock_low clock_high clock_skew
     puts $result [format "round %d: setup wns %.3f ns, hold wns %.3f ns, slew %d, cap %d, slow leaves %d, core_clk skew %.3f ns (%.3f to %.3f, mean %.3f)" \
         $round $setup_wns $hold_wns $slew_count $cap_count $leaf_count $clock_skew $clock_low $clock_high $clock_mean]
@@ -280,7 +317,9 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     # then keeps the edits made so far, legalizes and reroutes them as usual,
     # and the next round extracts and repairs again.
     set sram_buffers 0
+    set net_buffers  0
     if {[catch {
+        set net_buffers [buffer_violating_nets $violating $round]
         repair_design -slew_margin 10 -cap_margin 10
         set sram_buffers [buffer_sram_pins $block $round $sram_slew_limit $sram_cap_limit]
         slow_leaves $block $leaf_slew_limit 1
@@ -362,8 +401,8 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
         set drc_count [routed_violations $reports/eco_drc.rpt]
         set antenna_nets [antenna_net_count $reports/eco_antenna_${round}_$antenna_rounds.rpt]
     }
-    puts $result [format "round %d: %d SRAM pin buffers, %d changed or new cells, %d nets rerouted, %d router violations, %d antenna nets" \
-        $round $sram_buffers [llength $changed_cells] $rerouted $drc_count $antenna_nets]
+    puts $result [format "round %d: %d SRAM pin buffers, %d violation buffers, %d changed or new cells, %d nets rerouted, %d router violations, %d antenna nets" \
+        $round $sram_buffers $net_buffers [llength $changed_cells] $rerouted $drc_count $antenna_nets]
     flush $result
     save_stage 5_eco
     write_def $build/5_eco.def
