@@ -149,10 +149,13 @@ R3-3   medium    A core reset in the closing handshake of    The first status co
 =====  ========  ==========================================  =============================================  ==============================================
 
 In release 1.3 no bench run placed a core reset in the closing handshake.
-Bench run ``mbist`` has done so since ``2ade63d``, and on the RTL of 1.3 it
-failed: 67 of 98 cases ran a test and read DONE and PASS where ABORTED is
-required. With the ``fpc_cdc`` change of ``26b6f48`` all 98 cases pass and
-none runs a test. Section 6.3 of the block specification now states the rule,
+Bench run ``mbist`` has done so since ``2ade63d``, refined in ``f309bf0``.
+With that bench, 66 of 98 cases on the RTL of 1.3 run a test and read DONE
+and PASS where ABORTED is required. With the ``fpc_cdc`` change of
+``26b6f48`` all 98 cases pass and none runs a test. After a reset the run
+takes ABORTED or REFUSED for up to one measured handshake after the release,
+so a moderate over-reach of the abort would pass. A planted ``fpc_cdc`` fault
+that aborted every START written in that tail, up to delay 17, passed it. Section 6.3 of the block specification now states the rule,
 and the RTL is frozen again from ``26b6f48``.
 
 5. State of the covering tests
@@ -201,7 +204,7 @@ DR-16   Sign-off mutants; unit bench                   CI (sign-off mutants,    
         ``tests/unit/mbist``                           unit_mbist)                      caught; unit bench pass
 R3-1    Bench ``mbist`` (START after a COMMIT)         CI (sign-off bench)              pass
 R3-2    Bench ``mbist`` (START after a START)          CI (sign-off bench)              pass
-R3-3    Bench ``mbist`` (core resets in the closing    CI (sign-off bench)              pass on ``26b6f48``, 67 of
+R3-3    Bench ``mbist`` (core resets in the closing    CI (sign-off bench)              pass on ``26b6f48``, 66 of
         handshake)                                                                      98 missed on 1.3's RTL
 ======  =============================================  ===============================  ==========================
 

@@ -47,24 +47,26 @@ what each reset does alone.
 Each clock pin drives the block's own tree, whose root is one
 ``sg13g2_buf_16`` beside the pin. The insertion delay below is the mean
 arrival at the block's registers after an edge at the pin driven by
-``sg13g2_buf_4``, as sign-off measured it in run ``signoff-10`` (release
-1.1) with its own extraction. The spread over the ``core_clk`` sinks, SRAM
-clock pins included, is the core skew of the README (0.455 ns at slow in
-sign-off's figure).
+``sg13g2_buf_4``, as ``scripts/measure_clock.py`` read it on the final
+database of run ``signoff-21`` (release 1.4, not yet signed off) with the
+flow's extraction. The spread over the ``core_clk`` sinks, SRAM clock pins
+included, is the core skew of the README, 0.422 ns at slow and 0.185 ns at
+fast in that run. The typical corner and the arrivals at the SRAM clock pins
+will be given from the release run of 1.4.
 
-============  =========  ============  =========  ==========================
-Clock         Slow (ns)  Typical (ns)  Fast (ns)  Release 1.0, slow/typ/fast
-============  =========  ============  =========  ==========================
-``core_clk``  1.732      1.089         0.722      2.713 / 1.702 / 1.148
-``pclk``      1.168      0.722         0.467      1.180 / 0.751 / 0.507
-============  =========  ============  =========  ==========================
+============  ====================  ====================  ========================
+Clock         Slow (ns)             Fast (ns)             Release 1.1 (signoff-10)
+                                                          slow / typ / fast
+============  ====================  ====================  ========================
+``core_clk``  1.890 (1.675-2.097)   0.761 (0.677-0.862)   1.732 / 1.089 / 0.722
+``pclk``      1.222 (1.042-1.306)   0.474 (0.410-0.509)   1.168 / 0.722 / 0.467
+============  ====================  ====================  ========================
 
-Release 1.1 moved the ``core_clk`` insertion delay 0.98 ns earlier at the
-slow corner and 0.43 ns earlier at the fast one, so the chip's clock budget
-for the block moves by as much. Release 1.1 also moved the ``core_clk`` pin
-along the south edge to 715.68 um from the west edge of the bounding box,
-below the centroid of the L and west of the verdict pins (section 8), where
-release 1.0 had it east of them.
+The range in brackets runs from the earliest to the latest sink. Release 1.1
+moved the ``core_clk`` insertion delay about 1 ns earlier at slow than release
+1.0 (2.713 ns) and moved the ``core_clk`` pin along the south edge to 715.68
+um from the west edge of the bounding box, below the centroid of the L and
+west of the verdict pins (section 8).
 
 The port budgets of the interface specification count from the mean arrival
 at the registers of the pin's clock, not from the edge at the pin. The chip

@@ -115,6 +115,24 @@ signoff-19   703c037   ECO           +0.025    0.00      0.055     0         0  
 signoff-19   703c037   sign-off      +0.025    0.00      0.054     0         0      998,424      SIGNOFF PASS, 30 checks; 42.44 mW
 release-1.3  703c037   release       +0.025    0.00      0.054     0         0      998,424      --release: 30 passed, faults fail
                                                                                                   (skew script fails unfaulted)
+t24          n/a       ECO           +0.006    n/a       0.055     n/a       n/a    n/a          signoff-19's placement; skew 0.509
+                                                                                                  routed, 0.415 after tuning
+t25          n/a       detail route  -0.28     n/a       n/a       n/a       n/a    n/a          32-bit mismatch register; record
+                                                                                                  paths -0.28 and -0.14
+t26          n/a       detail route  -0.138    n/a       n/a       n/a       n/a    n/a          byte summary, before cdc fix; no
+                                                                                                  record path in 20 worst; skew 0.514
+signoff-20   26b6f48   detail route  -0.138    n/a       0.035     n/a       n/a    n/a          clean clone; skew 0.514, 0.470
+                                                                                                  after tuning of 4 buffers
+signoff-20   26b6f48   ECO           +0.077    n/a       0.060     0         0      n/a          round 5; stopped with RSZ-0074,
+                                                                                                  no final database
+signoff-21   f309bf0   detail route  -0.143    n/a       0.024     n/a       n/a    n/a          clean clone; skew 0.553, 0.422
+                                                                                                  after tuning of 4 buffers
+signoff-21   f309bf0   ECO           +0.151    n/a       0.055     0         0      n/a          five rounds; one net left at
+                                                                                                  2.79 ns slew
+signoff-21   f309bf0   sign-off      +0.151    n/a       0.059     0         0      1,010,465    28 passed; electrical, faults
+                                                                                                  (stale pending row) fail
+t27          32a14dd   ECO           +0.149    n/a       0.055     0         0      n/a          signoff-21's ECO database; 1
+                                                                                                  violation buffer, slew 0
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Runs ``spare-1`` and ``spare-2`` are trials of release 1.2 on a copy of
@@ -170,3 +188,11 @@ outside their channel; its global route still overflowed at the STS
 channel's mouth and its clock reached ``u_ipt_ram1`` 3 ns late, and the
 incremental route after repair stopped with GRT-0232. All are recorded in
 ``release_1.3.rst``.
+
+Trials ``t24`` to ``t27`` and runs ``signoff-20`` and ``signoff-21`` belong
+to release 1.4. t24 took signoff-19's placement through the clock flow of
+``f84a309`` and t25 and t26 tried two forms of the memory test's record
+paths at the route stage. signoff-20 stopped in ECO
+round 5 on RSZ-0074, and signoff-21 failed sign-off on one net's slew. t27
+reran signoff-21's ECO database through the ECO stage of ``32a14dd``. All
+are recorded in ``release_1.4.rst``.

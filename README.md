@@ -22,7 +22,22 @@ and register stages have units of their own. The notch at the north-east
 is left to the chip's STS accumulator. The placed picture of the same run
 is `runs/fpc_place.png`.
 
-**Status: release 1.3, sign-off passed, release run failed on the missed core skew target.**
+**Status: release 1.4 not yet signed off; a clean run signoff-23 is in progress.**
+Release 1.4 in progress: the clock tree is balanced on global-route
+estimates and tuned on the extraction in the ECO stage, the memory test's
+record paths are split over two cycles, `fpc_cdc` aborts a START written in
+the closing handshake of a core reset (R3-3, `26b6f48`), and the stricter
+antenna deck runs on the GDS. The clean-clone run signoff-21 (`f309bf0`)
+passed every check but electrical, where one net of `gen_lane[1]` reached
+2.79 ns of slew at slow against 2.507 ns, and `faults`, which failed only on
+its own stale pending row. `measure_clock.py` on its final database read a
+core skew of 0.422 ns at slow (MEASURE PASS). The ECO fix for that net is in
+`32a14dd` (trial t27), and the clean run signoff-23 of that commit is
+running. Test power and the release run of 1.4 follow a passing sign-off.
+[runs/release_1.4.rst](runs/release_1.4.rst) records the runs so far.
+
+Release 1.3 stays as it was: sign-off passed, and the release run failed on
+the missed core skew target.
 Release 1.3 adds a memory built-in self-test of the four SRAMs through
 their BIST ports (block specification section 6, interface specification
 section 10): `fpc_mbist`, a register stage per macro pair, a comparator and
@@ -56,34 +71,36 @@ and its release run ([runs/release_1.1.rst](runs/release_1.1.rst)). Release
 ([runs/release_1.0.rst](runs/release_1.0.rst)). Each builds from its own
 checkout.
 
-| Target | Limit | Measured in 1.3 | 1.2 | Run | State |
-|---|---|---|---|---|---|
-| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 42.44 mW | 41.07 mW | signoff-19 | met |
-| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.823 ns | 1.802 ns | signoff-19 | met |
-| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.025 ns | +0.075 ns | signoff-19 | met |
-| Hold, func and shift, every corner | >= 0 ns | +0.054 ns (fast) | +0.042 ns | signoff-19 | met |
-| Scan shift timing, 40 ns | >= 0 ns | +16.21 ns setup | +16.76 ns | signoff-19 | met |
-| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | 19 of 19 | signoff-19 | met |
-| Routing, antennas | no violation | 0 router violations, 0 antenna nets | same | signoff-19 | met |
-| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | same | signoff-19 | met |
-| Static IR drop | <= 3% per rail | 0.040% | 0.053% | signoff-19 | met |
-| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | pass | signoff-19 | met |
-| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | same | signoff-19 | met |
-| Check latency | <= 400 cycles | 324 | 324 | signoff-19 bench | met |
-| Pair interval | <= 512 cycles | 256 | 256 | signoff-19 bench | met |
-| Bench runs | all pass | 16 of 16 items, 24 of 24 gate level | 14 of 14 | signoff-19 | met |
-| Coverage | 90% lines and branches | 99.6% lines, 98.2% branches | 99.7%, 98.2% | signoff-19 | met |
-| Mutants | caught | 90.0% all, 95.0% control; 4 survivors listed | 90.0%, 90.0% | signoff-19 | met |
-| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 47,078 (49,337 in all, 62,665 placed) | 44,953 | signoff-19 | met |
-| Starting utilization over the L | 46% | 48.5% (memory test, +34,000 um2 in the frozen outline) | 46.6% | signoff-19 | moved by the memory test |
-| Region density at global placement | about 60% | at most 46.5% | 43.9% | signoff-19 | met |
-| Scan chains | 8, lengths within 5% | 8 chains of 937 to 938 flops, flushed | 888 to 889 | signoff-19 | met |
-| Clock gating | every bank of 8 bits or more with a load enable | 93.2% of flops gated, 0 ungated banks | 93.6% | signoff-19 | met |
-| Core skew, SRAM clock pins included | <= 0.6 ns | 0.610 ns slow, 0.201 ns fast (best 0.602 ns in signoff-18) | 0.466, 0.158 | signoff-19 | missed, pending after three layouts |
-| Hold buffers | < 8% of cell area | 0.97% | 0.91% | signoff-19 | met |
-| Liberty views against the flat block | within 25 ps | 18.0 ps setup at slow, 10.7 ps at typical, 5.8 ps hold at fast | 24.6, 13.9, 7.5 | signoff-19 | met |
-| Spare cells | 456 as planned, unloaded, inputs tied | 456, pass | 456 | signoff-19 | met |
-| Antenna values in the abstract | every signal pin | 259 of 259 pins | 259 | signoff-19 | met |
+The column "1.4 so far" gives signoff-21 (`f309bf0`), where the check ran.
+
+| Target | Limit | Measured in 1.3 | 1.2 | Run | State | 1.4 so far (signoff-21) |
+|---|---|---|---|---|---|---|
+| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 42.44 mW | 41.07 mW | signoff-19 | met | 43.60 mW, met |
+| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.823 ns | 1.802 ns | signoff-19 | met | 1.800 ns, met |
+| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.025 ns | +0.075 ns | signoff-19 | met | +0.151 ns, met |
+| Hold, func and shift, every corner | >= 0 ns | +0.054 ns (fast) | +0.042 ns | signoff-19 | met | +0.059 ns (fast), met |
+| Scan shift timing, 40 ns | >= 0 ns | +16.21 ns setup | +16.76 ns | signoff-19 | met | +15.46 ns setup, met |
+| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | 19 of 19 | signoff-19 | met | 17 of 19 items, slew missed on one net |
+| Routing, antennas | no violation | 0 router violations, 0 antenna nets | same | signoff-19 | met | router check 6 of 6, antenna 1 of 1, pass |
+| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | same | signoff-19 | met | pass, pass |
+| Static IR drop | <= 3% per rail | 0.040% | 0.053% | signoff-19 | met | pass (2 of 2) |
+| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | pass | signoff-19 | met | pass |
+| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | same | signoff-19 | met | 2.9407e+06 um2, met |
+| Check latency | <= 400 cycles | 324 | 324 | signoff-19 bench | met | 324, met |
+| Pair interval | <= 512 cycles | 256 | 256 | signoff-19 bench | met | 256, met |
+| Bench runs | all pass | 16 of 16 items, 24 of 24 gate level | 14 of 14 | signoff-19 | met | 16 of 16, 24 of 24 gate level, met |
+| Coverage | 90% lines and branches | 99.6% lines, 98.2% branches | 99.7%, 98.2% | signoff-19 | met | pass (3 of 3) |
+| Mutants | caught | 90.0% all, 95.0% control; 4 survivors listed | 90.0%, 90.0% | signoff-19 | met | pass, 4 survivors listed |
+| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 47,078 (49,337 in all, 62,665 placed) | 44,953 | signoff-19 | met | not read |
+| Starting utilization over the L | 46% | 48.5% (memory test, +34,000 um2 in the frozen outline) | 46.6% | signoff-19 | moved by the memory test | not read |
+| Region density at global placement | about 60% | at most 46.5% | 43.9% | signoff-19 | met | not read |
+| Scan chains | 8, lengths within 5% | 8 chains of 937 to 938 flops, flushed | 888 to 889 | signoff-19 | met | not read |
+| Clock gating | every bank of 8 bits or more with a load enable | 93.2% of flops gated, 0 ungated banks | 93.6% | signoff-19 | met | running at the time of writing |
+| Core skew, SRAM clock pins included | <= 0.6 ns | 0.610 ns slow, 0.201 ns fast (best 0.602 ns in signoff-18) | 0.466, 0.158 | signoff-19 | missed, pending after three layouts | 0.422 ns slow, 0.185 ns fast (`measure_clock.py`), met |
+| Hold buffers | < 8% of cell area | 0.97% | 0.91% | signoff-19 | met | 1.13%, met |
+| Liberty views against the flat block | within 25 ps | 18.0 ps setup at slow, 10.7 ps at typical, 5.8 ps hold at fast | 24.6, 13.9, 7.5 | signoff-19 | met | running at the time of writing |
+| Spare cells | 456 as planned, unloaded, inputs tied | 456, pass | 456 | signoff-19 | met | running at the time of writing |
+| Antenna values in the abstract | every signal pin | 259 of 259 pins | 259 | signoff-19 | met | not read |
 
 The spares and their tie cells draw 0.24 mW. Power fell by 1.6 mW from 1.1
 because the clock tree's sizing chose smaller buffers at its lowest tree
@@ -102,8 +119,9 @@ an incremental ECO stage, the project's own clock tree, spare cells and
 input diodes, the hand-off views and their checks, and sign-off of the
 block, released as 1.0, as 1.1 with the power and latency goals, as 1.2
 with the hand-off additions, and as 1.3 with the memory self-test at every
-target above but the core skew. `signoff/pending` holds one row: the fault
-case of the skew script, which cannot run while the skew target is missed.
+target above but the core skew. `signoff/pending` holds one row, the fault
+case of the skew script. The script passes on signoff-21's final database,
+but no release run has planted that fault yet.
 
 Open or not checked:
 
@@ -125,14 +143,26 @@ Open or not checked:
   25 ps tolerance in 1.2, is within 18.0 ps in signoff-19, since
   `flow/views.tcl` now gives each input the slew of the specified driver
   (integration notes, section 3).
-- Core skew with the SRAM clock pins is 0.610 ns at slow in signoff-19
-  against 0.6 ns. Three layouts of 1.3 missed it (0.918, 0.602 and 0.610
-  ns): the memory test's cells and wider channels spread the tree, and the
-  routed skew reads about 0.25 ns above the tree stage's estimate. It stays
-  open with its best figure, 0.602 ns (signoff-18).
-- A core reset during the closing START handshake, after a new START has
-  been written, is not seen by the pclk side of 1.3's RTL (design review,
-  R3-3), and the bench of 1.3 places no core reset there.
+- Core skew with the SRAM clock pins was 0.610 ns at slow in signoff-19
+  against 0.6 ns, and three layouts of 1.3 missed it. In signoff-21 the
+  project script reads 0.422 ns at slow and 0.185 ns at fast, so it is met
+  there, but no release run has confirmed it. The spread still grows from
+  the tree stage to the routed block, from 0.374 to 0.553 ns in signoff-21,
+  against an aim of 0.1 ns, and the tree stage has no target that leaves
+  that growth as margin.
+- Signoff-21 failed electrical on one net of `gen_lane[1]` (2.79 ns of slew
+  at slow, 0.186 pF on the extraction). `32a14dd` buffers such nets in the
+  ECO stage, and trial t27 cleared it on signoff-21's database. Signoff-23
+  is the clean run of that fix.
+- Case R3-3 (a core reset in the closing START handshake) is closed by
+  `26b6f48` and covered by bench run `mbist`. That run has three
+  weaknesses. After a reset it takes ABORTED or REFUSED for up to one
+  measured handshake after the release, so a moderate over-reach would pass
+  (a planted `fpc_cdc` fault that aborted every START written in that tail,
+  up to delay 17, passed it). It runs one seed. No fault is first found in
+  the last reads of the march (2,905 single faults searched with the
+  reference march), so a failure landing after DONE and PASS are latched
+  would go unseen.
 - No metal-only change has been made. The spares are checked for presence,
   ties and loads; the ECO procedure that would use them is not written yet.
 - Hold repair after routing put delay cells ahead of some port buffers, so
