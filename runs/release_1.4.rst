@@ -9,9 +9,9 @@ Release 1.4, clock skew, ECO
 1. State
 ========
 
-Release 1.4 is not yet signed off. The clean-clone run ``signoff-23`` of
-``32a14dd`` was running at the time of writing, and its figures are marked
-FILL (signoff-23) below.
+Release 1.4 is not yet signed off. The clean-clone run ``signoff-24`` of
+``e781e26`` was running at the time of writing, and its column reads
+"running" below.
 
 Release 1.3 (``703c037``, run ``signoff-19``) passed sign-off but missed the
 core skew target. ``scripts/measure_clock.py`` read 0.610 ns at slow against
@@ -27,7 +27,8 @@ cycles in ``39dd7cf`` (section 4) and rewritten for Icarus in ``bc25bba``,
 and ``fpc_cdc`` was corrected in ``26b6f48`` (section 5).
 
 Every run below is a clean clone with an empty build folder, made with
-``make signoff THREADS=8 SIGNOFF_ARGS=--record``.
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` (``THREADS=14`` for
+signoff-24).
 
 ==========  ========  =================================================
 Run         Commit    Outcome
@@ -38,7 +39,9 @@ signoff-21  f309bf0   sign-off failed on electrical (one net) and on the
                       stale pending row of ``faults``
 t27         32a14dd   trial, signoff-21's ECO database through the new
                       ECO stage, not a release
-signoff-23  32a14dd   running at the time of writing
+signoff-23  32a14dd   stopped in the tree stage, since its pending row
+                      would fail ``faults`` as in signoff-21
+signoff-24  e781e26   running at the time of writing
 ==========  ========  =================================================
 
 2. What landed
@@ -117,15 +120,15 @@ ECO round lines come from ``reports/eco_result.rpt``, where each round is
 measured on the extraction before its repair.
 
 =============================================  ==========  ==========  ===================
-Point in the flow                              signoff-20  signoff-21  signoff-23
+Point in the flow                              signoff-20  signoff-21  signoff-24
 =============================================  ==========  ==========  ===================
-Tree stage, predicted on global routes         0.354 ns    0.374 ns    FILL (signoff-23)
-Route stage, ECO round 1                       0.514 ns    0.553 ns    FILL (signoff-23)
-Clock tuning in round 1, predicted             0.442 ns    0.430 ns    FILL (signoff-23)
-ECO round 2, after tuning                      0.471 ns    0.422 ns    FILL (signoff-23)
-Last ECO round                                 0.470 ns    0.422 ns    FILL (signoff-23)
-Final database, ``measure_clock.py``, slow     none        0.422 ns    FILL (signoff-23)
-Final database, ``measure_clock.py``, fast     none        0.185 ns    FILL (signoff-23)
+Tree stage, predicted on global routes         0.354 ns    0.374 ns    running
+Route stage, ECO round 1                       0.514 ns    0.553 ns    running
+Clock tuning in round 1, predicted             0.442 ns    0.430 ns    running
+ECO round 2, after tuning                      0.471 ns    0.422 ns    running
+Last ECO round                                 0.470 ns    0.422 ns    running
+Final database, ``measure_clock.py``, slow     none        0.422 ns    running
+Final database, ``measure_clock.py``, fast     none        0.185 ns    running
 =============================================  ==========  ==========  ===================
 
 Clock tuning resized four buffers in round 1 of both runs and none later.
@@ -181,14 +184,14 @@ trial t26 (the byte summary before the ``fpc_cdc`` fix), signoff-20 and
 signoff-21 (``reports/eco_round_1_endpoints.rpt``).
 
 =============================  ============  ============  ===================
-Setup at slow                  signoff-20    signoff-21    signoff-23
+Setup at slow                  signoff-20    signoff-21    signoff-24
 =============================  ============  ============  ===================
-ECO round 1 (route stage)      -0.138 ns     -0.143 ns     FILL (signoff-23)
-ECO round 2                    -0.340 ns     -0.917 ns     FILL (signoff-23)
-ECO round 3                    -1.029 ns     -0.252 ns     FILL (signoff-23)
-ECO round 4                    -0.553 ns     +0.151 ns     FILL (signoff-23)
-ECO round 5                    +0.077 ns     +0.151 ns     FILL (signoff-23)
-Sign-off, func                 none          +0.151 ns     FILL (signoff-23)
+ECO round 1 (route stage)      -0.138 ns     -0.143 ns     running
+ECO round 2                    -0.340 ns     -0.917 ns     running
+ECO round 3                    -1.029 ns     -0.252 ns     running
+ECO round 4                    -0.553 ns     +0.151 ns     running
+ECO round 5                    +0.077 ns     +0.151 ns     running
+Sign-off, func                 none          +0.151 ns     running
 =============================  ============  ============  ===================
 
 The worst endpoint at signoff-21's route stage was
@@ -238,7 +241,7 @@ The bench has these weaknesses:
 minutes. On signoff-21's GDS it passed with no violation in 10.4 minutes. Two
 gates at x 62.045 um, y 273.180 and 274.905 um, read a ratio of 200.1 in
 Ant.b on Metal4, Metal5, TopMetal1 and TopMetal2, eight items allowed under
-the bound of 220. On signoff-23's GDS: FILL (signoff-23).
+the bound of 220. On signoff-24's GDS: running.
 
 7. Sign-off of signoff-21
 =========================
@@ -271,31 +274,31 @@ Trial t27 took signoff-21's ECO database through the ECO stage of
 ``32a14dd``. Round 1 buffered that one net, and round 2 read setup +0.149
 ns, hold +0.055 ns, slew 0, capacitance 0 and skew 0.422 ns.
 
-Sign-off of signoff-23: FILL (signoff-23).
+Sign-off of signoff-24: running.
 
 8. Figures, 1.3 against 1.4
 ===========================
 
 Figures of 1.3 come from signoff-19. Those of 1.4 come from signoff-21's
 ``report.json`` and ``measure_clock.py`` on its final database, until
-signoff-23 replaces them.
+signoff-24 replaces them.
 
 ========================================  =========================  ==================  ===================
-Figure                                    1.3 (signoff-19)           signoff-21          signoff-23
+Figure                                    1.3 (signoff-19)           signoff-21          signoff-24
 ========================================  =========================  ==================  ===================
-Core skew with SRAM clock pins, slow      0.610 ns (missed)          0.422 ns            FILL (signoff-23)
-Core skew with SRAM clock pins, fast      0.201 ns                   0.185 ns            FILL (signoff-23)
-Insertion delay, core_clk, slow / fast    1.914 / 0.758 ns           1.890 / 0.761 ns    FILL (signoff-23)
-Mean core_clk arrival, slow (sign-off)    1.823 ns                   1.800 ns            FILL (signoff-23)
-Clock slew, worst, typical (sign-off)     131.3 ps                   117.6 ps            FILL (signoff-23)
-Setup, func, slow, route stage            -0.419 ns                  -0.143 ns           FILL (signoff-23)
-Setup, func, slow, sign-off               +0.025 ns                  +0.151 ns           FILL (signoff-23)
-Hold, fast, func and shift (sign-off)     +0.054 ns                  +0.059 ns           FILL (signoff-23)
-Power, typical, sign-off workload         42.44 mW                   43.60 mW            FILL (signoff-23)
-Power, typical, memory test               30.82 mW                   not run             FILL (signoff-23)
-Cell area                                 998,424 um2                1,010,465 um2       FILL (signoff-23)
-Hold-cell area (project script)           593 cells, 0.97%           702 cells, 1.13%    FILL (signoff-23)
-ECO rounds                                two                        five                FILL (signoff-23)
+Core skew with SRAM clock pins, slow      0.610 ns (missed)          0.422 ns            running
+Core skew with SRAM clock pins, fast      0.201 ns                   0.185 ns            running
+Insertion delay, core_clk, slow / fast    1.914 / 0.758 ns           1.890 / 0.761 ns    running
+Mean core_clk arrival, slow (sign-off)    1.823 ns                   1.800 ns            running
+Clock slew, worst, typical (sign-off)     131.3 ps                   117.6 ps            running
+Setup, func, slow, route stage            -0.419 ns                  -0.143 ns           running
+Setup, func, slow, sign-off               +0.025 ns                  +0.151 ns           running
+Hold, fast, func and shift (sign-off)     +0.054 ns                  +0.059 ns           running
+Power, typical, sign-off workload         42.44 mW                   43.60 mW            running
+Power, typical, memory test               30.82 mW                   not run             running
+Cell area                                 998,424 um2                1,010,465 um2       running
+Hold-cell area (project script)           593 cells, 0.97%           702 cells, 1.13%    running
+ECO rounds                                two                        five                running
 ========================================  =========================  ==================  ===================
 
 9. Release run and what was not run
@@ -303,7 +306,7 @@ ECO rounds                                two                        five       
 
 Test power (``make test-power``) and the release run ``signoff run
 signoff/fpc.toml --release`` have not run for 1.4. Both follow a passing
-sign-off. FILL (signoff-23) release run, test power and wall time.
+sign-off. The release run, the test power and the wall time of 1.4 follow signoff-24.
 
 Left open or not run:
 

@@ -22,7 +22,7 @@ and register stages have units of their own. The notch at the north-east
 is left to the chip's STS accumulator. The placed picture of the same run
 is `runs/fpc_place.png`.
 
-**Status: release 1.4 not yet signed off; a clean run signoff-23 is in progress.**
+**Status: release 1.4 not yet signed off; a clean run signoff-24 is in progress.**
 Release 1.4 in progress: the clock tree is balanced on global-route
 estimates and tuned on the extraction in the ECO stage, the memory test's
 record paths are split over two cycles, `fpc_cdc` aborts a START written in
@@ -32,8 +32,8 @@ passed every check but electrical, where one net of `gen_lane[1]` reached
 2.79 ns of slew at slow against 2.507 ns, and `faults`, which failed only on
 its own stale pending row. `measure_clock.py` on its final database read a
 core skew of 0.422 ns at slow (MEASURE PASS). The ECO fix for that net is in
-`32a14dd` (trial t27), and the clean run signoff-23 of that commit is
-running. Test power and the release run of 1.4 follow a passing sign-off.
+`32a14dd` (trial t27). The pending row that failed `faults` is removed in
+`e781e26`, and the clean run signoff-24 of that commit is running. Test power and the release run of 1.4 follow a passing sign-off.
 [runs/release_1.4.rst](runs/release_1.4.rst) records the runs so far.
 
 Release 1.3 stays as it was: sign-off passed, and the release run failed on
