@@ -128,9 +128,15 @@ proc violating_nets {} {
     set names {}
     foreach line [split $log \n] {
         if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        # Bus pins of the macros match as printed, bracketed instance names
+        # of the flat netlist only when escaped.
+        set pin [get_pins -quiet $name]
         if {$pin eq ""} {
-            error "eco.tcl: no pin $name from the violation report"
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$pin eq ""} {
+            puts "eco.tcl: no pin $name from the violation report, left to repair_design"
+            continue
         }
         set net [get_nets -quiet -of_objects $pin]
         if {$net eq "" || [get_full_name $net] in $names} continue
