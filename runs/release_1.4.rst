@@ -9,9 +9,20 @@ Release 1.4, clock skew, ECO
 1. State
 ========
 
-Release 1.4 is not yet signed off. The clean-clone run ``signoff-24`` of
-``e781e26`` was running at the time of writing, and its column reads
-"running" below.
+Release 1.4 rests on run ``signoff-24``, which gave ``SIGNOFF PASS fpc:
+30 passed; not applicable: frozen, rebuilt, levels, record`` and passed every
+project check of ``make signoff``. It started as a clean clone of
+``e781e26`` with an empty build folder (``make signoff THREADS=14
+SIGNOFF_ARGS=--record``). Its ECO stage stopped at once: the new buffering of
+violating nets matched pin names only with escaped brackets and did not find
+``u_sts_ram1/u_macro/A_BIST_DIN[2]``. ``c7c6a6b`` corrects that in
+``flow/eco.tcl`` alone. The clone was fast-forwarded to ``c7c6a6b`` and
+``make signoff`` ran again in the same build folder, with the stages through
+routing held by ``make -o``. Their inputs are the same in both commits, and
+the route stage's figures equal those of signoff-21 (section 4). The ECO
+stage and every later step ran from ``c7c6a6b``. Signoff-24 is therefore not
+one commit built from an empty folder, and a clean run of ``c7c6a6b`` has not
+been made. The release run of section 9 ran on the same build.
 
 Release 1.3 (``703c037``, run ``signoff-19``) passed sign-off but missed the
 core skew target. ``scripts/measure_clock.py`` read 0.610 ns at slow against
@@ -27,8 +38,8 @@ cycles in ``39dd7cf`` (section 4) and rewritten for Icarus in ``bc25bba``,
 and ``fpc_cdc`` was corrected in ``26b6f48`` (section 5).
 
 Every run below is a clean clone with an empty build folder, made with
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` (``THREADS=14`` for
-signoff-24).
+``make signoff THREADS=8 SIGNOFF_ARGS=--record``, except signoff-24 as
+described above.
 
 ==========  ========  =================================================
 Run         Commit    Outcome
@@ -41,7 +52,8 @@ t27         32a14dd   trial, signoff-21's ECO database through the new
                       ECO stage, not a release
 signoff-23  32a14dd   stopped in the tree stage, since its pending row
                       would fail ``faults`` as in signoff-21
-signoff-24  e781e26   running at the time of writing
+signoff-24  e781e26,  SIGNOFF PASS, 30 checks; ECO and later steps from
+            c7c6a6b   ``c7c6a6b`` in the same build folder
 ==========  ========  =================================================
 
 2. What landed
@@ -122,13 +134,13 @@ measured on the extraction before its repair.
 =============================================  ==========  ==========  ===================
 Point in the flow                              signoff-20  signoff-21  signoff-24
 =============================================  ==========  ==========  ===================
-Tree stage, predicted on global routes         0.354 ns    0.374 ns    running
-Route stage, ECO round 1                       0.514 ns    0.553 ns    running
-Clock tuning in round 1, predicted             0.442 ns    0.430 ns    running
-ECO round 2, after tuning                      0.471 ns    0.422 ns    running
-Last ECO round                                 0.470 ns    0.422 ns    running
-Final database, ``measure_clock.py``, slow     none        0.422 ns    running
-Final database, ``measure_clock.py``, fast     none        0.185 ns    running
+Tree stage, predicted on global routes         0.354 ns    0.374 ns    0.374 ns
+Route stage, ECO round 1                       0.514 ns    0.553 ns    0.553 ns
+Clock tuning in round 1, predicted             0.442 ns    0.430 ns    0.430 ns
+ECO round 2, after tuning                      0.471 ns    0.422 ns    0.447 ns
+Last ECO round                                 0.470 ns    0.422 ns    0.443 ns
+Final database, ``measure_clock.py``, slow     none        0.422 ns    0.443 ns
+Final database, ``measure_clock.py``, fast     none        0.185 ns    0.183 ns
 =============================================  ==========  ==========  ===================
 
 Clock tuning resized four buffers in round 1 of both runs and none later.
@@ -186,12 +198,13 @@ signoff-21 (``reports/eco_round_1_endpoints.rpt``).
 =============================  ============  ============  ===================
 Setup at slow                  signoff-20    signoff-21    signoff-24
 =============================  ============  ============  ===================
-ECO round 1 (route stage)      -0.138 ns     -0.143 ns     running
-ECO round 2                    -0.340 ns     -0.917 ns     running
-ECO round 3                    -1.029 ns     -0.252 ns     running
-ECO round 4                    -0.553 ns     +0.151 ns     running
-ECO round 5                    +0.077 ns     +0.151 ns     running
-Sign-off, func                 none          +0.151 ns     running
+ECO round 1 (route stage)      -0.138 ns     -0.143 ns     -0.143 ns
+ECO round 2                    -0.340 ns     -0.917 ns     -0.836 ns
+ECO round 3                    -1.029 ns     -0.252 ns     -0.566 ns
+ECO round 4                    -0.553 ns     +0.151 ns     -0.370 ns
+ECO round 5                    +0.077 ns     +0.151 ns     +0.075 ns
+ECO round 6                    none          none          +0.075 ns
+Sign-off, func                 none          +0.151 ns     +0.075 ns
 =============================  ============  ============  ===================
 
 The worst endpoint at signoff-21's route stage was
@@ -241,7 +254,10 @@ The bench has these weaknesses:
 minutes. On signoff-21's GDS it passed with no violation in 10.4 minutes. Two
 gates at x 62.045 um, y 273.180 and 274.905 um, read a ratio of 200.1 in
 Ant.b on Metal4, Metal5, TopMetal1 and TopMetal2, eight items allowed under
-the bound of 220. On signoff-24's GDS: running.
+the bound of 220. On signoff-24's GDS it gave the same result: no
+violation, the same two gate shapes at a ratio of 200.1 and eight items
+allowed. They lie by the west edge and were left as they are, within the
+allowance of 220.
 
 7. Sign-off of signoff-21
 =========================
@@ -264,49 +280,57 @@ The row covers the release-only case ``clock_resistive_macro_pin``, which a
 run without ``--release`` does not plant. Every other check passed,
 including lvs, drc (density not checked, SRAMs as black boxes), routing,
 antenna, slack, clocks, power (43.602 mW), ir, bench, coverage, mutants and
-gatesim. The project checks that ``make signoff`` runs after sign-off (views,
-Liberty read-back, pin order, floorplan, spares, gating, x-check and
-``measure_clock.py``) were still running when this was written.
-``measure_clock.py`` run apart on the final database gave MEASURE PASS
-(section 3.3).
+gatesim. The project checks that ``make signoff`` runs after sign-off all passed:
+the abstract and Liberty views with their fault cases, the spares (456), the
+gating check (93.2%), the four-state check, the scan flush (eight chains of
+953 to 954 flops) and ``measure_clock.py`` (MEASURE PASS, section 3.3).
 
 Trial t27 took signoff-21's ECO database through the ECO stage of
 ``32a14dd``. Round 1 buffered that one net, and round 2 read setup +0.149
 ns, hold +0.055 ns, slew 0, capacitance 0 and skew 0.422 ns.
 
-Sign-off of signoff-24: running.
+Signoff-24 gave ``SIGNOFF PASS fpc: 30 passed; not applicable: frozen,
+rebuilt, levels, record``. Its ECO stage began from the same routed block as
+signoff-21 and buffered the gen_lane[1] net, an STS data input, the net of
+``ipt_op_valid`` and one more in round 1, and five more nets over the next
+rounds. Round 6 read setup +0.075 ns, hold +0.054 ns and no slew or
+capacitance violation. Electrical passed 19 of 19 items, and every project
+check of ``make signoff`` passed: views and their fault cases, Liberty
+read-back, spares, gating (93.2%), the four-state check, the scan flush
+(953 to 954 flops in eight chains) and ``measure_clock.py`` (0.443 ns at
+slow, 0.183 ns at fast, MEASURE PASS). ``runs/signoff.csv`` and the pictures
+come from this run.
 
 8. Figures, 1.3 against 1.4
 ===========================
 
-Figures of 1.3 come from signoff-19. Those of 1.4 come from signoff-21's
-``report.json`` and ``measure_clock.py`` on its final database, until
-signoff-24 replaces them.
+Figures of 1.3 come from signoff-19, those of 1.4 from the ``report.json``
+and ``measure_clock.py`` output of signoff-21 and signoff-24.
 
 ========================================  =========================  ==================  ===================
 Figure                                    1.3 (signoff-19)           signoff-21          signoff-24
 ========================================  =========================  ==================  ===================
-Core skew with SRAM clock pins, slow      0.610 ns (missed)          0.422 ns            running
-Core skew with SRAM clock pins, fast      0.201 ns                   0.185 ns            running
-Insertion delay, core_clk, slow / fast    1.914 / 0.758 ns           1.890 / 0.761 ns    running
-Mean core_clk arrival, slow (sign-off)    1.823 ns                   1.800 ns            running
-Clock slew, worst, typical (sign-off)     131.3 ps                   117.6 ps            running
-Setup, func, slow, route stage            -0.419 ns                  -0.143 ns           running
-Setup, func, slow, sign-off               +0.025 ns                  +0.151 ns           running
-Hold, fast, func and shift (sign-off)     +0.054 ns                  +0.059 ns           running
-Power, typical, sign-off workload         42.44 mW                   43.60 mW            running
-Power, typical, memory test               30.82 mW                   not run             running
-Cell area                                 998,424 um2                1,010,465 um2       running
-Hold-cell area (project script)           593 cells, 0.97%           702 cells, 1.13%    running
-ECO rounds                                two                        five                running
+Core skew with SRAM clock pins, slow      0.610 ns (missed)          0.422 ns            0.443 ns
+Core skew with SRAM clock pins, fast      0.201 ns                   0.185 ns            0.183 ns
+Insertion delay, core_clk, slow / fast    1.914 / 0.758 ns           1.890 / 0.761 ns    1.885 / 0.758 ns
+Mean core_clk arrival, slow (sign-off)    1.823 ns                   1.800 ns            1.796 ns
+Clock slew, worst, typical (sign-off)     131.3 ps                   117.6 ps            117.6 ps
+Setup, func, slow, route stage            -0.419 ns                  -0.143 ns           -0.143 ns
+Setup, func, slow, sign-off               +0.025 ns                  +0.151 ns           +0.075 ns
+Hold, fast, func and shift (sign-off)     +0.054 ns                  +0.059 ns           +0.058 ns
+Power, typical, sign-off workload         42.44 mW                   43.60 mW            43.59 mW
+Power, typical, memory test               30.82 mW                   not run             running at writing
+Cell area                                 998,424 um2                1,010,465 um2       1,010,597 um2
+Hold-cell area (project script)           593 cells, 0.97%           702 cells, 1.13%    702 cells, 1.13%
+ECO rounds                                two                        five                six
 ========================================  =========================  ==================  ===================
 
 9. Release run and what was not run
 ===================================
 
-Test power (``make test-power``) and the release run ``signoff run
-signoff/fpc.toml --release`` have not run for 1.4. Both follow a passing
-sign-off. The release run, the test power and the wall time of 1.4 follow signoff-24.
+The release run ``signoff run signoff/fpc.toml --release -j 8 --out
+build/signoff-release`` and ``make test-power`` were running on signoff-24's
+build when this was written.
 
 Left open or not run:
 

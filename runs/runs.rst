@@ -133,6 +133,12 @@ signoff-21   f309bf0   sign-off      +0.151    n/a       0.059     0         0  
                                                                                                   (stale pending row) fail
 t27          32a14dd   ECO           +0.149    n/a       0.055     0         0      n/a          signoff-21's ECO database; 1
                                                                                                   violation buffer, slew 0
+signoff-23   32a14dd   clock tree    n/a       n/a       n/a       n/a       n/a    n/a          stopped: its pending row would
+                                                                                                  fail faults
+signoff-24   e781e26   detail route  -0.143    n/a       0.024     n/a       n/a    n/a          clean clone; as signoff-21
+signoff-24   c7c6a6b   ECO           +0.075    n/a       0.054     0         0      n/a          six rounds, 9 violation buffers;
+                                                                                                  skew 0.443; after fast-forward
+signoff-24   c7c6a6b   sign-off      +0.075    n/a       0.058     0         0      1,010,597    SIGNOFF PASS, 30 checks; 43.59 mW
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Runs ``spare-1`` and ``spare-2`` are trials of release 1.2 on a copy of
@@ -194,5 +200,8 @@ to release 1.4. t24 took signoff-19's placement through the clock flow of
 ``f84a309`` and t25 and t26 tried two forms of the memory test's record
 paths at the route stage. signoff-20 stopped in ECO
 round 5 on RSZ-0074, and signoff-21 failed sign-off on one net's slew. t27
-reran signoff-21's ECO database through the ECO stage of ``32a14dd``. All
-are recorded in ``release_1.4.rst``.
+reran signoff-21's ECO database through the ECO stage of ``32a14dd``.
+signoff-24 began as a clean clone of ``e781e26``. Its ECO stage stopped on a
+pin name, and after a fast-forward to ``c7c6a6b`` the ECO stage and all later
+steps ran again in the same build folder. All are recorded in
+``release_1.4.rst``.

@@ -10,9 +10,9 @@ flags a distance-reduction attack. The block (`fpc`) is hardened flat in IHP
 SG13G2 at 140 MHz with four 256x32 SRAMs on an L-shaped outline, with an APB3
 register file on its own 50 MHz clock.
 
-![Final layout of release 1.3, cells coloured by unit](runs/fpc_final.png)
+![Final layout of release 1.4, cells coloured by unit](runs/fpc_final.png)
 
-The final database of release 1.3 (run `signoff-19`), drawn by
+The final database of release 1.4 (run `signoff-24`), drawn by
 `flow/picture.py`: standard cells coloured by top-level unit, the four SRAMs
 (the Ipatov pair at the north end of the north-west arm, the STS pair at the
 east end of the south-east arm), and the pins by interface group on their
@@ -22,19 +22,30 @@ and register stages have units of their own. The notch at the north-east
 is left to the chip's STS accumulator. The placed picture of the same run
 is `runs/fpc_place.png`.
 
-**Status: release 1.4 not yet signed off; a clean run signoff-24 is in progress.**
-Release 1.4 in progress: the clock tree is balanced on global-route
-estimates and tuned on the extraction in the ECO stage, the memory test's
-record paths are split over two cycles, `fpc_cdc` aborts a START written in
-the closing handshake of a core reset (R3-3, `26b6f48`), and the stricter
-antenna deck runs on the GDS. The clean-clone run signoff-21 (`f309bf0`)
-passed every check but electrical, where one net of `gen_lane[1]` reached
-2.79 ns of slew at slow against 2.507 ns, and `faults`, which failed only on
-its own stale pending row. `measure_clock.py` on its final database read a
-core skew of 0.422 ns at slow (MEASURE PASS). The ECO fix for that net is in
-`32a14dd` (trial t27). The pending row that failed `faults` is removed in
-`e781e26`, and the clean run signoff-24 of that commit is running. Test power and the release run of 1.4 follow a passing sign-off.
-[runs/release_1.4.rst](runs/release_1.4.rst) records the runs so far.
+**Status: release 1.4, sign-off passed in signoff-24; its release run was still running when this was written.**
+Release 1.4 takes up the core skew that 1.3 missed at its cause: the clock
+tree is balanced on global-route estimates and tuned on the extraction in
+the ECO stage, which now also buffers every net that the extraction finds
+over its slew or capacitance limit. The memory test's record paths are split
+over two cycles, `fpc_cdc` aborts a START written in the closing handshake of
+a core reset (review R3-3), and the stricter antenna deck runs on the GDS.
+The RTL changed after the freeze for the reasons named in `39dd7cf`,
+`bc25bba` and `26b6f48`, and is frozen again from `bc25bba`.
+
+Run signoff-24 started as a clean clone of `e781e26` with an empty build
+folder (`make signoff THREADS=14 SIGNOFF_ARGS=--record`). Its ECO stage
+stopped at once on a pin name in the new violation buffering, which
+`c7c6a6b` corrects in `flow/eco.tcl` alone. The clone was fast-forwarded to
+`c7c6a6b` and `make signoff` ran again in the same build folder with the
+stages through routing held, whose inputs the two commits share, so the
+ECO stage and everything after it come from `c7c6a6b`. It is therefore not
+a run of one commit from an empty folder, and the record says so. It gave
+`SIGNOFF PASS fpc: 30 passed; not applicable: frozen, rebuilt, levels,
+record`, with setup +0.075 ns, hold +0.058 ns, 43.59 mW and a core skew of
+0.443 ns at slow by `measure_clock.py` against 0.6 ns. The earlier clean
+runs signoff-20 and signoff-21 ended on a resizer error in the ECO stage
+and on one net's slew. [runs/release_1.4.rst](runs/release_1.4.rst) records
+every run and sets 1.3 against 1.4.
 
 Release 1.3 stays as it was: sign-off passed, and the release run failed on
 the missed core skew target.
@@ -71,36 +82,36 @@ and its release run ([runs/release_1.1.rst](runs/release_1.1.rst)). Release
 ([runs/release_1.0.rst](runs/release_1.0.rst)). Each builds from its own
 checkout.
 
-The column "1.4 so far" gives signoff-21 (`f309bf0`), where the check ran.
+The last column gives signoff-24 (stages through routing from `e781e26`, the ECO stage and later from `c7c6a6b`). The floorplan and placement figures of 1.4 were not read out for this table.
 
-| Target | Limit | Measured in 1.3 | 1.2 | Run | State | 1.4 so far (signoff-21) |
+| Target | Limit | Measured in 1.3 | 1.2 | Run | State | 1.4 (signoff-24) |
 |---|---|---|---|---|---|---|
-| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 42.44 mW | 41.07 mW | signoff-19 | met | 43.60 mW, met |
-| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.823 ns | 1.802 ns | signoff-19 | met | 1.800 ns, met |
-| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.025 ns | +0.075 ns | signoff-19 | met | +0.151 ns, met |
-| Hold, func and shift, every corner | >= 0 ns | +0.054 ns (fast) | +0.042 ns | signoff-19 | met | +0.059 ns (fast), met |
-| Scan shift timing, 40 ns | >= 0 ns | +16.21 ns setup | +16.76 ns | signoff-19 | met | +15.46 ns setup, met |
-| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | 19 of 19 | signoff-19 | met | 17 of 19 items, slew missed on one net |
-| Routing, antennas | no violation | 0 router violations, 0 antenna nets | same | signoff-19 | met | router check 6 of 6, antenna 1 of 1, pass |
+| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 42.44 mW | 41.07 mW | signoff-19 | met | 43.59 mW, met |
+| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.823 ns | 1.802 ns | signoff-19 | met | 1.796 ns, met |
+| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.025 ns | +0.075 ns | signoff-19 | met | +0.075 ns, met |
+| Hold, func and shift, every corner | >= 0 ns | +0.054 ns (fast) | +0.042 ns | signoff-19 | met | +0.058 ns (fast), met |
+| Scan shift timing, 40 ns | >= 0 ns | +16.21 ns setup | +16.76 ns | signoff-19 | met | +15.45 ns setup, met |
+| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | 19 of 19 | signoff-19 | met | 19 of 19 items passed |
+| Routing, antennas | no violation | 0 router violations, 0 antenna nets | same | signoff-19 | met | router pass, antenna pass |
 | DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | same | signoff-19 | met | pass, pass |
-| Static IR drop | <= 3% per rail | 0.040% | 0.053% | signoff-19 | met | pass (2 of 2) |
+| Static IR drop | <= 3% per rail | 0.040% | 0.053% | signoff-19 | met | 0.046% |
 | Crossings, structure, equivalence, final netlist against the RTL | pass | pass | pass | signoff-19 | met | pass |
-| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | same | signoff-19 | met | 2.9407e+06 um2, met |
+| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | same | signoff-19 | met | 2,940,743 um2, met |
 | Check latency | <= 400 cycles | 324 | 324 | signoff-19 bench | met | 324, met |
 | Pair interval | <= 512 cycles | 256 | 256 | signoff-19 bench | met | 256, met |
-| Bench runs | all pass | 16 of 16 items, 24 of 24 gate level | 14 of 14 | signoff-19 | met | 16 of 16, 24 of 24 gate level, met |
-| Coverage | 90% lines and branches | 99.6% lines, 98.2% branches | 99.7%, 98.2% | signoff-19 | met | pass (3 of 3) |
-| Mutants | caught | 90.0% all, 95.0% control; 4 survivors listed | 90.0%, 90.0% | signoff-19 | met | pass, 4 survivors listed |
-| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 47,078 (49,337 in all, 62,665 placed) | 44,953 | signoff-19 | met | not read |
+| Bench runs | all pass | 16 of 16 items, 24 of 24 gate level | 14 of 14 | signoff-19 | met | 16 of 16 items passed, 24 of 24 items passed gate level |
+| Coverage | 90% lines and branches | 99.6% lines, 98.2% branches | 99.7%, 98.2% | signoff-19 | met | 99.5% lines, 97.9% branches |
+| Mutants | caught | 90.0% all, 95.0% control; 4 survivors listed | 90.0%, 90.0% | signoff-19 | met | 90.0% all, 95.0% control |
+| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 47,078 (49,337 in all, 62,665 placed) | 44,953 | signoff-19 | met | 46,843 (62,757 placed) |
 | Starting utilization over the L | 46% | 48.5% (memory test, +34,000 um2 in the frozen outline) | 46.6% | signoff-19 | moved by the memory test | not read |
 | Region density at global placement | about 60% | at most 46.5% | 43.9% | signoff-19 | met | not read |
-| Scan chains | 8, lengths within 5% | 8 chains of 937 to 938 flops, flushed | 888 to 889 | signoff-19 | met | not read |
-| Clock gating | every bank of 8 bits or more with a load enable | 93.2% of flops gated, 0 ungated banks | 93.6% | signoff-19 | met | running at the time of writing |
-| Core skew, SRAM clock pins included | <= 0.6 ns | 0.610 ns slow, 0.201 ns fast (best 0.602 ns in signoff-18) | 0.466, 0.158 | signoff-19 | missed, pending after three layouts | 0.422 ns slow, 0.185 ns fast (`measure_clock.py`), met |
+| Scan chains | 8, lengths within 5% | 8 chains of 937 to 938 flops, flushed | 888 to 889 | signoff-19 | met | 8 chains of 953 to 954 flops |
+| Clock gating | every bank of 8 bits or more with a load enable | 93.2% of flops gated, 0 ungated banks | 93.6% | signoff-19 | met | 93.2% of flops gated |
+| Core skew, SRAM clock pins included | <= 0.6 ns | 0.610 ns slow, 0.201 ns fast (best 0.602 ns in signoff-18) | 0.466, 0.158 | signoff-19 | missed, pending after three layouts | 0.443 ns slow, 0.183 ns fast (`measure_clock.py`), met |
 | Hold buffers | < 8% of cell area | 0.97% | 0.91% | signoff-19 | met | 1.13%, met |
-| Liberty views against the flat block | within 25 ps | 18.0 ps setup at slow, 10.7 ps at typical, 5.8 ps hold at fast | 24.6, 13.9, 7.5 | signoff-19 | met | running at the time of writing |
-| Spare cells | 456 as planned, unloaded, inputs tied | 456, pass | 456 | signoff-19 | met | running at the time of writing |
-| Antenna values in the abstract | every signal pin | 259 of 259 pins | 259 | signoff-19 | met | not read |
+| Liberty views against the flat block | within 25 ps | 18.0 ps setup at slow, 10.7 ps at typical, 5.8 ps hold at fast | 24.6, 13.9, 7.5 | signoff-19 | met | pass |
+| Spare cells | 456 as planned, unloaded, inputs tied | 456, pass | 456 | signoff-19 | met | pass |
+| Antenna values in the abstract | every signal pin | 259 of 259 pins | 259 | signoff-19 | met | pass |
 
 The spares and their tie cells draw 0.24 mW. Power fell by 1.6 mW from 1.1
 because the clock tree's sizing chose smaller buffers at its lowest tree
@@ -127,33 +138,33 @@ Open or not checked:
 
 - Design review case R2-5 (one capture clock per cycle) has no covering test,
   because the project has no ATPG flow.
-- Four mutants survive in signoff-19, numbers 6, 18, 28 and 110 of the 1.3
-  draw. Their analysis (design review, section 6) finds three equivalent
-  under the interface rules or in function and one that the specification
-  allows. The survivor of 1.1 (a clock enable stuck at 1, now number 6)
-  still has no test. The top-level bench stayed locked for releases 1.1 and
-  1.2, and 1.3 added only the memory test's checks.
+- Four mutants survive in signoff-24 (numbers 6, 18, 26 and 111 of its
+  draw): a window loader enable stuck at 1, a
+  synchroniser stage without reset, an inverted term of the Ipatov input's
+  overflow and an APB enable stuck at 1. Only the 1.3 survivors have a
+  written analysis (design review, section 6), and the survivor of 1.1 (the
+  window loader enable) still has no test.
 - Power recovery by sizing after routing (`repair_timing -recover_power`)
   was not run; the power goal was met without it. The write data of idle
   SRAMs and the window loader's read address stay ungated.
-- Setup slack is +0.025 ns in signoff-19, 0.05 ns below 1.2's and 0.17 ns
-  below 1.1's. The record paths of the STS macros' comparators bind it after
-  routing, and the ECO stage took two rounds to close it (release record,
-  section 7). The Liberty read-back at slow, which came within 0.4 ps of its
-  25 ps tolerance in 1.2, is within 18.0 ps in signoff-19, since
-  `flow/views.tcl` now gives each input the slew of the specified driver
-  (integration notes, section 3).
-- Core skew with the SRAM clock pins was 0.610 ns at slow in signoff-19
-  against 0.6 ns, and three layouts of 1.3 missed it. In signoff-21 the
-  project script reads 0.422 ns at slow and 0.185 ns at fast, so it is met
-  there, but no release run has confirmed it. The spread still grows from
-  the tree stage to the routed block, from 0.374 to 0.553 ns in signoff-21,
-  against an aim of 0.1 ns, and the tree stage has no target that leaves
-  that growth as margin.
-- Signoff-21 failed electrical on one net of `gen_lane[1]` (2.79 ns of slew
-  at slow, 0.186 pF on the extraction). `32a14dd` buffers such nets in the
-  ECO stage, and trial t27 cleared it on signoff-21's database. Signoff-23
-  is the clean run of that fix.
+- Setup slack is +0.075 ns in signoff-24. No record path is among the 20
+  worst at its route stage; the ECO stage needed six rounds, since each
+  reroute moved the enable paths of the `u_seq/u_front_gate` copies by up to
+  0.7 ns (release record, section 4).
+- Core skew with the SRAM clock pins is 0.443 ns at slow and 0.183 ns at
+  fast in signoff-24 (0.610 ns in 1.3). The spread still grows from the tree
+  stage to the routed block, from 0.374 to 0.553 ns, against an aim of
+  0.1 ns, and the tree stage has no target that leaves that growth as
+  margin; the ECO stage's tuning takes it back.
+- Signoff-24 is not a run of one commit from an empty build folder: its ECO
+  stage and later steps ran from `c7c6a6b` after the stages through routing
+  had run from `e781e26` (see the status above). A clean run of `c7c6a6b`
+  has not been made.
+- The two clock pins of each STS macro hang on different leaf buffers, so
+  `A_BIST_CLK` of `u_sts_ram0` takes the clock 0.227 ns after `A_CLK` at
+  slow in signoff-24, where the block specification (section 6.6) has both
+  on one net. The read registers' slack (1.13 ns setup, 1.70 ns hold) covers
+  it; the tree's clustering does not yet keep the two pins together.
 - Case R3-3 (a core reset in the closing START handshake) is closed by
   `26b6f48` and covered by bench run `mbist`. That run has three
   weaknesses. After a reset it takes ABORTED or REFUSED for up to one
@@ -168,10 +179,11 @@ Open or not checked:
 - Hold repair after routing put delay cells ahead of some port buffers, so
   an input diode can lie some way from its first gate on the same net. In
   signoff-19 `scripts/lef_antenna.py` finds it up to 33.2 um away, on
-  `apb_paddr[11]`. The antenna values of the abstract were not checked by a
-  chip's antenna run. The stricter antenna deck of `signoff help closing`
-  was not run in signoff-19. Run afterwards on its GDS with `make
-  antenna-strict`, it passed with no item in 11.3 minutes.
+  `apb_paddr[11]`; it was not read for signoff-24. The antenna values of
+  the abstract were not checked by a chip's antenna run. The stricter
+  antenna deck (`make antenna-strict`) passed on signoff-24's GDS, with two
+  gate shapes by the west edge at a ratio of 200.1, within the allowance of
+  220.
 - The DRC deck did not check density, and the SRAMs are black boxes to DRC
   and LVS.
 - The Liberty views are written with an ideal edge at the clock pins; the
