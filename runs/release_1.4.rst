@@ -319,7 +319,7 @@ Setup, func, slow, route stage            -0.419 ns                  -0.143 ns  
 Setup, func, slow, sign-off               +0.025 ns                  +0.151 ns           +0.075 ns
 Hold, fast, func and shift (sign-off)     +0.054 ns                  +0.059 ns           +0.058 ns
 Power, typical, sign-off workload         42.44 mW                   43.60 mW            43.59 mW
-Power, typical, memory test               30.82 mW                   not run             running at writing
+Power, typical, memory test               30.82 mW                   not run             32.54 mW
 Cell area                                 998,424 um2                1,010,465 um2       1,010,597 um2
 Hold-cell area (project script)           593 cells, 0.97%           702 cells, 1.13%    702 cells, 1.13%
 ECO rounds                                two                        five                six
@@ -329,8 +329,18 @@ ECO rounds                                two                        five       
 ===================================
 
 The release run ``signoff run signoff/fpc.toml --release -j 8 --out
-build/signoff-release`` and ``make test-power`` were running on signoff-24's
-build when this was written.
+build/signoff-release`` on signoff-24's build gave ``SIGNOFF PASS fpc: 31
+passed; not applicable: frozen, rebuilt, levels``. Goals passed 5 of 5, the
+record 19 of 19 figures, and ``faults`` 8 of 8, with
+``clock_resistive_macro_pin`` caught by ``measure_clock.py``. It was started
+while ``make signoff`` ran its project checks, after the views had been
+written, and took about 20 minutes. ``make test-power`` on the same build
+gave 32.54 mW at typical over the test's 109,771 ns (15,374 cycles), against
+30.82 mW in 1.3; the macros draw 15.17 mW of it.
+
+Signoff-24 took about 31 minutes from the empty build folder to its stop at
+the start of the ECO stage, and about 64 minutes from the ECO stage through
+the project checks of ``make signoff``, on 14 threads beside other runs.
 
 Left open or not run:
 

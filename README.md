@@ -22,7 +22,7 @@ and register stages have units of their own. The notch at the north-east
 is left to the chip's STS accumulator. The placed picture of the same run
 is `runs/fpc_place.png`.
 
-**Status: release 1.4, sign-off passed in signoff-24; its release run was still running when this was written.**
+**Status: release 1.4, sign-off and release run passed (signoff-24).**
 Release 1.4 takes up the core skew that 1.3 missed at its cause: the clock
 tree is balanced on global-route estimates and tuned on the extraction in
 the ECO stage, which now also buffers every net that the extraction finds
@@ -42,7 +42,12 @@ ECO stage and everything after it come from `c7c6a6b`. It is therefore not
 a run of one commit from an empty folder, and the record says so. It gave
 `SIGNOFF PASS fpc: 30 passed; not applicable: frozen, rebuilt, levels,
 record`, with setup +0.075 ns, hold +0.058 ns, 43.59 mW and a core skew of
-0.443 ns at slow by `measure_clock.py` against 0.6 ns. The earlier clean
+0.443 ns at slow by `measure_clock.py` against 0.6 ns. `signoff run
+signoff/fpc.toml --release` on the same build gave `SIGNOFF PASS fpc: 31
+passed; not applicable: frozen, rebuilt, levels`, with goals, the 19-figure
+record and all eight fault cases passing, `clock_resistive_macro_pin`
+included, so `signoff/pending` is empty. The memory test draws 32.54 mW at
+typical over its 15,374 cycles (`make test-power`). The earlier clean
 runs signoff-20 and signoff-21 ended on a resizer error in the ECO stage
 and on one net's slew. [runs/release_1.4.rst](runs/release_1.4.rst) records
 every run and sets 1.3 against 1.4.
@@ -129,10 +134,9 @@ top-level bench, coverage and mutants, the flow from synthesis to GDS with
 an incremental ECO stage, the project's own clock tree, spare cells and
 input diodes, the hand-off views and their checks, and sign-off of the
 block, released as 1.0, as 1.1 with the power and latency goals, as 1.2
-with the hand-off additions, and as 1.3 with the memory self-test at every
-target above but the core skew. `signoff/pending` holds one row, the fault
-case of the skew script. The script passes on signoff-21's final database,
-but no release run has planted that fault yet.
+with the hand-off additions, as 1.3 with the memory self-test at every
+target above but the core skew, and as 1.4 with the core skew met and its
+release run passed (signoff-24). `signoff/pending` is empty.
 
 Open or not checked:
 
