@@ -213,6 +213,67 @@ on the clock gate enables of ``u_seq/u_front_gate``. Signoff-20 reached
 +0.077 ns in round 5, and the resizer then stopped with RSZ-0074 in that round's repair, so the run ended
 without a final database. ``280d037`` lets the rounds go on past it.
 
+The ten worst setup paths and the worst hold path of the release run, as
+``scripts/path_excerpts.py build/signoff-release --setup-count 10`` lists
+them from its reports, are below. Its reports hold five paths of each path
+group, so setup paths 6 to 10 are the worst of the ``asynchronous`` group,
+the reset recovery checks. No record path is among them, and the three
+largest stage delays of each path follow.
+
+========  ===============  ================  ==========  ============================================  ================================================
+Path      Corner           Group             Slack (ns)  Startpoint                                    Endpoint
+========  ===============  ================  ==========  ============================================  ================================================
+Setup 1   slow_1p08V_125C  ``core_clk``      +0.0749     ``u_core_reset_sync/stage2_q$_DFF_PN0_``      ``u_seq/u_front_gate/u_cell_clone_40``
+Setup 2   slow_1p08V_125C  ``core_clk``      +0.0860     ``u_core_reset_sync/stage2_q$_DFF_PN0_``      ``u_seq/u_front_gate/u_cell_clone_41``
+Setup 3   slow_1p08V_125C  ``core_clk``      +0.0910     ``u_core_reset_sync/stage2_q$_DFF_PN0_``      ``u_seq/u_front_gate/u_cell_clone_43``
+Setup 4   slow_1p08V_125C  ``core_clk``      +0.1182     ``gen_lane[1].u_lane/product_iq[1]$_DFF_P_``  ``gen_lane[1].u_lane/sum_im[14]$_DFF_P_``
+Setup 5   slow_1p08V_125C  ``core_clk``      +0.1213     ``u_core_reset_sync/stage2_q$_DFF_PN0_``      ``u_seq/u_front_gate/u_cell``
+Setup 6   slow_1p08V_125C  ``asynchronous``  +1.2625     ``u_core_reset_sync/stage2_q$_DFF_PN0_``      ``u_ipt_bist_stage/op_clear_q$_DFF_PN0_``
+Setup 7   slow_1p08V_125C  ``asynchronous``  +1.3991     ``u_core_reset_sync/stage2_q$_DFF_PN0_``      ``u_sts_in/count_q[3]$_DFF_PN0_``
+Setup 8   slow_1p08V_125C  ``asynchronous``  +1.4713     ``u_core_reset_sync/stage2_q$_DFF_PN0_``      ``u_seq/load_sts_beats[3]$_DFF_PN0_``
+Setup 9   slow_1p08V_125C  ``asynchronous``  +1.4766     ``u_core_reset_sync/stage2_q$_DFF_PN0_``      ``u_window_loader/read_address_q[13]$_DFF_PN0_``
+Setup 10  slow_1p08V_125C  ``asynchronous``  +1.4766     ``u_core_reset_sync/stage2_q$_DFF_PN0_``      ``u_window_loader/read_address_q[11]$_DFF_PN0_``
+Hold 1    fast_1p32V_m40C  ``core_clk``      +0.0578     ``ipt_last``                                  ``u_ipt_in/last_q$_DFF_PN0_``
+========  ===============  ================  ==========  ============================================  ================================================
+
+========  ==============================================  ====================  ==========
+Path      Stage                                           Cell                  Delay (ns)
+========  ==============================================  ====================  ==========
+Setup 1   ``fanout18465/X``                               ``sg13g2_buf_1``      0.7520
+Setup 1   ``u_core_reset_sync/_7_/Y``                     ``sg13g2_nand2_2``    0.6675
+Setup 1   ``fanout18466/X``                               ``sg13g2_buf_1``      0.6180
+Setup 2   ``fanout18465/X``                               ``sg13g2_buf_1``      0.7520
+Setup 2   ``u_core_reset_sync/_7_/Y``                     ``sg13g2_nand2_2``    0.6675
+Setup 2   ``fanout18466/X``                               ``sg13g2_buf_1``      0.6180
+Setup 3   ``fanout18465/X``                               ``sg13g2_buf_1``      0.7520
+Setup 3   ``u_core_reset_sync/_7_/Y``                     ``sg13g2_nand2_2``    0.6675
+Setup 3   ``fanout18466/X``                               ``sg13g2_buf_1``      0.6180
+Setup 4   ``gen_lane[1].u_lane/_3657_/X``                 ``sg13g2_xor2_1``     1.6157
+Setup 4   ``gen_lane[1].u_lane/_3630_/Y``                 ``sg13g2_nand2_2``    0.4782
+Setup 4   ``gen_lane[1].u_lane/product_iq[1]$_DFF_P_/Q``  ``sg13g2_sdfrbpq_1``  0.4646
+Setup 5   ``fanout18465/X``                               ``sg13g2_buf_1``      0.7520
+Setup 5   ``u_core_reset_sync/_7_/Y``                     ``sg13g2_nand2_2``    0.6675
+Setup 5   ``fanout18466/X``                               ``sg13g2_buf_1``      0.6180
+Setup 6   ``place7269/X``                                 ``sg13g2_buf_1``      0.9849
+Setup 6   ``fanout18517/X``                               ``sg13g2_buf_1``      0.5641
+Setup 6   ``u_ipt_bist_stage/wire15536/X``                ``sg13g2_buf_8``      0.5586
+Setup 7   ``place7318/X``                                 ``sg13g2_buf_2``      0.5723
+Setup 7   ``fanout18517/X``                               ``sg13g2_buf_1``      0.5641
+Setup 7   ``fanout18473/X``                               ``sg13g2_buf_1``      0.5477
+Setup 8   ``place7318/X``                                 ``sg13g2_buf_2``      0.5723
+Setup 8   ``fanout18517/X``                               ``sg13g2_buf_1``      0.5641
+Setup 8   ``fanout18473/X``                               ``sg13g2_buf_1``      0.5477
+Setup 9   ``place7370/X``                                 ``sg13g2_buf_1``      0.7174
+Setup 9   ``fanout18516/X``                               ``sg13g2_buf_1``      0.5990
+Setup 9   ``place7375/X``                                 ``sg13g2_buf_1``      0.5639
+Setup 10  ``place7370/X``                                 ``sg13g2_buf_1``      0.7174
+Setup 10  ``fanout18516/X``                               ``sg13g2_buf_1``      0.5990
+Setup 10  ``place7375/X``                                 ``sg13g2_buf_1``      0.5639
+Hold 1    ``input15349/X``                                ``sg13g2_buf_4``      0.0589
+Hold 1    ``u_ipt_in/last_q$_DFF_PN0_/D``                 ``sg13g2_sdfrbpq_1``  0.0142
+Hold 1    ``ipt_last``                                    input port            0.0028
+========  ==============================================  ====================  ==========
+
 5. Bench changes and review items
 =================================
 

@@ -198,6 +198,7 @@ def main():
     parser.add_argument("--mode", default="func")
     parser.add_argument("--setup-corner", default="slow_1p08V_125C")
     parser.add_argument("--hold-corner", default="fast_1p32V_m40C")
+    parser.add_argument("--setup-count", type=int, default=3)
     arguments = parser.parse_args()
     folder = Path(arguments.run)
 
@@ -205,7 +206,8 @@ def main():
         if not folder.is_dir():
             raise InputError(f"no folder {folder}")
         selections = []
-        for check, corner, count in (("setup", arguments.setup_corner, 3), ("hold", arguments.hold_corner, 1)):
+        for check, corner, count in (("setup", arguments.setup_corner, arguments.setup_count),
+                                     ("hold", arguments.hold_corner, 1)):
             selections.append((check, corner, worst_paths(folder, arguments.mode, corner, check, count)))
     except InputError as error:
         print(f"PATHS FAIL {error}")
