@@ -227,7 +227,14 @@ reason. Release 1.1 added clock gates in four commits (`97a8b22`,
 `fb7cede`, `b828bfb` and the record `57c656e`), with release 1.0's power
 breakdown (`runs/power_1.0.rst`) as their reason; ports, function, latency
 and interval are unchanged, and the model, benches, coverage and mutants
-ran again (`runs/clock_gating.rst`).
+ran again (`runs/clock_gating.rst`). Release 1.3 corrected `fpc_cdc` in
+`9c8ba34` after START sweeps found R3-1 and R3-2. Release 1.4 made three
+changes: `39dd7cf` splits the memory test's record paths over two cycles,
+with route-stage setup misses as its reason; `26b6f48` corrects `fpc_cdc`
+for R3-3, with the failing bench run of `2ade63d` as its reason; and
+`bc25bba` rewrites the first change in a form that Icarus compiles, after
+the infra unit tests failed in CI, proven equivalent by Yosys. The RTL is
+frozen again from `bc25bba`.
 
 ## Tools
 
