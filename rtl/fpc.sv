@@ -78,6 +78,7 @@ module fpc #(
   logic        testing;
   logic        start_request;
   logic        start_acknowledge;
+  logic        start_open;
   logic        status_send;
   logic        status_busy;
   logic        test_done;
@@ -751,6 +752,7 @@ module fpc #(
     .scan_en           (scan_en),
     .start_request     (start_request),
     .start_acknowledge (start_acknowledge),
+    .start_open        (start_open),
     .cfg_valid         (cfg_valid),
     .block_idle        (block_idle),
     .hold              (test_hold),
@@ -923,6 +925,7 @@ module fpc #(
     .mem_fault_restore  (mem_fault_restore),
     .start_request      (start_request),
     .start_acknowledge  (start_acknowledge),
+    .start_open         (start_open),
     .status_send        (status_send),
     .testing            (testing),
     .status_busy        (status_busy),

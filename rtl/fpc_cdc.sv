@@ -44,6 +44,7 @@ module fpc_cdc (
   output logic        mem_fault_restore,
   output logic        start_request,
   input  logic        start_acknowledge,
+  input  logic        start_open,
   input  logic        status_send,
   input  logic        testing,
   output logic        status_busy,
@@ -147,10 +148,12 @@ module fpc_cdc (
   logic        start_request_q;
   logic        start_pending_q;
   logic        start_acknowledge_sync;
+  logic        start_open_sync;
   logic        mbist_running_q;
   logic        mbist_aborted_q;
   logic        start_accept;
   logic        start_abort;
+  logic        start_answer;
   logic        start_closing_q;
   logic        start_delayed_q;
   logic        status_load;
@@ -492,6 +495,18 @@ module fpc_cdc (
     .q     (start_acknowledge_sync)
   );
 
+  // An APB reset drops the request while the core may still be in the
+  // handshake of an earlier START, with its acknowledge low until that
+  // START's answer. The core's open flag tells this apart from an idle core.
+  fpc_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_start_open_sync (
+    .clk   (pclk),
+    .rst_n (p_rst_n),
+    .d     (start_open),
+    .q     (start_open_sync)
+  );
+
   // A core reset in the closing handshake only prolongs an acknowledge that
   // is already high, so a START written in that window is aborted by the
   // first status copy after a core reset. That copy always lands before the
@@ -500,8 +515,13 @@ module fpc_cdc (
   assign start_abort  = mbist_running_q & ((start_acknowledge_sync & ~start_closing_q)
                                          | (start_delayed_q & status_load & hold_reset_q));
 
-  // The closing flag covers an acknowledge that is still high from the
-  // previous handshake, and the one seen after an APB reset.
+  // Only an answer that arrives after this START's request went out is its
+  // own. One that lands while the flag is closing belongs to the START
+  // before an APB reset.
+  assign start_answer = answer_load & ~start_closing_q;
+
+  // The closing flag covers the tail of the previous handshake, and after an
+  // APB reset any handshake that the core still holds open.
   always_ff @(posedge pclk or negedge p_rst_n) begin
     if (!p_rst_n) begin
       start_closing_q <= 1'b1;
@@ -512,7 +532,7 @@ module fpc_cdc (
       mbist_aborted_q <= 1'b0;
     end else begin
       start_closing_q <= answer_load | start_abort
-                       | (start_closing_q & (start_request_q | start_acknowledge_sync));
+                       | (start_closing_q & (start_request_q | start_acknowledge_sync | start_open_sync));
       start_delayed_q <= start_accept ? start_closing_q : start_delayed_q;
       start_pending_q <= start_accept | (start_pending_q & ~(start_request_q & ~start_closing_q) & ~start_abort);
       if (start_acknowledge_sync | start_abort) begin
@@ -524,7 +544,7 @@ module fpc_cdc (
       if (start_accept) begin
         mbist_running_q <= 1'b1;
         mbist_aborted_q <= 1'b0;
-      end else if (answer_load) begin
+      end else if (start_answer) begin
         mbist_running_q <= 1'b0;
       end else if (start_abort) begin
         mbist_running_q <= 1'b0;
@@ -656,7 +676,7 @@ module fpc_cdc (
         mbist_done_q    <= 1'b0;
         mbist_pass_q    <= 1'b0;
         mbist_refused_q <= 1'b0;
-      end else if (status_load & (hold_answer_q | ~mbist_running_q)) begin
+      end else if (start_answer | (status_load & ~mbist_running_q)) begin
         mbist_done_q    <= hold_done_q;
         mbist_pass_q    <= hold_pass_q;
         mbist_refused_q <= hold_refused_q;

@@ -7,6 +7,7 @@ module fpc_mbist (
   input  logic       scan_en,
   input  logic       start_request,
   output logic       start_acknowledge,
+  output logic       start_open,
   input  logic       cfg_valid,
   input  logic       block_idle,
   output logic       hold,
@@ -47,6 +48,7 @@ module fpc_mbist (
 
   test_state_t state_q;
   logic        start_acknowledge_q;
+  logic        start_open_q;
   logic        hold_q;
   logic        bist_enable_q;
   logic        clear_q;
@@ -169,6 +171,18 @@ module fpc_mbist (
     end
   end
 
+  // Open handshake
+  // High from an accepted request until the acknowledge has fallen again. It
+  // equals (state_q != TEST_IDLE) | start_acknowledge_q, held in a register
+  // because it crosses to pclk.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_open_q <= 1'b1;
+    end else begin
+      start_open_q <= state_q != TEST_IDLE || accept || (start_acknowledge_q && start_request);
+    end
+  end
+
   // Memory fault flag
   // Only a finished test changes it. The configuration copy that follows a
   // core reset restores it from the pclk side's copy, and can only set it.
@@ -232,6 +246,7 @@ module fpc_mbist (
   end
 
   assign start_acknowledge = start_acknowledge_q;
+  assign start_open        = start_open_q;
   assign hold              = hold_q;
   assign status_send       = state_q == TEST_SEND;
   assign testing           = state_q == TEST_HOLD || state_q == TEST_ENABLE || state_q == TEST_MARCH

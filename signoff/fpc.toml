@@ -76,9 +76,9 @@ reason = "request and acknowledge levels of the configuration and verdict copies
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc.start_request_q", "u_mbist.start_acknowledge_q",
+from   = ["u_cdc.start_request_q", "u_mbist.start_acknowledge_q", "u_mbist.start_open_q",
           "u_cdc.status_request_q", "u_cdc.status_acknowledge_q"]
-reason = "request and acknowledge levels of the memory test START and of the test status copy"
+reason = "request, acknowledge and open-handshake levels of the memory test START, and the request and acknowledge of the test status copy"
 
 [[crossing]]
 scheme = "qualified"

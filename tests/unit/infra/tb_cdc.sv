@@ -158,6 +158,7 @@ module tb_cdc;
     .mem_fault_restore  (),
     .start_request      (),
     .start_acknowledge  (1'b0),
+    .start_open         (1'b0),
     .status_send        (1'b0),
     .testing            (1'b0),
     .status_busy        (),

@@ -25,6 +25,7 @@ module tb_mbist;
   logic        start_request = 1'b0;
   logic        status_busy   = 1'b0;
   logic        start_acknowledge;
+  logic        start_open;
   logic        hold;
   logic        testing;
   logic        status_send;
@@ -87,6 +88,7 @@ module tb_mbist;
     .scan_en           (1'b0),
     .start_request     (start_request),
     .start_acknowledge (start_acknowledge),
+    .start_open        (start_open),
     .cfg_valid         (1'b1),
     .block_idle        (1'b1),
     .hold              (hold),
@@ -295,6 +297,13 @@ module tb_mbist;
     if (errors <= MAX_REPORT)
       $display("MBIST ERROR %0.3f ns %s", $realtime, text);
   endtask
+
+  // Open handshake flag
+  // It must equal the state decode it replaces in every cycle out of reset.
+  always @(posedge clk)
+    if (rst_n && start_open !== (u_mbist.state_q != 3'd0 || start_acknowledge))
+      error($sformatf("start_open %b with state %0d and acknowledge %b", start_open, u_mbist.state_q,
+                      start_acknowledge));
 
   // --------------------------------------------------------------------------
   // Operation monitor at both stages
