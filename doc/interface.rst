@@ -48,8 +48,10 @@ Port                 Dir    Width  Clock        Function
 ``scan_out``         out    8      core_clk     Scan chain outputs
 ===================  =====  =====  ===========  ==========================================
 
-In functional operation ``test_mode`` and ``scan_en`` are held at 0. In the
-RTL the scan outputs are tied low. The chains are stitched during layout.
+The behaviour is specified at the rated frequencies, core_clk 140 MHz and
+pclk 50 MHz, in any phase. In functional operation ``test_mode`` and
+``scan_en`` are held at 0. In the RTL the scan outputs are tied low. The
+chains are stitched during layout.
 
 2. Tap streams
 ==============
@@ -68,7 +70,8 @@ first-path index is sampled with that beat. A well-formed frame has exactly
   verdict, and such a frame never passes.
 * An index above 255 sets the index error of its stream.
 
-Data and index bits are ignored while valid is low, and may be X.
+Data, last and index bits are ignored while valid is low, and may be X.
+Valid may fall again before its beat is taken.
 
 2.2 Banks and ready
 -------------------
@@ -90,12 +93,19 @@ complete, the engine is idle, and the core holds a valid configuration
 ----------------
 
 The check latency is counted in ``core_clk`` cycles from the later of the two
-last beats of a pair to the cycle in which ``vrd_valid`` rises for it. It is at
-most 400 cycles when ``vrd_ready`` is high. With both streams sending
-back-to-back and ``vrd_ready`` high, the block accepts a frame pair every 512
-cycles or faster. With ``LANES = 6`` and ``vrd_ready`` high, the latency of
-a pair of full frames is exactly 324 cycles. The derivation is in the block
-specification (section 3).
+last beats of a pair to the cycle in which ``vrd_valid`` rises for it. It is
+M - N + 1 cycles, where rising edge N transfers the later last beat and rising
+edge M raises ``vrd_valid``. It is at most 400 cycles when ``vrd_ready`` is
+high and the later last beat of each pair comes at least 512 cycles after
+that of the pair before. A pair that completes sooner can wait for the
+engine, up to 254 cycles at ``LANES = 6`` (a latency of 578), and full pairs
+sent back to back behind it regain 256 - E cycles each, one cycle at
+``LANES = 6``. With both streams sending back-to-back and ``vrd_ready`` high,
+the block accepts a frame pair every 512 cycles or faster. With ``LANES = 6``
+and ``vrd_ready`` high, the latency of a pair of full frames that finds the
+engine free is exactly 324 cycles, or 307 + l* when ``|l*| >= 7``, whose
+fine-lag step is skipped. The derivation is in the block specification
+(section 3).
 
 3. Verdict port
 ===============
@@ -177,6 +187,11 @@ that arrives between the two reads therefore never mixes with the one whose
 low word was read. A verdict that arrives in the cycle of the VERDICT_LO read
 is either wholly in the snapshot or wholly absent from it.
 
+Each verdict is copied when it is presented on the vrd port, before it is
+taken. A verdict presented less than 8 core_clk cycles before ``core_rst_n``
+is asserted may never arrive. Of the verdicts presented while ``presetn`` is
+asserted, only the newest is sure to arrive.
+
 5. Configuration copy
 =====================
 
@@ -227,7 +242,8 @@ first transfer can complete at the fourth rising edge. No transfer is accepted i
 time. A beat or APB access presented in the first cycle after the release is
 held by the source and completes once ready rises. An APB access whose setup
 phase falls inside that time is completed normally, with its wait states
-extended.
+extended. An access in its access phase when ``presetn`` is asserted also
+completes after the release, and its write takes effect then.
 
 A core reset alone in the middle of a frame loses that frame and every frame
 held in the banks. Since the streams carry no frame tag, the integration
@@ -367,10 +383,10 @@ DONE, PASS, REFUSED and ABORTED and sets RUNNING. The answer of the core sets
 DONE, PASS and FAIL or REFUSED and clears RUNNING. A core reset anywhere from
 the START write to its answer, including a START written during a core reset,
 sets ABORTED and clears RUNNING, and no test runs for that START. A START
-written just after a core reset, while the handshake of the START before it
-is still closing, can also end ABORTED, since the core may report the reset
-only with its first status copy (block specification, section 6.3). The
-FAIL bits and records keep the values of the last test that ran to its end
-since the last core reset. After an APB reset the status reads its reset
-values until the core's next status copy, which follows the configuration
-copy that the APB reset starts.
+written less than 5 core_clk cycles plus 3 pclk cycles after ``core_rst_n`` is
+released can also end ABORTED. After an APB reset, a START waits until the
+core has closed the handshake of any START written before the reset, and then
+gets its own answer. The FAIL bits and records keep the values of the last
+test that ran to its end since the last core reset. After an APB reset the
+status reads its reset values until the core's next status copy, which follows
+the configuration copy that the APB reset starts.

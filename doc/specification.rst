@@ -238,8 +238,8 @@ beats), ``ipt_index`` and ``sts_index`` (``fp`` above 255), ``zero_max`` and
 * ``attack`` is the OR of the consistency failures.
 * ``pass`` is set only with neither.
 
-``mem_fault`` copies the memory fault flag (section 6.4), so a verdict computed
-from a memory that failed its last test never passes.
+``mem_fault`` copies the memory fault flag, so no verdict passes while the
+flag is set (section 6.4 gives the resets that lose it).
 
 The consistency flags are computed whatever the input errors. A frame with an
 input error never passes, and its attack bit and failure flags may also be
@@ -309,7 +309,7 @@ ahead in every trial, and a gain change of two in every trial.
 ---------
 
 Each unit is one module in one file. The sizing parameter is ``LANES`` (6 to
-10, default 8), and a lag takes ``ceil(32/LANES)`` cycles.
+10, default 6), and a lag takes ``ceil(32/LANES)`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -383,12 +383,13 @@ The engine occupancy E, the interval between the starts of two checks when
 pairs queue, is therefore shorter than the check itself.
 
 A stream needs 256 cycles to fill a bank. With E at or under 256 cycles,
-pairs sent back to back never wait for the engine, the check latency stays at
-its single-pair value, and the sustained interval is 256 cycles. E over 256
-would make pairs queue, and the latency would then grow with every queued
-pair, so the schedule keeps E at or under 256 for every value of ``LANES``.
-The steps for ``LANES = 6``, counted from the start of a check, are as
-follows.
+pairs of full frames sent back to back never wait for the engine, the check
+latency stays at its single-pair value, and the sustained interval is 256
+cycles. A pair of shorter frames can complete while the engine is still busy
+and wait up to E - 1 cycles. E over 256 would make pairs queue, and the
+latency would then grow with every queued pair, so the schedule keeps E at or
+under 256 for every value of ``LANES``. The steps for ``LANES = 6``, counted
+from the start of a check, are as follows.
 
 ===================================================  ======
 Step                                                 Cycles
@@ -396,21 +397,24 @@ Step                                                 Cycles
 Pass 1, block maximum over 48 + 32 taps              48
 Gap and pass 2, normalize and fill the windows       57
 Lag sweep, 17 lags x 6 cycles, pipeline and compare  111
-Fine lag, 15 candidates                              27
+Fine lag, 15 candidates, skipped for ``|l*| >= 7``   27
 Fractional shift of the Ipatov edge, I and Q         38
 Compare and verdict                                  39
 ===================================================  ======
 
-The measured figures of the engine smoke bench (``tests/unit/engine``) are
-given below for each lane count. The back-to-back latency is the worst over
-the edge suite, whose short frames arrive faster than one every 256 cycles.
+The figures for each lane count are given below. The check latency, E and
+the pair interval are measured by the engine smoke bench
+(``tests/unit/engine``), and the check latency holds for ``|l*| <= 6``. With
+the fine-lag step skipped it is 307 + l* at ``LANES = 6`` and 273 + l* at
+``LANES = 10``. The latency after a wait is the check latency plus E - 1, the
+worst case of a pair that completes while the engine is busy.
 
 =====  ==============  ======================  ===========  =============
-LANES  Check latency   Back-to-back latency    Occupancy E  Pair interval
+LANES  Check latency   Latency after a wait    Occupancy E  Pair interval
 =====  ==============  ======================  ===========  =============
-6      324             379                     255          256
-7      307             345                     238          256
-8-10   290             311                     221          256
+6      324             578                     255          256
+7      307             544                     238          256
+8-10   290             510                     221          256
 =====  ==============  ======================  ===========  =============
 
 ``LANES`` is set to 6, the value that brings the placed design nearest its
@@ -636,10 +640,10 @@ by a core reset.
 
 A write of 1 to MBIST_CONTROL.START on the pclk side raises a START request of
 its own, which crosses to the core through ``fpc_sync`` by a four-phase level
-handshake outside the configuration copy. A START written while a test is
-running or a START is in flight has no effect. A START that meets a core
-reset anywhere from its write to its answer, including one written while the
-core is in reset, ends as ABORTED and runs no test.
+handshake outside the configuration copy. A START written while RUNNING is
+high has no effect. A START that meets a core reset anywhere from its write
+to its answer, including one written while the core is in reset, ends as
+ABORTED and runs no test.
 
 The core takes a START request only while it holds a valid configuration, no
 status copy is in flight and no test runs. It accepts the request in two
@@ -690,6 +694,14 @@ already high. A START written during the tail is therefore also aborted when
 the first status copy after a core reset arrives before its answer. That copy
 always arrives before the core can take the request.
 
+An APB reset drops the request while the core may still hold the handshake
+of an earlier START open, with its acknowledge low until that START's answer.
+The core therefore also sends a level that is high from an accepted request
+until its acknowledge falls again. After an APB reset the pclk side raises no
+request, and takes no answer or acknowledge for a new START, until it sees
+that level low. An answer that arrives in that time belongs to the earlier
+START.
+
 6.4 Memory fault flag
 ---------------------
 
@@ -704,10 +716,12 @@ configuration through a core reset sets MEM_FAULT from the first copy it
 loads, and no check starts before that copy has landed. A copy never clears
 the flag.
 
-A core reset that falls between the end of a failed test and the arrival of
-its status on the pclk side loses the flag. So does a core reset while an
-APB reset has left the pclk copy at 0 and before the next status copy has
-arrived.
+Two windows of a core reset lose the flag, at the rated clocks. The first is
+a core reset less than 18 core_clk cycles after the last operation of a
+failed test, before its status has reached the pclk side, and its START then
+reads ABORTED. The second is a core reset while ``presetn`` is asserted or
+less than 11 pclk cycles after its release, while the pclk copy is still at
+its reset value of 0.
 
 6.5 Resets and modes
 --------------------
