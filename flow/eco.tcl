@@ -146,6 +146,54 @@ proc violating_nets {} {
     return $nets
 }
 
+# Output capacitance limits of the cells, by cell/pin, in pF.
+proc output_cap_limits {file} {
+    set fp [open $file]
+    set text [read $fp]
+    close $fp
+    if {![regexp {default_max_capacitance\s*:\s*([0-9.]+)} $text -> default]} {
+        error "eco.tcl: no default_max_capacitance in $file"
+    }
+    set limits [dict create]
+    set cell ""
+    set pin ""
+    foreach line [split $text \n] {
+        if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+            set pin ""
+        } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+        } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+            dict set limits $cell/$pin $value
+        }
+    }
+    if {[dict size $limits] == 0} {
+        error "eco.tcl: no pin max_capacitance in $file"
+    }
+    return [list $limits $default]
+}
+
+# Nets whose load at the slow corner exceeds the given fraction of their
+# driver's limit. Tie cells drive no timed arc and are left out.
+proc loaded_nets {block limits default fraction} {
+    set scene [sta::find_scene slow]
+    set nets {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set key [$master getName]/[[$iterm getMTerm] getName]
+            set limit [expr {1e-12 * ([dict exists $limits $key] ? [dict get $limits $key] : $default)}]
+            set sta_net [get_nets [$net getName]]
+            if {[sta::Net_capacitance $sta_net $scene max] > $fraction * $limit} {
+                lappend nets $sta_net
+            }
+        }
+    }
+    return $nets
+}
+
 proc buffer_violating_nets {nets round} {
     set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
     set count 0
@@ -208,6 +256,14 @@ set max_rounds   [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 6
 set sram_lib        $sram_dir/lib/${sram_cell}_slow_1p08V_125C.lib
 set sram_slew_limit [expr {0.9 * [liberty_minimum $sram_lib max_transition]}]
 set sram_cap_limit  [expr {0.9e-12 * [liberty_minimum $sram_lib max_capacitance]}]
+
+# On signoff-25's ECO database sta::max_capacitance_violation_count and the
+# violator report found nothing, while max_capacitance_check_slack read
+# -0.7 fF, and sign-off failed u_ipt_in/place9059/X at 300.7 fF against 300.
+# Each round therefore also compares every cell output's load on the
+# extraction with its Liberty limit, and buffers those above 97% of it.
+lassign [output_cap_limits $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib] cap_limits cap_default
+set cap_fraction 0.97
 
 # Sign-off allows 150 ps of clock slew at the typical corner. A buf_1 leaf of
 # run signoff-18 reached 179.5 ps there once routed, though the tree stage
@@ -273,13 +329,21 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     set cap_count  [sta::max_capacitance_violation_count]
     set leaf_count [slow_leaves $block $leaf_slew_limit 0]
     set violating  [violating_nets]
+    set loaded     [loaded_nets $block $cap_limits $cap_default $cap_fraction]
+    set names      [lmap net $violating {get_full_name $net}]
+    foreach net $loaded {
+        if {[get_full_name $net] ni $names} {
+            lappend violating $net
+        }
+    }
     lassign [clock_spread core_clk] clock_mean clock_low clock_high clock_skew
-    puts $result [format "round %d: setup wns %.3f ns, hold wns %.3f ns, slew %d, cap %d, slow leaves %d, core_clk skew %.3f ns (%.3f to %.3f, mean %.3f)" \
-        $round $setup_wns $hold_wns $slew_count $cap_count $leaf_count $clock_skew $clock_low $clock_high $clock_mean]
+    puts $result [format "round %d: setup wns %.3f ns, hold wns %.3f ns, slew %d, cap %d, loads over %.0f%% %d, slow leaves %d, core_clk skew %.3f ns (%.3f to %.3f, mean %.3f)" \
+        $round $setup_wns $hold_wns $slew_count $cap_count [expr {100 * $cap_fraction}] [llength $loaded] \
+        $leaf_count $clock_skew $clock_low $clock_high $clock_mean]
     flush $result
     set skew_met [expr {!$tune_active || $clock_skew <= $skew_goal}]
     if {$setup_wns >= 0.0 && $hold_wns >= $hold_target && $slew_count == 0 && $cap_count == 0
-        && $leaf_count == 0 && $skew_met} break
+        && [llength $loaded] == 0 && $leaf_count == 0 && $skew_met} break
     if {$round > $max_rounds} break
 
     # Repair
