@@ -146,6 +146,89 @@ if {[remove_rebuffer_chains $reports/place_rebuffer_chains.rpt] > 0} {
     repair_timing -setup -setup_margin 0.05 -skip_buffering -repair_tns 100 -max_passes 10
 }
 detailed_placement
+
+# Stage registers pushed out of the channel
+# In run signoff-25 legalization shifted a stage register 25 um east from
+# the pile at the channel's east margin, 4.8 um past the macros' edge, and
+# the rows near that margin were full. Such a register moves to the free
+# site nearest to it inside the channel, clear of the macro halos.
+proc channel_free_site {block box width target_x target_y} {
+    lassign $box x0 y0 x1 y1
+    set taken {}
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+        lappend taken [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
+    }
+    set best {}
+    set best_cost {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set y [$row_box yMin]
+        if {$y < $y0 || [$row_box yMax] > $y1} continue
+        set site_width [[$row getSite] getWidth]
+        set origin [$row_box xMin]
+        set spans {}
+        foreach cell $taken {
+            lassign $cell cx0 cy0 cx1 cy1
+            if {$cy1 > $y && $cy0 < [$row_box yMax]} {
+                lappend spans [list $cx0 $cx1]
+            }
+        }
+        set x [expr {$origin + (max($x0, $origin) - $origin + $site_width - 1) / $site_width * $site_width}]
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span sx0 sx1
+            if {$sx0 - $x >= $width} {
+                set candidate [expr {min(max($target_x, $x), $sx0 - $width)}]
+                set candidate [expr {$origin + ($candidate - $origin) / $site_width * $site_width}]
+                set cost [expr {abs($candidate - $target_x) + abs($y - $target_y)}]
+                if {$best_cost eq "" || $cost < $best_cost} {
+                    set best [list $candidate $y [$row getOrient]]
+                    set best_cost $cost
+                }
+            }
+            set x [expr {max($x, $origin + ($sx1 - $origin + $site_width - 1) / $site_width * $site_width)}]
+        }
+        if {$x1 - $x >= $width} {
+            set candidate [expr {min(max($target_x, $x), $x1 - $width)}]
+            set candidate [expr {$origin + ($candidate - $origin) / $site_width * $site_width}]
+            set cost [expr {abs($candidate - $target_x) + abs($y - $target_y)}]
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best [list $candidate $y [$row getOrient]]
+                set best_cost $cost
+            }
+        }
+    }
+    return $best
+}
+
+set pushed 0
+foreach {stage upper_name lower_name} {
+    u_ipt_bist_stage u_ipt_ram0/u_macro u_ipt_ram1/u_macro
+    u_sts_bist_stage u_sts_ram0/u_macro u_sts_ram1/u_macro
+} {
+    set top    [[$block findInst $upper_name] getBBox]
+    set bottom [[$block findInst $lower_name] getBBox]
+    set x0 [expr {max([$top xMin], [$bottom xMin])}]
+    set x1 [expr {min([$top xMax], [$bottom xMax])}]
+    set y0 [$bottom yMax]
+    set y1 [$top yMin]
+    foreach inst [$block getInsts] {
+        if {![string match $stage/* [$inst getName]] || ![string match *dfrbp* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} continue
+        set site [channel_free_site $block [list [expr {$x0 + $margin}] [expr {$y0 + $halo}] \
+            [expr {$x1 - $margin}] [expr {$y1 - $halo}]] [[$inst getMaster] getWidth] [$box xMin] [$box yMin]]
+        if {$site eq ""} {
+            error "place.tcl: no free site in the channel for [$inst getName]"
+        }
+        lassign $site x y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        incr pushed
+    }
+}
+puts "place.tcl: $pushed BIST stage registers returned to their channels after legalization"
 optimize_mirroring
 
 # Buffers, lockup latches and their tie cells join the supplies.
