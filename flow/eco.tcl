@@ -385,7 +385,10 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
     # The resizer can stop on a net whose incremental global route reaches
     # only some of its pins (RSZ-0074, round 5 of run signoff-20). The round
     # then keeps the edits made so far, legalizes and reroutes them as usual,
-    # and the next round extracts and repairs again.
+    # and the next round extracts and repairs again. Setup repair removes no
+    # buffer: that merges routed nets, and its slew estimate crashed the
+    # resizer (signal 11 in UnbufferMove, round 2 of signoff-25's ECO on
+    # e5817f2).
     set sram_buffers 0
     set net_buffers  0
     if {[catch {
@@ -393,7 +396,7 @@ for {set round 1} {$round <= $max_rounds + 1} {incr round} {
         repair_design -slew_margin 10 -cap_margin 10
         set sram_buffers [buffer_sram_pins $block $round $sram_slew_limit $sram_cap_limit]
         slow_leaves $block $leaf_slew_limit 1
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
         repair_timing -hold -hold_margin $hold_margin
     } message]} {
         puts $result "round $round: repair stopped: [lindex [split $message \n] 0]"
