@@ -814,6 +814,10 @@ module fpc_tb;
   bit     quiet_silent;
   bit     rise_check;
   bit     rise_pending;
+  bit     gap_logging;
+  longint gap_log_falls    [$];
+  int     gap_log_lengths  [$];
+  bit     gap_log_verdicts [$];
 
   always @(posedge core_clk) begin
     bit both_high;
@@ -846,6 +850,11 @@ module fpc_tb;
         gap_rise      = core_edge;
         gap_rise_time = $realtime;
         gap_count++;
+        if (gap_logging) begin
+          gap_log_falls.push_back(gap_fall);
+          gap_log_lengths.push_back(int'(gap_rise - gap_fall));
+          gap_log_verdicts.push_back(gap_verdict);
+        end
       end
       if (gap_open && sampled_vrd_valid)
         gap_verdict = 1'b1;
@@ -2762,6 +2771,224 @@ module fpc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // START after an APB reset
+  // --------------------------------------------------------------------------
+
+  // An APB reset clears the pclk side of a START handshake while the core
+  // goes on with it. A second START written after the release must wait
+  // until the core has closed that handshake, and then get exactly one
+  // answer of its own. It never ends ABORTED, since no core reset occurs.
+  int    apb_reset_misses;
+  int    apb_reset_lost;
+  string apb_reset_labels;
+  string apb_reset_lost_labels;
+  bit    apb_reset_edges [int];
+
+  // A first START, refused behind a waiting verdict or running a test on an
+  // idle block, meets an APB reset of minimum length that falls in the given
+  // half pclk cycle after its write completes. A second START follows at the
+  // first access after the release, with the block idle or busy when the
+  // core takes it. A ready gap that falls before the second write belongs to
+  // the first START. Returns the first miss, or an empty string.
+  task automatic apb_reset_case(input bit first_runs, input bit idle, input int half, input int first,
+                                input int count, output string label, output string miss);
+    real         write_time;
+    real         reset_time;
+    real         second_time;
+    longint      fall_edge;
+    longint      second_edge;
+    longint      limit_edge;
+    longint      release_pclk;
+    longint      second_pclk;
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [31:0] later;
+    int          gaps;
+    int          first_gaps;
+    int          second_gaps;
+    int          first_low;
+    int          second_low;
+    bit          second_verdict;
+    string       what;
+    miss     = "";
+    label    = $sformatf("%s%s%0d", first_runs ? "t" : "r", idle ? "i" : "b", half);
+    what     = $sformatf("START after an APB reset %0d half pclk cycles after a %s START, block %s", half,
+                         first_runs ? "test" : "refused", idle ? "idle" : "busy");
+    expected = idle ? mbist_word(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 4'd0)
+                    : mbist_word(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 4'd0);
+
+    // Block busy behind a waiting verdict, or idle
+    if (!first_runs) begin
+      sink_ready_pct = 0;
+      void'(push_pair(first + $urandom_range(count - 1, 0)));
+      while (!sampled_vrd_valid && verdict_jobs.size() > 0)
+        @(posedge core_clk);
+    end
+
+    gap_log_falls.delete();
+    gap_log_lengths.delete();
+    gap_log_verdicts.delete();
+    gap_logging = 1'b1;
+    start_aligned(write_time);
+    fall_edge  = request_edge(write_time) + start_latency;
+    reset_time = write_time + (half + $urandom_range(900, 100) / 1000.0) * PCLK_PERIOD / 2.0;
+    fork
+      apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0);
+      begin
+        #(reset_time - $realtime);
+        presetn = 1'b0;
+        config_change_begin(reset_config());
+        #(4.0 * PCLK_PERIOD);
+        presetn      = 1'b1;
+        release_pclk = pclk_edge;
+
+        // Verdict taken, or a pair that keeps the block busy after the test
+        if (idle) begin
+          sink_ready_pct = 100;
+        end else if (first_runs) begin
+          sink_ready_pct = 0;
+          void'(push_pair(first + $urandom_range(count - 1, 0)));
+        end
+        apb_write(ADDR_MBIST_CONTROL, 32'h1, 1'b0);
+        second_pclk = pclk_edge;
+        second_time = $realtime - PCLK_PERIOD / 2.0;
+      end
+    join
+    apb_reset_edges[int'(second_pclk - release_pclk)] = 1'b1;
+    second_edge = core_edge_after(second_time);
+
+    // RUNNING alone until the answer
+    limit_edge = core_edge + (first_runs && idle ? 2 : 1) * TEST_READY_LOW + 2000;
+    do begin
+      apb_read(ADDR_MBIST_STATUS, status, 1'b0);
+      if (miss == "" && status[MBIST_RUNNING] && status != 32'h1)
+        miss = $sformatf("%s: MBIST_STATUS %s before the answer, expected RUNNING alone", what,
+                         mbist_text(status));
+    end while (status[MBIST_RUNNING] && core_edge < limit_edge);
+
+    // Gaps of each START up to the answer
+    first_gaps     = 0;
+    second_gaps    = 0;
+    first_low      = 0;
+    second_low     = 0;
+    second_verdict = 1'b0;
+    foreach (gap_log_falls[i])
+      if (gap_log_falls[i] < second_edge) begin
+        first_gaps++;
+        first_low = gap_log_lengths[i];
+      end else begin
+        second_gaps++;
+        second_low     = gap_log_lengths[i];
+        second_verdict = gap_log_verdicts[i];
+      end
+    if (first_gaps == 0) begin
+      apb_reset_lost++;
+      apb_reset_lost_labels = {apb_reset_lost_labels, " ", label};
+    end
+
+    if (miss == "") begin
+      if (status[MBIST_RUNNING])
+        miss = $sformatf("%s: RUNNING still high after %0d core_clk cycles, MBIST_STATUS %s", what,
+                         core_edge - second_edge, mbist_text(status));
+      else if (status[MBIST_ABORTED])
+        miss = $sformatf("%s: ABORTED with no core reset, MBIST_STATUS %s, expected %s", what, mbist_text(status),
+                         mbist_text(expected));
+      else if (second_gaps == 0)
+        miss = $sformatf("%s: answer %s with no ready gap after the second START, so not its own", what,
+                         mbist_text(status));
+      else if (status != expected)
+        miss = $sformatf("%s: MBIST_STATUS %s at the answer, expected %s", what, mbist_text(status),
+                         mbist_text(expected));
+      else if (second_gaps > 1 || (gap_open && gap_fall >= second_edge))
+        miss = $sformatf("%s: %0d ready gaps after the second START by its answer, expected one", what,
+                         second_gaps + (gap_open ? 1 : 0));
+      else if (second_low != (idle ? TEST_READY_LOW : REFUSED_READY_LOW))
+        miss = $sformatf("%s: readies low for %0d cycles after the second START, expected %0d", what, second_low,
+                         idle ? TEST_READY_LOW : REFUSED_READY_LOW);
+      else if (idle && second_verdict)
+        miss = $sformatf("%s: vrd_valid high while the second START's test ran", what);
+      else if (first_gaps > 1 || (first_gaps == 1 && first_low != (first_runs ? TEST_READY_LOW : REFUSED_READY_LOW)))
+        miss = $sformatf("%s: %0d ready gaps before the second START, the last %0d cycles low, expected one of %0d",
+                         what, first_gaps, first_low, first_runs ? TEST_READY_LOW : REFUSED_READY_LOW);
+      else if (first_gaps == 0 && reset_time > core_edge_at(fall_edge) + core_period)
+        miss = $sformatf("%s: no ready gap for the first START, whose readies were due before the reset", what);
+    end
+
+    // The answer stands and no further test runs
+    gaps = gap_count;
+    quiet_begin(1'b0);
+    repeat (100) begin
+      apb_read(ADDR_MBIST_STATUS, later, 1'b0);
+      if (miss == "" && later != status)
+        miss = $sformatf("%s: MBIST_STATUS %s after the answer %s", what, mbist_text(later), mbist_text(status));
+    end
+    quiet_end();
+    if (miss == "" && (quiet_misses > 0 || gap_count != gaps))
+      miss = $sformatf("%s: readies low at %0d edges in %0d gaps after the answer", what, quiet_misses,
+                       gap_count - gaps);
+    if (miss == "")
+      expect_mbist(expected, what);
+    gap_logging = 1'b0;
+
+    // A test started in error runs to its end before the next case
+    while (gap_open && core_edge - gap_fall < TEST_READY_LOW + 400)
+      @(posedge core_clk);
+    sink_ready_pct = 100;
+    wait_drain(what);
+    wait_copy_done(what);
+    config_change_end(reset_config());
+    active_config = reset_config();
+  endtask
+
+  function automatic void apb_reset_note(string miss, string label);
+    if (miss == "")
+      return;
+    if (apb_reset_misses == 0)
+      fail(miss);
+    else
+      $display("  %s", miss);
+    apb_reset_misses++;
+    apb_reset_labels = {apb_reset_labels, " ", label};
+  endfunction
+
+  // Every half pclk cycle from the completing edge of the first START to ten
+  // cycles after it, with a refused first START and one that runs a test,
+  // and with the block idle and busy at the second START
+  task automatic apb_reset_sweep(int first, int count);
+    int    total;
+    string label;
+    string miss;
+    apb_reset_misses      = 0;
+    apb_reset_lost        = 0;
+    apb_reset_labels      = "";
+    apb_reset_lost_labels = "";
+    total                 = 0;
+
+    // Reset thresholds, so that an APB reset changes no verdict
+    if (active_config != reset_config())
+      apply_config(reset_config());
+    sink_ready_pct = 100;
+    wait_drain("before the APB reset sweep");
+
+    quiet_silent = 1'b1;
+    for (int first_runs = 0; first_runs < 2; first_runs++)
+      for (int idle = 1; idle >= 0; idle--)
+        for (int half = 0; half <= 20; half++) begin
+          apb_reset_case(first_runs[0], idle[0], half, first, count, label, miss);
+          apb_reset_note(miss, label);
+          total++;
+        end
+    quiet_silent = 1'b0;
+    $display("START after an APB reset: %0d cases, %0d first STARTs left no ready gap:%s", total, apb_reset_lost,
+             apb_reset_lost_labels);
+    foreach (apb_reset_edges[n])
+      $display("START after an APB reset: a second START completed at pclk edge %0d after the release", n);
+    if (apb_reset_misses > 1)
+      fail($sformatf("%0d of %0d STARTs after an APB reset missed (r or t: first START refused or running a test, i or b: block idle or busy, then half pclk cycles to the reset):%s",
+                     apb_reset_misses, total, apb_reset_labels));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Fault reference
   // --------------------------------------------------------------------------
 
@@ -3113,6 +3340,9 @@ module fpc_tb;
       void'(push_pair(first + $urandom_range(count - 1, 0)));
     wait_drain("frames after the memory tests");
     expect_mbist(mbist_word(1'b0, 1'b0, 1'b0, 1'b1, 1'b0, 4'd0), "end of run");
+
+    // START after an APB reset, last because every case runs a whole test
+    apb_reset_sweep(first, count);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3171,6 +3401,44 @@ module fpc_tb;
       void'(push_pair(first + $urandom_range(count - 1, 0)));
     wait_drain("after the passing test");
     expect_mbist(mbist_word(1'b1, 1'b1, 1'b0, 1'b0, 1'b0, 4'd0), "end of run");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: memory test START across an APB reset
+  // --------------------------------------------------------------------------
+
+  task automatic run_mbist_apb_reset();
+    int          first;
+    int          count;
+    int          offset;
+    logic [31:0] status;
+    first = load_suite("workload");
+    void'(load_suite("random"));
+    count = case_count - first;
+    rise_check = 1'b1;
+    foreach (reference_records[m])
+      reference_records[m] = 32'd0;
+
+    // Frames before
+    for (int i = 0; i < 4; i++)
+      void'(push_pair(first + $urandom_range(count - 1, 0)));
+    wait_drain("frames before the memory test");
+
+    // START with a verdict waiting, refused, for the first fit of the START
+    // latency
+    sink_ready_pct = 0;
+    void'(push_pair(first + $urandom_range(count - 1, 0)));
+    while (!sampled_vrd_valid && verdict_jobs.size() > 0)
+      @(posedge core_clk);
+    start_episode(-1, 0, 1'b0, 1'b0, mbist_word(1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 4'd0), first, count,
+                  "START with a verdict waiting", offset, status);
+
+    apb_reset_sweep(first, count);
+
+    // Frames after
+    for (int i = 0; i < 4; i++)
+      void'(push_pair(first + $urandom_range(count - 1, 0)));
+    wait_drain("frames after the memory tests");
   endtask
 
   // --------------------------------------------------------------------------
@@ -3273,11 +3541,21 @@ module fpc_tb;
     closing_inside         = 0;
     closing_untaken        = 0;
     closing_labels         = "";
+    gap_logging            = 1'b0;
+    apb_reset_misses       = 0;
+    apb_reset_lost         = 0;
+    apb_reset_labels       = "";
+    apb_reset_lost_labels  = "";
     foreach (apb_seen[g])
       apb_seen[g] = 1'b0;
 
     // Watchdog
-    watchdog_us = test_name == "workload" ? 4000 : 3000;
+    case (test_name)
+      "workload":        watchdog_us = 4000;
+      "mbist":           watchdog_us = 16000;
+      "mbist_apb_reset": watchdog_us = 14000;
+      default:           watchdog_us = 3000;
+    endcase
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -3289,18 +3567,19 @@ module fpc_tb;
     $display("test %s seed %0d core_clk %0.3f ns", test_name, seed, core_period);
     initial_reset();
     case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "apb":          run_apb();
-      "reset_core":   run_reset(0);
-      "reset_apb":    run_reset(1);
-      "reset_both":   run_reset(2);
-      "edge":         run_suite("edge", 100);
-      "attack":       run_suite("attack", 100);
-      "random":       run_suite("random", 60);
-      "mbist":        run_mbist();
-      "mbist_fault":  run_mbist_fault();
-      default:        fail({"unknown test ", test_name});
+      "workload":        run_workload();
+      "backpressure":    run_backpressure();
+      "apb":             run_apb();
+      "reset_core":      run_reset(0);
+      "reset_apb":       run_reset(1);
+      "reset_both":      run_reset(2);
+      "edge":            run_suite("edge", 100);
+      "attack":          run_suite("attack", 100);
+      "random":          run_suite("random", 60);
+      "mbist":           run_mbist();
+      "mbist_fault":     run_mbist_fault();
+      "mbist_apb_reset": run_mbist_apb_reset();
+      default:           fail({"unknown test ", test_name});
     endcase
 
     // Repeated misses are reported once above and counted here
