@@ -146,6 +146,12 @@ R3-3   medium    A core reset in the closing handshake of    The first status co
                  high. The pclk side cannot see it, and the  lands before its answer                        the reset, and STARTs after such a reset)
                  new START runs after the reset and reads
                  DONE, where section 6.2 asks for ABORTED
+R3-4   medium    A START written after an APB reset, while   The core sends a level that is high from an    Bench ``mbist`` (APB reset at each half pclk
+                 the core still holds the handshake of the   accepted request until its acknowledge falls.  cycle after a refused START and after a
+                 START before the reset open, reads ABORTED  After an APB reset the closing flag holds      running one, then a START with the block idle
+                 with no core reset, or takes the running    until that level is low, and an answer that    and busy; ``+test=mbist_apb_reset`` runs it
+                 test's answer: the closing flag fell with   lands while it is high no longer answers the   alone)
+                 request and acknowledge both low            new START
 =====  ========  ==========================================  =============================================  ==============================================
 
 In release 1.3 no bench run placed a core reset in the closing handshake.
@@ -157,6 +163,13 @@ takes ABORTED or REFUSED for up to one measured handshake after the release,
 so a moderate over-reach of the abort would pass. A planted ``fpc_cdc`` fault
 that aborted every START written in that tail, up to delay 17, passed it. Section 6.3 of the block specification now states the rule,
 and the RTL is frozen again from ``26b6f48``.
+
+R3-4 was found after release 1.4. Its sweep at the end of bench run
+``mbist`` misses 62 of 84 cases on the RTL of 1.4: 28 STARTs after a refused
+one read ABORTED, and 34 after a running test take that test's answer. With
+the change of ``644d951`` all 84 pass. Section 6.3 of the block
+specification describes the open-handshake level, and the RTL is frozen
+again from ``644d951``.
 
 5. State of the covering tests
 ==============================
@@ -206,6 +219,8 @@ R3-1    Bench ``mbist`` (START after a COMMIT)         CI (sign-off bench)      
 R3-2    Bench ``mbist`` (START after a START)          CI (sign-off bench)              pass
 R3-3    Bench ``mbist`` (core resets in the closing    CI (sign-off bench)              pass on ``26b6f48``, 66 of
         handshake)                                                                      98 missed on 1.3's RTL
+R3-4    Bench ``mbist`` (START after an APB reset)     CI (sign-off bench)              pass on ``644d951``, 62 of
+                                                                                        84 missed on 1.4's RTL
 ======  =============================================  ===============================  ==========================
 
 The engine smoke bench at LANES 7 to 10 is not part of CI. It was run by
@@ -283,6 +298,16 @@ Number  Mutant                                    Reason it survived
                                                   the old DONE beside RUNNING. The START sweeps of
                                                   ``mbist`` now place a START there and catch it.
 ======  ========================================  ==================================================
+
+Mutant 1 survives again since the START handshake change of ``644d951``
+(case R3-4). A repeated answer now lands while the closing flag is high and
+is ignored, and a repeated copy without an answer loads nothing while
+RUNNING is high, so the START write no longer exposes it. What remains is a
+status copy taken one pclk cycle later, which lies within the crossing's own
+variation of one cycle with the clock phase. The specification gives no
+cycle count for the copy, so no bench written from it can tell the mutant
+from the design, and it stays listed. In the draw on ``644d951`` the Ipatov
+overflow survivor is number 25.
 
 The edge suite has frames of 200 and 300 beats as its only wrong lengths. Frames
 of 1, 255, 257 and 511 beats are natural boundary cases that it lacks; none of
