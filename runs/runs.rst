@@ -139,6 +139,15 @@ signoff-24   e781e26   detail route  -0.143    n/a       0.024     n/a       n/a
 signoff-24   c7c6a6b   ECO           +0.075    n/a       0.054     0         0      n/a          six rounds, 9 violation buffers;
                                                                                                   skew 0.443; after fast-forward
 signoff-24   c7c6a6b   sign-off      +0.075    n/a       0.058     0         0      1,010,597    SIGNOFF PASS, 30 checks; 43.59 mW
+signoff-25   644d951   detail route  -0.513    n/a       0.061     n/a       n/a    n/a          clean clone; skew 0.614
+signoff-25   644d951   ECO           +0.075    n/a       0.064     0         0      n/a          three rounds; skew 0.475
+signoff-25   644d951   sign-off      +0.075    n/a       0.062     0         0      1,012,628    28 passed; electrical (300.7 fF),
+                                                                                                  faults (floorplan check) fail
+eco-25       e5817f2   ECO           -0.407    n/a       0.061     n/a       n/a    n/a          signoff-25's routed block; round 2
+                                                                                                  crashed with signal 11
+signoff-26   b6cd8d2   detail route  -0.948    n/a       0.063     n/a       n/a    n/a          clean clone; skew 0.556
+signoff-26   40954cc   ECO           +0.062    n/a       0.058     0         0      n/a          three rounds; skew 0.473
+signoff-26   f63e875   sign-off      +0.062    n/a       0.064     0         0      1,011,365    SIGNOFF PASS, 30 checks; 44.19 mW
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Runs ``spare-1`` and ``spare-2`` are trials of release 1.2 on a copy of
@@ -205,3 +214,12 @@ signoff-24 began as a clean clone of ``e781e26``. Its ECO stage stopped on a
 pin name, and after a fast-forward to ``c7c6a6b`` the ECO stage and all later
 steps ran again in the same build folder. All are recorded in
 ``release_1.4.rst``.
+
+Runs ``signoff-25`` and ``signoff-26`` belong to release 1.5. signoff-25 was
+a clean clone of ``644d951``, the START handshake change. Its sign-off failed
+on one net 0.7 fF over its capacitance limit and on the project's floorplan
+check, and an ECO stage on its routed block with ``e5817f2`` stopped in the
+resizer with signal 11. signoff-26 began as a clean clone of ``b6cd8d2``. The
+clone was fast-forwarded to ``40954cc``, which changes ``flow/eco.tcl``
+alone, while its route stage ran, and to ``f63e875``, which adds the bench
+sweep, before its sign-off began. All are recorded in ``release_1.5.rst``.
