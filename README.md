@@ -10,9 +10,9 @@ flags a distance-reduction attack. The block (`fpc`) is hardened flat in IHP
 SG13G2 at 140 MHz with four 256x32 SRAMs on an L-shaped outline, with an APB3
 register file on its own 50 MHz clock.
 
-![Final layout of release 1.4, cells coloured by unit](runs/fpc_final.png)
+![Final layout of release 1.5, cells coloured by unit](runs/fpc_final.png)
 
-The final database of release 1.4 (run `signoff-24`), drawn by
+The final database of release 1.5 (run `signoff-26`), drawn by
 `flow/picture.py`: standard cells coloured by top-level unit, the four SRAMs
 (the Ipatov pair at the north end of the north-west arm, the STS pair at the
 east end of the south-east arm), and the pins by interface group on their
@@ -22,108 +22,82 @@ and register stages have units of their own. The notch at the north-east
 is left to the chip's STS accumulator. The placed picture of the same run
 is `runs/fpc_place.png`.
 
-**Status: release 1.4, sign-off and release run passed (signoff-24).**
-Release 1.4 takes up the core skew that 1.3 missed at its cause: the clock
-tree is balanced on global-route estimates and tuned on the extraction in
-the ECO stage, which now also buffers every net that the extraction finds
-over its slew or capacitance limit. The memory test's record paths are split
-over two cycles, `fpc_cdc` aborts a START written in the closing handshake of
-a core reset (review R3-3), and the stricter antenna deck runs on the GDS.
-The RTL changed after the freeze for the reasons named in `39dd7cf`,
-`bc25bba` and `26b6f48`, and is frozen again from `bc25bba`.
+**Status: release 1.5, sign-off and release run passed (signoff-26).**
+Release 1.5 corrects the memory test's START handshake after an APB reset
+(design review, case R3-4). A START written after `presetn` could read
+ABORTED with no core reset, or take the answer of a test that an earlier
+START had started. `644d951` has the core report an open handshake, and the
+pclk side waits for it to close before it sends a new request or takes an
+answer; the sweep at the end of bench run `mbist` misses 62 of 84 cases on
+the RTL of 1.4 and passes on `644d951`. The interface and block
+specifications were corrected in `1611fa2`. The RTL is frozen again from
+`644d951`.
 
-Run signoff-24 started as a clean clone of `e781e26` with an empty build
-folder (`make signoff THREADS=14 SIGNOFF_ARGS=--record`). Its ECO stage
-stopped at once on a pin name in the new violation buffering, which
-`c7c6a6b` corrects in `flow/eco.tcl` alone. The clone was fast-forwarded to
-`c7c6a6b` and `make signoff` ran again in the same build folder with the
-stages through routing held, whose inputs the two commits share, so the
-ECO stage and everything after it come from `c7c6a6b`. It is therefore not
-a run of one commit from an empty folder, and the record says so. It gave
-`SIGNOFF PASS fpc: 30 passed; not applicable: frozen, rebuilt, levels,
-record`, with setup +0.075 ns, hold +0.058 ns, 43.59 mW and a core skew of
-0.443 ns at slow by `measure_clock.py` against 0.6 ns. `signoff run
-signoff/fpc.toml --release` on the same build gave `SIGNOFF PASS fpc: 31
-passed; not applicable: frozen, rebuilt, levels`, with goals, the 19-figure
-record and all eight fault cases passing, `clock_resistive_macro_pin`
-included, so `signoff/pending` is empty. The memory test draws 32.54 mW at
-typical over its 15,374 cycles (`make test-power`). The earlier clean
-runs signoff-20 and signoff-21 ended on a resizer error in the ECO stage
-and on one net's slew. [runs/release_1.4.rst](runs/release_1.4.rst) records
-every run and sets 1.3 against 1.4.
+Run signoff-26 began as a clean clone of `b6cd8d2` with an empty build
+folder (`make signoff THREADS=8 SIGNOFF_ARGS=--record`). The clone was
+fast-forwarded to `40954cc` while its route stage ran, which changes only
+`flow/eco.tcl`, and to `f63e875`, which adds the bench sweep and documents,
+while its ECO stage ran. Every stage ran once, from inputs that the commits
+share up to that point, but it is not one commit built from an empty folder.
+It gave `SIGNOFF PASS fpc: 30 passed; not applicable: frozen, rebuilt,
+levels, record`, with setup +0.062 ns, hold +0.064 ns, 44.19 mW and a core
+skew of 0.473 ns at slow by `measure_clock.py`, and every project check of
+`make signoff` passed. `signoff run signoff/fpc.toml --release` on the same
+build gave `SIGNOFF PASS fpc: 31 passed; not applicable: frozen, rebuilt,
+levels`, with goals, the 19-figure record and all eight fault cases passing,
+so `signoff/pending` stays empty. The first clean run of `644d951`, signoff-25, failed
+sign-off on one net 0.7 fF over its capacitance limit, which the ECO stage's
+violation count had missed (`e5817f2`), and on the project's floorplan
+check, where legalization had pushed one BIST stage register 4.8 um out of
+its channel (`b6cd8d2`). An ECO trial on its routed block then crashed the
+resizer while it removed a buffer (`40954cc`).
+[runs/release_1.5.rst](runs/release_1.5.rst) records every run and sets 1.4
+against 1.5.
 
-Release 1.3 stays as it was: sign-off passed, and the release run failed on
-the missed core skew target.
-Release 1.3 adds a memory built-in self-test of the four SRAMs through
-their BIST ports (block specification section 6, interface specification
-section 10): `fpc_mbist`, a register stage per macro pair, a comparator and
-first-fail record beside each read register, START and status crossings,
-MBIST registers at 0x060 to 0x07C and verdict bit 15 `mem_fault`. The test
-takes 15,374 cycles (110 us) and draws 30.82 mW at typical. START sweeps
-added to the `mbist` run found two faults of the START and status crossing
-after the first freeze (design review, R3-1 and R3-2); `fpc_cdc` was
-corrected in `9c8ba34`, and the RTL is frozen again from there. `make
-signoff THREADS=8 SIGNOFF_ARGS=--record` from a clean clone of `703c037`,
-with an empty build folder (run `signoff-19`), gave `SIGNOFF PASS fpc: 30
-passed; not applicable: frozen, rebuilt, levels, record` and built and
-checked every hand-off view. Its project script `measure_clock.py` read a
-core skew of 0.610 ns at slow against the 0.6 ns target, so the make target
-exited with 1; three layouts (signoff-13, -18, -19) missed it, the best by
-2 ps (see the table). `signoff run signoff/fpc.toml --release` on that
-build gave `SIGNOFF FAIL fpc (not signed off): 30 passed; failed: faults`:
-goals and record passed, and the one fault case that needs the skew script
-to pass on the clean block could not run. That item stays in
-`signoff/pending` with its best figure, so release 1.2 (`8766600`) remains
-the last release that passed the release bars.
-[runs/release_1.3.rst](runs/release_1.3.rst) records both runs and sets
-1.2 against 1.3. The figures below come from signoff-19 unless the row
-says otherwise.
+Release 1.4 stays as it was signed off: run `signoff-24` and its release run
+(`c25d309`, [runs/release_1.4.rst](runs/release_1.4.rst)). Release 1.3
+(`703c037`, signoff-19) passed sign-off and failed its release run on the
+core skew, which 1.4 met. Release 1.2 is commit `8766600` (signoff-11),
+release 1.1 commit `fb9dd1c` (signoff-10) and release 1.0 commit `bac629d`
+(signoff-6), each with its release run and record under `runs/`. Each
+builds from its own checkout.
 
-Release 1.2 stays as it was signed off: commit `8766600`, run `signoff-11`
-and its release run ([runs/release_1.2.rst](runs/release_1.2.rst)).
-Release 1.1 stays as it was signed off: commit `fb9dd1c`, run `signoff-10`
-and its release run ([runs/release_1.1.rst](runs/release_1.1.rst)). Release
-1.0 is commit `bac629d`, run `signoff-6` and its release run
-([runs/release_1.0.rst](runs/release_1.0.rst)). Each builds from its own
-checkout.
+The table gives the targets with the figures of 1.5 (signoff-26) and 1.4
+(signoff-24). Older figures are in the release records. The floorplan
+figures of 1.4 were not read out.
 
-The last column gives signoff-24 (stages through routing from `e781e26`, the ECO stage and later from `c7c6a6b`). The floorplan and placement figures of 1.4 were not read out for this table.
+| Target | Limit | 1.5 (signoff-26) | State | 1.4 (signoff-24) |
+|---|---|---|---|---|
+| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 44.19 mW | met | 43.59 mW |
+| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.741 ns | met | 1.796 ns |
+| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.062 ns | met | +0.075 ns |
+| Hold, func and shift, every corner | >= 0 ns | +0.064 ns (fast) | met | +0.058 ns |
+| Scan shift timing, 40 ns | >= 0 ns | +15.37 ns setup | met | +15.45 ns |
+| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items passed | met | 19 of 19 |
+| Routing, antennas | no violation | router pass, antenna pass; strict deck pass (section below) | met | same |
+| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | met | pass, pass |
+| Static IR drop | <= 3% per rail | 0.043% | met | 0.046% |
+| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | met | pass |
+| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | met | same |
+| Check latency | <= 400 cycles | 324 | met | 324 |
+| Pair interval | <= 512 cycles | 256 | met | 256 |
+| Bench runs | all pass | 16 of 16 items, 24 of 24 gate level | met | same |
+| Coverage | 90% lines and branches | 99.5% lines, 97.9% branches | met | 99.5%, 97.9% |
+| Mutants | 26 of 30 and 14 of 20 caught | 26 of 30 (86.7%), 19 of 20 (95.0%); 5 survivors listed | met | 27 of 30, 19 of 20 |
+| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 46,856 (49,096 in all, 62,701 placed) | met | 46,843 (62,757 placed) |
+| Starting utilization over the L | 46% | 48.8% (memory test, in the frozen outline) | moved by the memory test | not read |
+| Region density at global placement | about 60% | at most 46.9% | met | not read |
+| Scan chains | 8, lengths within 5% | 8 chains of 953 to 954 flops, flushed | met | same |
+| Clock gating | every bank of 8 bits or more with a load enable | 93.2% of flops gated, 0 ungated banks | met | 93.2% |
+| Core skew, SRAM clock pins included | <= 0.6 ns | 0.473 ns slow, 0.209 ns fast (`measure_clock.py`) | met | 0.443, 0.183 |
+| Hold buffers | < 8% of cell area | 1.03% (636 cells) | met | 1.13% |
+| Liberty views against the flat block | within 25 ps | 17.8 ps setup at slow, 10.7 ps at typical, 5.7 ps hold at fast | met | pass |
+| Spare cells | 456 as planned, unloaded, inputs tied | 456, pass | met | pass |
+| Antenna values in the abstract | every signal pin | pass | met | pass |
 
-| Target | Limit | Measured in 1.3 | 1.2 | Run | State | 1.4 (signoff-24) |
-|---|---|---|---|---|---|---|
-| Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 42.44 mW | 41.07 mW | signoff-19 | met | 43.59 mW, met |
-| Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.823 ns | 1.802 ns | signoff-19 | met | 1.796 ns, met |
-| Setup, func, slow corner, 7.14 ns | >= 0 ns | +0.025 ns | +0.075 ns | signoff-19 | met | +0.075 ns, met |
-| Hold, func and shift, every corner | >= 0 ns | +0.054 ns (fast) | +0.042 ns | signoff-19 | met | +0.058 ns (fast), met |
-| Scan shift timing, 40 ns | >= 0 ns | +16.21 ns setup | +16.76 ns | signoff-19 | met | +15.45 ns setup, met |
-| Slew, capacitance, fanout 8, port buffers | all | 19 of 19 items | 19 of 19 | signoff-19 | met | 19 of 19 items passed |
-| Routing, antennas | no violation | 0 router violations, 0 antenna nets | same | signoff-19 | met | router pass, antenna pass |
-| DRC, LVS | clean, no waiver | pass, pass (SRAMs as black boxes) | same | signoff-19 | met | pass, pass |
-| Static IR drop | <= 3% per rail | 0.040% | 0.053% | signoff-19 | met | 0.046% |
-| Crossings, structure, equivalence, final netlist against the RTL | pass | pass | pass | signoff-19 | met | pass |
-| Die area of the frozen outline | <= 2,940,744 um2 | 2,940,743 um2 | same | signoff-19 | met | 2,940,743 um2, met |
-| Check latency | <= 400 cycles | 324 | 324 | signoff-19 bench | met | 324, met |
-| Pair interval | <= 512 cycles | 256 | 256 | signoff-19 bench | met | 256, met |
-| Bench runs | all pass | 16 of 16 items, 24 of 24 gate level | 14 of 14 | signoff-19 | met | 16 of 16 items passed, 24 of 24 items passed gate level |
-| Coverage | 90% lines and branches | 99.6% lines, 98.2% branches | 99.7%, 98.2% | signoff-19 | met | 99.5% lines, 97.9% branches |
-| Mutants | caught | 90.0% all, 95.0% control; 4 survivors listed | 90.0%, 90.0% | signoff-19 | met | 90.0% all, 95.0% control |
-| Synthesized logic cells, buffers and ties aside (`size`) | at most 96,000 | 47,078 (49,337 in all, 62,665 placed) | 44,953 | signoff-19 | met | 46,843 (62,757 placed) |
-| Starting utilization over the L | 46% | 48.5% (memory test, +34,000 um2 in the frozen outline) | 46.6% | signoff-19 | moved by the memory test | not read |
-| Region density at global placement | about 60% | at most 46.5% | 43.9% | signoff-19 | met | not read |
-| Scan chains | 8, lengths within 5% | 8 chains of 937 to 938 flops, flushed | 888 to 889 | signoff-19 | met | 8 chains of 953 to 954 flops |
-| Clock gating | every bank of 8 bits or more with a load enable | 93.2% of flops gated, 0 ungated banks | 93.6% | signoff-19 | met | 93.2% of flops gated |
-| Core skew, SRAM clock pins included | <= 0.6 ns | 0.610 ns slow, 0.201 ns fast (best 0.602 ns in signoff-18) | 0.466, 0.158 | signoff-19 | missed, pending after three layouts | 0.443 ns slow, 0.183 ns fast (`measure_clock.py`), met |
-| Hold buffers | < 8% of cell area | 0.97% | 0.91% | signoff-19 | met | 1.13%, met |
-| Liberty views against the flat block | within 25 ps | 18.0 ps setup at slow, 10.7 ps at typical, 5.8 ps hold at fast | 24.6, 13.9, 7.5 | signoff-19 | met | pass |
-| Spare cells | 456 as planned, unloaded, inputs tied | 456, pass | 456 | signoff-19 | met | pass |
-| Antenna values in the abstract | every signal pin | 259 of 259 pins | 259 | signoff-19 | met | pass |
-
-The spares and their tie cells draw 0.24 mW. Power fell by 1.6 mW from 1.1
-because the clock tree's sizing chose smaller buffers at its lowest tree
-level; the mean `core_clk` arrival moved 0.07 ns later and the setup slack
-0.12 ns lower with it (release record, section 3). The integration notes
-(section 5) say what the abstract now carries and what the chip still
-checks, and section 7 lists the spares by kind and region.
+The spares and their tie cells draw 0.24 mW. The integration notes
+(section 5) say what the abstract carries and what the chip still checks,
+and section 7 lists the spares by kind and region.
 
 ## What is closed and what is open
 
@@ -135,43 +109,59 @@ an incremental ECO stage, the project's own clock tree, spare cells and
 input diodes, the hand-off views and their checks, and sign-off of the
 block, released as 1.0, as 1.1 with the power and latency goals, as 1.2
 with the hand-off additions, as 1.3 with the memory self-test at every
-target above but the core skew, and as 1.4 with the core skew met and its
-release run passed (signoff-24). `signoff/pending` is empty.
+target above but the core skew, as 1.4 with the core skew met and its
+release run passed (signoff-24), and as 1.5 with the START handshake after
+an APB reset corrected (signoff-26). `signoff/pending` is empty.
 
 Open or not checked:
 
 - Design review case R2-5 (one capture clock per cycle) has no covering test,
   because the project has no ATPG flow.
-- Four mutants survive in signoff-24 (numbers 6, 18, 26 and 111 of its
-  draw): a window loader enable stuck at 1, a
-  synchroniser stage without reset, an inverted term of the Ipatov input's
-  overflow and an APB enable stuck at 1. Only the 1.3 survivors have a
-  written analysis (design review, section 6), and the survivor of 1.1 (the
-  window loader enable) still has no test.
+- Five mutants survive in signoff-26 (numbers 1, 6, 18, 25 and 111 of its
+  draw): the status acknowledge inverted in the status copy's load, a window
+  loader enable stuck at 1, a synchroniser stage without reset, an inverted
+  term of the Ipatov input's overflow and an APB enable stuck at 1. The full
+  draw catches 26 of 30, the least that sign-off accepts. Mutant 1 survives
+  again since the fix of R3-4 and has a written analysis (design review,
+  section 6), as do the 1.3 survivors; the survivor of 1.1 (the window loader
+  enable) still has no test.
 - Power recovery by sizing after routing (`repair_timing -recover_power`)
   was not run; the power goal was met without it. The write data of idle
   SRAMs and the window loader's read address stay ungated.
-- Setup slack is +0.075 ns in signoff-24. No record path is among the 20
-  worst at its route stage; the ECO stage needed six rounds, since each
-  reroute moved the enable paths of the `u_seq/u_front_gate` copies by up to
-  0.7 ns (release record, section 4).
-- Core skew with the SRAM clock pins is 0.443 ns at slow and 0.183 ns at
-  fast in signoff-24 (0.610 ns in 1.3). The spread still grows from the tree
-  stage to the routed block, from 0.374 to 0.553 ns, against an aim of
-  0.1 ns, and the tree stage has no target that leaves that growth as
-  margin; the ECO stage's tuning takes it back.
-- Signoff-24 is not a run of one commit from an empty build folder: its ECO
-  stage and later steps ran from `c7c6a6b` after the stages through routing
-  had run from `e781e26` (see the status above). A clean run of `c7c6a6b`
-  has not been made.
-- The two clock pins of each STS macro hang on different leaf buffers, so
-  `A_BIST_CLK` of `u_sts_ram0` takes the clock 0.227 ns after `A_CLK` at
-  slow in signoff-24, where the block specification (section 6.6) has both
-  on one net. The read registers' slack (1.13 ns setup, 1.70 ns hold) covers
-  it; the tree's clustering does not yet keep the two pins together.
+- Setup slack is +0.062 ns in signoff-26, whose route stage read -0.948 ns;
+  the ECO stage closed it in three rounds. The enable paths of the
+  `u_seq/u_front_gate` copies still move with each reroute (release 1.4
+  record, section 4).
+- Core skew with the SRAM clock pins is 0.473 ns at slow and 0.209 ns at
+  fast in signoff-26 (0.443 and 0.183 ns in signoff-24). The spread still
+  grows from the tree stage to the routed block, and the tree stage has no
+  target that leaves that growth as margin; the ECO stage's tuning takes it
+  back.
+- Signoff-26 is not a run of one commit from an empty build folder: the
+  clone was fast-forwarded twice during the run (see the status above). No
+  single-commit clean run of the final commit has been made, in 1.4 or 1.5.
+- The sweep of R3-4 judges outcomes at the ports, once per case and seed,
+  and in up to 18 of its 84 cases the reset erases the first request before
+  the core sees it (release record, section 3). The MEM_FAULT windows of
+  block specification 6.4 were counted from the RTL and not simulated.
+- The ECO stage now buffers nets above 97% of their load limit because the
+  timer's own violation count missed a pin 0.7 fF over; the reason the
+  count missed it was not found. The ECO stage's setup repair no longer
+  removes buffers, since that crashed the resizer once.
+- The gate-level check now runs the `mbist` run, with its sweep, for about
+  15 minutes on each of its eight netlist and start combinations, and CI's
+  sign-off step took 12 minutes of a 19.6-minute run on a loaded machine
+  (`CI_THREADS=6`).
+- The clock pins of the STS macros are not kept on one leaf, so
+  `A_BIST_CLK` of `u_sts_ram0` takes the clock 0.033 ns before `A_CLK` at
+  slow in signoff-26 (0.227 ns after it in signoff-24), where the block
+  specification (section 6.6) has both on one net. The read registers'
+  slack covered it in signoff-24 (1.13 ns setup, 1.70 ns hold) and was not
+  read for signoff-26; the tree's clustering does not yet keep the pins
+  together.
 - Case R3-3 (a core reset in the closing START handshake) is closed by
-  `26b6f48` and covered by bench run `mbist`. That run has three
-  weaknesses. After a reset it takes ABORTED or REFUSED for up to one
+  `26b6f48` and covered by bench run `mbist`. That part of the run has
+  three weaknesses. After a reset it takes ABORTED or REFUSED for up to one
   measured handshake after the release, so a moderate over-reach would pass
   (a planted `fpc_cdc` fault that aborted every START written in that tail,
   up to delay 17, passed it). It runs one seed. No fault is first found in
@@ -183,11 +173,12 @@ Open or not checked:
 - Hold repair after routing put delay cells ahead of some port buffers, so
   an input diode can lie some way from its first gate on the same net. In
   signoff-19 `scripts/lef_antenna.py` finds it up to 33.2 um away, on
-  `apb_paddr[11]`; it was not read for signoff-24. The antenna values of
-  the abstract were not checked by a chip's antenna run. The stricter
-  antenna deck (`make antenna-strict`) passed on signoff-24's GDS, with two
-  gate shapes by the west edge at a ratio of 200.1, within the allowance of
-  220.
+  `apb_paddr[11]`; it was not read for signoff-24 or signoff-26. The
+  antenna values of the abstract were not checked by a chip's antenna run.
+  The stricter antenna deck (`make antenna-strict`) passed on signoff-26's
+  GDS in 15.8 minutes, with eight gate shapes allowed: six near x 220 um,
+  y 806 um at a ratio of 202.7 and two by x 843 um at 200.1, within the
+  allowance of 220.
 - The DRC deck did not check density, and the SRAMs are black boxes to DRC
   and LVS.
 - The Liberty views are written with an ideal edge at the clock pins; the
@@ -233,8 +224,11 @@ changes: `39dd7cf` splits the memory test's record paths over two cycles,
 with route-stage setup misses as its reason; `26b6f48` corrects `fpc_cdc`
 for R3-3, with the failing bench run of `2ade63d` as its reason; and
 `bc25bba` rewrites the first change in a form that Icarus compiles, after
-the infra unit tests failed in CI, proven equivalent by Yosys. The RTL is
-frozen again from `bc25bba`.
+the infra unit tests failed in CI, proven equivalent by Yosys. Release 1.5
+changed `fpc_cdc` and `fpc_mbist` in `644d951` for case R3-4, with the
+failing sweep of bench run `mbist` as its reason. The RTL is frozen again
+from `644d951`. No metal-only ECO script or patch exists, so none waits for
+a layout.
 
 ## Tools
 
