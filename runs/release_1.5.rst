@@ -9,10 +9,10 @@ Release 1.5, START after an APB reset
 1. State
 ========
 
-Release 1.5 rests on run ``signoff-26``, which gave ``SIGNOFF PASS fpc: 30 passed;
-not applicable: frozen, rebuilt, levels, record`` and passed every project
-check of ``make signoff``. It began as a clean clone of ``b6cd8d2`` with an empty
-build folder (``make signoff THREADS=8 SIGNOFF_ARGS=--record
+Release 1.5 rests on run ``signoff-26``, which gave ``SIGNOFF PASS fpc:
+30 passed; not applicable: frozen, rebuilt, levels, record`` and passed
+every project check of ``make signoff``. It began as a clean clone of
+``b6cd8d2`` with an empty build folder (``make signoff THREADS=8 SIGNOFF_ARGS=--record
 RUN=signoff-26``). While its route stage ran, the clone was fast-forwarded
 to ``40954cc``, which changes ``flow/eco.tcl`` alone (section 4), so its ECO
 stage ran from ``40954cc``. While the ECO stage ran, the clone was
@@ -25,8 +25,8 @@ made. The release run of section 7 ran on the same build.
 
 Release 1.4 (``c25d309``, run ``signoff-24``) passed sign-off and its release
 run. Release 1.5 corrects the START handshake after an APB reset (design
-review, case R3-4), corrects the specifications, and mends two faults of
-the flow that signoff-25 showed.
+review, case R3-4), corrects the specifications, and mends three faults of
+the flow that signoff-25 and a trial on its routed block showed.
 
 The RTL changed once after the freeze of 1.4. ``644d951`` changes
 ``fpc_cdc`` and ``fpc_mbist`` for case R3-4, and the RTL is frozen again
@@ -42,10 +42,8 @@ eco-25      e5817f2   trial, signoff-25's routed block through the ECO
                       stage; the resizer stopped with signal 11 in
                       round 2
 signoff-26  b6cd8d2,  SIGNOFF PASS, 30 checks; ECO from
-                      ``40954cc``, sign-off bench from
-                      ``f63e875``
-            40954cc,
-            f63e875
+            40954cc,  ``40954cc``, sign-off bench from
+            f63e875   ``f63e875``
 ==========  ========  =================================================
 
 2. What landed
@@ -101,7 +99,7 @@ Whole run                      BENCH FAIL, 62 of 84        BENCH PASS
 
 The run takes 19.2 s in the sign-off bench, against 3.8 s before, and all
 twelve runs take 27.3 s together, within the 40 s that the sign-off command
-asks for. At gate level the ``mbist`` run takes about 15 minutes on each of
+asks for. At gate level the ``mbist`` run takes about 15 to 20 minutes on each of
 the eight netlist and start combinations. On signoff-25's netlist the
 gate-level check passed 24 of 24 items in 35 minutes on four jobs. The sweep
 has these weaknesses:
@@ -117,10 +115,11 @@ has these weaknesses:
 * The second START completed at the fifth pclk edge after the release in
   every case. The run prints that edge and does not check it.
 
-The mutants check of signoff-26, with the sweep, caught 26 of 30 in its
-full draw and 19 of 20 in its control draw, as signoff-25 did without it. Mutant 1, the status acknowledge inverted in the
-load of a status copy, survives again, since a repeated answer is now
-ignored while the flag is closing (design review, section 6).
+The mutants check of signoff-26, with the sweep, caught 26 of 30 in its full
+draw and 19 of 20 in its control draw, as signoff-25 did without it. Mutant 1,
+the status acknowledge inverted in the load of a status copy, survives again,
+since a repeated answer is now ignored while the flag is closing (design
+review, section 6).
 
 4. Layout runs
 ==============

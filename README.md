@@ -149,7 +149,7 @@ Open or not checked:
   count missed it was not found. The ECO stage's setup repair no longer
   removes buffers, since that crashed the resizer once.
 - The gate-level check now runs the `mbist` run, with its sweep, for about
-  15 minutes on each of its eight netlist and start combinations, and CI's
+  15 to 20 minutes on each of its eight netlist and start combinations, and CI's
   sign-off step took 12 minutes of a 19.6-minute run on a loaded machine
   (`CI_THREADS=6`).
 - The clock pins of the STS macros are not kept on one leaf, so
