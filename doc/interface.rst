@@ -96,16 +96,16 @@ The check latency is counted in ``core_clk`` cycles from the later of the two
 last beats of a pair to the cycle in which ``vrd_valid`` rises for it. It is
 M - N + 1 cycles, where rising edge N transfers the later last beat and rising
 edge M raises ``vrd_valid``. It is at most 400 cycles when ``vrd_ready`` is
-high and the later last beat of each pair comes at least 512 cycles after
-that of the pair before. A pair that completes sooner can wait for the
-engine, up to 254 cycles at ``LANES = 6`` (a latency of 578), and full pairs
-sent back to back behind it regain 256 - E cycles each, one cycle at
-``LANES = 6``. With both streams sending back-to-back and ``vrd_ready`` high,
-the block accepts a frame pair every 512 cycles or faster. With ``LANES = 6``
-and ``vrd_ready`` high, the latency of a pair of full frames that finds the
-engine free is exactly 324 cycles, or 307 + l* when ``|l*| >= 7``, whose
-fine-lag step is skipped. The derivation is in the block specification
-(section 3).
+high and every pair since the block last held no pair completed at least 512
+cycles after the pair before. A pair that completes sooner can wait for the
+engine behind up to three earlier pairs, for a latency of up to 977 cycles at
+``LANES = 6``, and full pairs sent back to back behind it regain at least
+256 - E cycles each. With both streams sending back-to-back and ``vrd_ready``
+high, the block accepts a frame pair every 512 cycles or faster. With
+``LANES = 6`` and ``vrd_ready`` high, the latency of a pair of full frames
+that finds the engine free is exactly 324 cycles, or 307 + l* when
+``|l*| >= 7``, whose fine-lag step is skipped. The derivation is in the block
+specification (section 3).
 
 3. Verdict port
 ===============

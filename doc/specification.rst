@@ -386,10 +386,11 @@ A stream needs 256 cycles to fill a bank. With E at or under 256 cycles,
 pairs of full frames sent back to back never wait for the engine, the check
 latency stays at its single-pair value, and the sustained interval is 256
 cycles. A pair of shorter frames can complete while the engine is still busy
-and wait up to E - 1 cycles. E over 256 would make pairs queue, and the
-latency would then grow with every queued pair, so the schedule keeps E at or
-under 256 for every value of ``LANES``. The steps for ``LANES = 6``, counted
-from the start of a check, are as follows.
+and wait behind up to three earlier pairs, held in both banks and the skid
+registers. E over 256 would make pairs queue, and the latency would then grow
+with every queued pair, so the schedule keeps E at or under 256 for every
+value of ``LANES``. The steps for ``LANES = 6``, counted from the start of a
+check, are as follows.
 
 ===================================================  ======
 Step                                                 Cycles
@@ -406,15 +407,26 @@ The figures for each lane count are given below. The check latency, E and
 the pair interval are measured by the engine smoke bench
 (``tests/unit/engine``), and the check latency holds for ``|l*| <= 6``. With
 the fine-lag step skipped it is 307 + l* at ``LANES = 6`` and 273 + l* at
-``LANES = 10``. The latency after a wait is the check latency plus E - 1, the
-worst case of a pair that completes while the engine is busy.
+``LANES = 10``.
+
+The worst case after a wait follows from L, the check latency, and E. A check
+frees its banks at the end of pass 2, L - 109 cycles before its verdict, and
+the verdicts of queued pairs follow each other E cycles apart. Ready rises two
+cycles after the banks are freed, so the last beat of a frame whose first beat
+waits in the skid registers is taken three cycles after at the earliest, and
+a one-beat frame that follows it at once is held in the skid registers one
+cycle later. That pair waits for the check in progress and for the pairs in
+both banks, so its verdict comes 3E after that of the check in progress, for a
+latency of (L - 109) + 3E - 4 + 1 = L + 3E - 112 cycles. The figures for
+``LANES = 6`` and 10 were also measured at the ports; the others are
+derived.
 
 =====  ==============  ======================  ===========  =============
-LANES  Check latency   Latency after a wait    Occupancy E  Pair interval
+LANES  Check latency   Worst case after waits  Occupancy E  Pair interval
 =====  ==============  ======================  ===========  =============
-6      324             578                     255          256
-7      307             544                     238          256
-8-10   290             510                     221          256
+6      324             977                     255          256
+7      307             909                     238          256
+8-10   290             841                     221          256
 =====  ==============  ======================  ===========  =============
 
 ``LANES`` is set to 6, the value that brings the placed design nearest its

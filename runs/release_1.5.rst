@@ -210,6 +210,9 @@ after a ``presetn`` release, were counted from the RTL's status copy and
 synchronizers, with one cycle for a metastable first stage. They were not
 simulated. The ``LANES`` default reads 6, and the back-to-back column of
 section 3.3 gives the latency after a wait, the check latency plus E - 1.
+Section 8 corrects the last two statements: a pair can wait behind three
+earlier pairs, and the 400-cycle bound needs the spacing since the block
+last held no pair.
 
 6. Figures, 1.4 against 1.5
 ===========================
@@ -323,3 +326,41 @@ Left open or not run:
 * ``repair_timing -recover_power``, ATPG (R2-5) and the density rules of the
   DRC deck were not run.
 * The MEM_FAULT windows of block specification 6.4 were not simulated.
+
+8. Latency after waits, corrected after the release
+===================================================
+
+The RTL and the layout are unchanged. The sentences of release 1.5 on a pair
+that waits for the engine were wrong: a pair can wait behind up to three
+earlier pairs, not for at most E - 1 cycles, and the 400-cycle bound holds
+only when every pair since the block last held no pair kept the 512-cycle
+spacing. Interface specification 2.3 and block specification 3.3 now say
+so; 3.3 derives the worst case as L + 3E - 112 cycles from the time at which
+a check frees its banks, and its table gives 977, 909 and 841 cycles.
+
+The figures were checked with a probe bench that is not committed: the
+engine smoke bench's harness (``tests/unit/engine``, Verilator, RTL of
+``644d951``, configuration of workload pair 0, first-path index 0 on both
+streams, ``vrd_ready`` high) sending back-to-back pairs of the beat counts
+below (Ipatov/STS). Latencies are M - N + 1 cycles.
+
+===================================================  =====  =================================
+Pairs sent from an idle block                        LANES  Latencies
+===================================================  =====  =================================
+256/256, 1/1, 1/1, 256/256                           6      324, 578, 832, 468
+2/2, 33/1, 3/3, 1/1, 1/1, 256/256                    6      324, 546, 722, 976, 723, 469
+2/2, 33/1, 2/2, 1/1, 1/1, 256/256                    6      324, 546, 723, 977, 723, 469
+2/2, 33/1, 2/2, 1/1, 1/1, 256/256                    7      307, 512, 672, 909, 672, 418
+2/2, 33/1, 2/2, 1/1, 1/1, 256/256                    8      290, 478, 621, 841, 621, 367
+2/2, 33/1, 2/2, 1/1, 1/1, 256/256                    10     290, 478, 621, 841, 621, 367
+===================================================  =====  =================================
+
+In the 977-cycle case the first check starts at edge N + 3, releases its
+banks at edge N + 108 and raises its verdict at N + 323 (L - 109 cycles
+after the release); the third pair's last beat is taken at release + 3 and
+the fourth pair's one beat at release + 4, into the skid registers; the
+verdicts of the queued pairs are 255 cycles apart. With a first-path index
+of 10 or more the one-beat frames skip the fine lag, and the same inputs
+give 25 cycles less per queued check. No bench asserts these figures; the
+workload run still asserts only the 324-cycle single-pair figure.
+
