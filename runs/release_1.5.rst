@@ -9,19 +9,23 @@ Release 1.5, START after an APB reset
 1. State
 ========
 
-Release 1.5 rests on run ``signoff-26``, which gave ``SIGNOFF PASS fpc:
-30 passed; not applicable: frozen, rebuilt, levels, record`` and passed
-every project check of ``make signoff``. It began as a clean clone of
-``b6cd8d2`` with an empty build folder (``make signoff THREADS=8 SIGNOFF_ARGS=--record
-RUN=signoff-26``). While its route stage ran, the clone was fast-forwarded
-to ``40954cc``, which changes ``flow/eco.tcl`` alone (section 4), so its ECO
+Release 1.5 rests on run ``signoff-27``, a clean clone of ``40accb9``
+built from an empty build folder (``make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=signoff-27``) with no change during the run. It
+gave ``SIGNOFF PASS fpc: 30 passed; not applicable: frozen, rebuilt, levels,
+record``, passed every project check of ``make signoff``, and its release
+run passed (section 9). It rebuilt signoff-26's final database: the final
+DEF and netlist are the same files, the sign-off extractions differ only in
+their date lines, and every figure of sign-off's report but the bench's
+time is the same. The figures of this record therefore hold for both.
+
+Run ``signoff-26`` gave the same result first. It began as a clean clone of
+``b6cd8d2``. While its route stage ran, the clone was fast-forwarded to
+``40954cc``, which changes ``flow/eco.tcl`` alone (section 4), so its ECO
 stage ran from ``40954cc``. While the ECO stage ran, the clone was
 fast-forwarded again to ``f63e875``, which adds the bench sweep of section 3
-and documents, so sign-off judged that bench. No stage input of the flow
-differs between the three commits for the stages that ran before each
-fast-forward, and every stage ran once. It is therefore not one commit
-built from an empty folder, and a clean run of the final commit was not
-made. The release run of section 7 ran on the same build.
+and documents, so sign-off judged that bench. It was not one commit built
+from an empty folder. The release run of section 7 ran on its build.
 
 Release 1.4 (``c25d309``, run ``signoff-24``) passed sign-off and its release
 run. Release 1.5 corrects the START handshake after an APB reset (design
@@ -44,6 +48,8 @@ eco-25      e5817f2   trial, signoff-25's routed block through the ECO
 signoff-26  b6cd8d2,  SIGNOFF PASS, 30 checks; ECO from
             40954cc,  ``40954cc``, sign-off bench from
             f63e875   ``f63e875``
+signoff-27  40accb9   SIGNOFF PASS, 30 checks, clean run of one
+                      commit; same final database as signoff-26
 ==========  ========  =================================================
 
 2. What landed
@@ -314,17 +320,12 @@ Hold 1    ``u_sts_in/last_q$_DFF_PN0_/D``                            ``sg13g2_sd
 Hold 1    ``sts_last``                                               input port            0.0042
 ========  =========================================================  ====================  ==========
 
-Left open or not run:
+Left open or not run (section 9 closes the first three items of the first
+list of this release):
 
-* No run of one commit from an empty build folder was made (section 1).
-* ``make test-power`` was not run for 1.5. The memory test drew 32.54 mW at
-  typical in 1.4.
-* The read registers' slack of the STS macros, against the spread of their
-  two clock pins, was not read.
 * The reason why the timer's violation count missed the 300.7 fF pin was
   not found; the ECO stage's own load check stands in.
-* ``repair_timing -recover_power``, ATPG (R2-5) and the density rules of the
-  DRC deck were not run.
+* ``repair_timing -recover_power`` and ATPG (R2-5) were not run.
 * The MEM_FAULT windows of block specification 6.4 were not simulated.
 
 8. Latency after waits, corrected after the release
@@ -363,4 +364,66 @@ verdicts of the queued pairs are 255 cycles apart. With a first-path index
 of 10 or more the one-beat frames skip the fine lag, and the same inputs
 give 25 cycles less per queued check. No bench asserts these figures; the
 workload run still asserts only the 324-cycle single-pair figure.
+
+9. Clean run signoff-27 and readings on its build
+=================================================
+
+signoff-27 was cloned from ``40accb9`` into an empty folder with an empty
+build folder and run as ``make signoff THREADS=8 SIGNOFF_ARGS=--record
+RUN=signoff-27``; nothing in the clone changed while it ran. It took 2 h 2
+min, the ECO stage included, and ended with ``SIGNOFF PASS fpc: 30 passed;
+not applicable: frozen, rebuilt, levels, record`` and every project check
+of ``make signoff`` passing. Its place, clock tree and ECO databases, the
+final DEF and the final netlist equal those of signoff-26 byte for byte, as
+do the route and ECO reports. The GDS files differ in their time stamps,
+and the sign-off extractions in their date lines only. Of the figures in
+sign-off's report only the bench's time differs (21.8 s against 30.0 s).
+``runs/signoff.csv`` and both pictures were written again with the same
+content; the pin order table of the integration notes now names
+signoff-27.
+
+The release run ``signoff run signoff/fpc.toml --release -j 7 --out
+build/signoff-release`` on signoff-27's build, started once ``make
+signoff`` had finished, gave ``SIGNOFF PASS fpc: 31 passed; not applicable:
+frozen, rebuilt, levels`` in about 41 minutes (gate-level check 2,150 s).
+Goals passed 5 of 5, the record 19 of 19 figures and ``faults`` 8 of 8, and
+the mutants check named the same five survivors as in signoff-26. The ten
+worst setup paths and the worst hold path that ``scripts/path_excerpts.py``
+lists for it are those of section 7, line for line.
+
+The readings below were made beside the run:
+
+* ``make test-power`` on signoff-26's build, whose final database
+  signoff-27 rebuilt: 33.03 mW at typical over the memory test's 109,771 ns
+  (the same window as in 1.4, where it was 32.54 mW); the macros draw
+  15.17 mW and the clock tree 11.00 mW. It took 42 minutes, since the
+  gate-level ``mbist`` run now ends with the sweep of section 3.
+* The read registers of the four macros, in an OpenROAD session on the
+  flow's extraction of signoff-27's final database (``6_final_slow.spef``
+  and ``6_final_fast.spef``), reporting the worst path through ``A_DOUT``:
+
+  ==============  ==============  =============
+  Macro           Setup, slow     Hold, fast
+  ==============  ==============  =============
+  ``u_ipt_ram0``  0.240 ns        1.743 ns
+  ``u_ipt_ram1``  1.186 ns        1.713 ns
+  ``u_sts_ram0``  0.963 ns        1.769 ns
+  ``u_sts_ram1``  1.134 ns        1.726 ns
+  ==============  ==============  =============
+
+  ``A_BIST_CLK`` of ``u_sts_ram0`` takes the clock 0.033 ns before
+  ``A_CLK`` at slow and 0.012 ns before it at fast, so a BIST read has
+  0.033 ns more setup slack and 0.012 ns less hold slack than timed. The
+  least slack, ``u_ipt_ram0`` at 0.240 ns, runs through two ``sg13g2_buf_4``
+  that the flow put on a long read data net; both clock pins of that macro
+  take the clock at the same time.
+* The kit's density deck alone (``run_drc.py --density_only
+  --density_thr=4``) on signoff-27's GDS, whose SRAM cells are merged, in
+  387 s: 14 rules fail, all of them minimums. The block carries no fill: Activ 25.4% (minimum 35%),
+  Metal1 20.2%, Metal2 9.1%, Metal3 11.9%, Metal4 8.2%, Metal5 7.7% (each
+  minimum 35%), TopMetal1 9.8% and TopMetal2 0% (minimum 25%), and 8 to 16
+  windows of 800 x 800 um are under 25% on Activ and on Metal1 to Metal5. GatPoly reads 16.8%
+  against its 15% minimum, and no maximum is exceeded. The chip's fill
+  must bring every layer to its minimum. The same run on signoff-26's GDS
+  gave the same densities.
 

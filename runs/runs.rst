@@ -148,6 +148,11 @@ eco-25       e5817f2   ECO           -0.407    n/a       0.061     n/a       n/a
 signoff-26   b6cd8d2   detail route  -0.948    n/a       0.063     n/a       n/a    n/a          clean clone; skew 0.556
 signoff-26   40954cc   ECO           +0.062    n/a       0.058     0         0      n/a          three rounds; skew 0.473
 signoff-26   f63e875   sign-off      +0.062    n/a       0.064     0         0      1,011,365    SIGNOFF PASS, 30 checks; 44.19 mW
+signoff-27   40accb9   detail route  -0.948    n/a       0.063     n/a       n/a    n/a          clean clone, no change during the
+                                                                                                  run; as signoff-26
+signoff-27   40accb9   ECO           +0.062    n/a       0.058     0         0      n/a          three rounds; final DEF and netlist
+                                                                                                  identical to signoff-26's
+signoff-27   40accb9   sign-off      +0.062    n/a       0.064     0         0      1,011,365    SIGNOFF PASS, 30 checks; 44.19 mW
 ===========  ========  ============  ========  ========  ========  ========  =====  ===========  ==================================
 
 Runs ``spare-1`` and ``spare-2`` are trials of release 1.2 on a copy of
@@ -222,4 +227,7 @@ check, and an ECO stage on its routed block with ``e5817f2`` stopped in the
 resizer with signal 11. signoff-26 began as a clean clone of ``b6cd8d2``. The
 clone was fast-forwarded to ``40954cc``, which changes ``flow/eco.tcl``
 alone, while its route stage ran, and to ``f63e875``, which adds the bench
-sweep, before its sign-off began. All are recorded in ``release_1.5.rst``.
+sweep, before its sign-off began. signoff-27 is a clean clone of
+``40accb9`` run from an empty build folder with no change during the run;
+it rebuilt signoff-26's final database. All are recorded in
+``release_1.5.rst``.

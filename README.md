@@ -12,7 +12,7 @@ register file on its own 50 MHz clock.
 
 ![Final layout of release 1.5, cells coloured by unit](runs/fpc_final.png)
 
-The final database of release 1.5 (run `signoff-26`), drawn by
+The final database of release 1.5 (run `signoff-27`), drawn by
 `flow/picture.py`: standard cells coloured by top-level unit, the four SRAMs
 (the Ipatov pair at the north end of the north-west arm, the STS pair at the
 east end of the south-east arm), and the pins by interface group on their
@@ -22,7 +22,8 @@ and register stages have units of their own. The notch at the north-east
 is left to the chip's STS accumulator. The placed picture of the same run
 is `runs/fpc_place.png`.
 
-**Status: release 1.5, sign-off and release run passed (signoff-26).**
+**Status: release 1.5, sign-off and release run passed on a clean run of one
+commit (signoff-27, `40accb9`).**
 Release 1.5 corrects the memory test's START handshake after an APB reset
 (design review, case R3-4). A START written after `presetn` could read
 ABORTED with no core reset, or take the answer of a test that an earlier
@@ -30,22 +31,26 @@ START had started. `644d951` has the core report an open handshake, and the
 pclk side waits for it to close before it sends a new request or takes an
 answer; the sweep at the end of bench run `mbist` misses 62 of 84 cases on
 the RTL of 1.4 and passes on `644d951`. The interface and block
-specifications were corrected in `1611fa2`. The RTL is frozen again from
+specifications were corrected in `1611fa2`, and in `40accb9` for the
+latency of a pair that waits for the engine. The RTL is frozen again from
 `644d951`.
 
-Run signoff-26 began as a clean clone of `b6cd8d2` with an empty build
-folder (`make signoff THREADS=8 SIGNOFF_ARGS=--record`). The clone was
-fast-forwarded to `40954cc` while its route stage ran, which changes only
-`flow/eco.tcl`, and to `f63e875`, which adds the bench sweep and documents,
-while its ECO stage ran. Every stage ran once, from inputs that the commits
-share up to that point, but it is not one commit built from an empty folder.
-It gave `SIGNOFF PASS fpc: 30 passed; not applicable: frozen, rebuilt,
-levels, record`, with setup +0.062 ns, hold +0.064 ns, 44.19 mW and a core
-skew of 0.473 ns at slow by `measure_clock.py`, and every project check of
-`make signoff` passed. `signoff run signoff/fpc.toml --release` on the same
-build gave `SIGNOFF PASS fpc: 31 passed; not applicable: frozen, rebuilt,
-levels`, with goals, the 19-figure record and all eight fault cases passing,
-so `signoff/pending` stays empty. The first clean run of `644d951`, signoff-25, failed
+Run signoff-27 is a clean clone of `40accb9` built from an empty build
+folder (`make signoff THREADS=8 SIGNOFF_ARGS=--record RUN=signoff-27`) with
+no change during the run, in 2 h 2 min. It gave `SIGNOFF PASS fpc: 30
+passed; not applicable: frozen, rebuilt, levels, record`, with setup
++0.062 ns, hold +0.064 ns, 44.19 mW and a core skew of 0.473 ns at slow by
+`measure_clock.py`, and every project check of `make signoff` passed.
+`signoff run signoff/fpc.toml --release` on the same build gave `SIGNOFF
+PASS fpc: 31 passed; not applicable: frozen, rebuilt, levels`, with goals,
+the 19-figure record and all eight fault cases passing.
+It rebuilt the layout of signoff-26: the final DEF and netlist are the same
+files, the sign-off extractions differ only in their date lines, and every
+figure of sign-off's report but the bench's time is the same. signoff-26
+began as a clean clone of `b6cd8d2` and was fast-forwarded twice while it
+ran (to `40954cc`, which changes only `flow/eco.tcl`, and to `f63e875`,
+which adds the bench sweep). The commits since `f63e875` change documents
+and records only. The first clean run of `644d951`, signoff-25, failed
 sign-off on one net 0.7 fF over its capacitance limit, which the ECO stage's
 violation count had missed (`e5817f2`), and on the project's floorplan
 check, where legalization had pushed one BIST stage register 4.8 um out of
@@ -62,11 +67,12 @@ release 1.1 commit `fb9dd1c` (signoff-10) and release 1.0 commit `bac629d`
 (signoff-6), each with its release run and record under `runs/`. Each
 builds from its own checkout.
 
-The table gives the targets with the figures of 1.5 (signoff-26) and 1.4
-(signoff-24). Older figures are in the release records. The floorplan
+The table gives the targets with the figures of 1.5 (signoff-27, the same as
+signoff-26) and 1.4 (signoff-24). Older figures are in the release records.
+The floorplan
 figures of 1.4 were not read out.
 
-| Target | Limit | 1.5 (signoff-26) | State | 1.4 (signoff-24) |
+| Target | Limit | 1.5 (signoff-27) | State | 1.4 (signoff-24) |
 |---|---|---|---|---|
 | Power, typical corner, sign-off workload (goal of 1.1) | <= 50 mW | 44.19 mW | met | 43.59 mW |
 | Mean core_clk arrival at slow (goal of 1.1) | <= 2.0 ns | 1.741 ns | met | 1.796 ns |
@@ -111,13 +117,14 @@ block, released as 1.0, as 1.1 with the power and latency goals, as 1.2
 with the hand-off additions, as 1.3 with the memory self-test at every
 target above but the core skew, as 1.4 with the core skew met and its
 release run passed (signoff-24), and as 1.5 with the START handshake after
-an APB reset corrected (signoff-26). `signoff/pending` is empty.
+an APB reset corrected (signoff-26, rebuilt from one commit as signoff-27).
+`signoff/pending` is empty.
 
 Open or not checked:
 
 - Design review case R2-5 (one capture clock per cycle) has no covering test,
   because the project has no ATPG flow.
-- Five mutants survive in signoff-26 (numbers 1, 6, 18, 25 and 111 of its
+- Five mutants survive in signoff-27 (numbers 1, 6, 18, 25 and 111 of its
   draw): the status acknowledge inverted in the status copy's load, a window
   loader enable stuck at 1, a synchroniser stage without reset, an inverted
   term of the Ipatov input's overflow and an APB enable stuck at 1. The full
@@ -128,18 +135,15 @@ Open or not checked:
 - Power recovery by sizing after routing (`repair_timing -recover_power`)
   was not run; the power goal was met without it. The write data of idle
   SRAMs and the window loader's read address stay ungated.
-- Setup slack is +0.062 ns in signoff-26, whose route stage read -0.948 ns;
+- Setup slack is +0.062 ns in signoff-27, whose route stage read -0.948 ns;
   the ECO stage closed it in three rounds. The enable paths of the
   `u_seq/u_front_gate` copies still move with each reroute (release 1.4
   record, section 4).
 - Core skew with the SRAM clock pins is 0.473 ns at slow and 0.209 ns at
-  fast in signoff-26 (0.443 and 0.183 ns in signoff-24). The spread still
+  fast in signoff-27 (0.443 and 0.183 ns in signoff-24). The spread still
   grows from the tree stage to the routed block, and the tree stage has no
   target that leaves that growth as margin; the ECO stage's tuning takes it
   back.
-- Signoff-26 is not a run of one commit from an empty build folder: the
-  clone was fast-forwarded twice during the run (see the status above). No
-  single-commit clean run of the final commit has been made, in 1.4 or 1.5.
 - The sweep of R3-4 judges outcomes at the ports, once per case and seed,
   and in up to 18 of its 84 cases the reset erases the first request before
   the core sees it (release record, section 3). The MEM_FAULT windows of
@@ -154,11 +158,11 @@ Open or not checked:
   (`CI_THREADS=6`).
 - The clock pins of the STS macros are not kept on one leaf, so
   `A_BIST_CLK` of `u_sts_ram0` takes the clock 0.033 ns before `A_CLK` at
-  slow in signoff-26 (0.227 ns after it in signoff-24), where the block
+  slow in signoff-27 (0.227 ns after it in signoff-24), where the block
   specification (section 6.6) has both on one net. The read registers'
-  slack covered it in signoff-24 (1.13 ns setup, 1.70 ns hold) and was not
-  read for signoff-26; the tree's clustering does not yet keep the pins
-  together.
+  slack covers it: 0.963 ns setup and 1.769 ns hold for `u_sts_ram0` on the
+  flow's extraction of signoff-27 (integration notes, section 3). The
+  tree's clustering does not yet keep the pins together.
 - Case R3-3 (a core reset in the closing START handshake) is closed by
   `26b6f48` and covered by bench run `mbist`. That part of the run has
   three weaknesses. After a reset it takes ABORTED or REFUSED for up to one
@@ -176,11 +180,14 @@ Open or not checked:
   `apb_paddr[11]`; it was not read for signoff-24 or signoff-26. The
   antenna values of the abstract were not checked by a chip's antenna run.
   The stricter antenna deck (`make antenna-strict`) passed on signoff-26's
-  GDS in 15.8 minutes, with eight gate shapes allowed: six near x 220 um,
-  y 806 um at a ratio of 202.7 and two by x 843 um at 200.1, within the
-  allowance of 220.
-- The DRC deck did not check density, and the SRAMs are black boxes to DRC
-  and LVS.
+  GDS, whose layout signoff-27 rebuilt, in 15.8 minutes, with eight gate
+  shapes allowed: six near x 220 um, y 806 um at a ratio of 202.7 and two
+  by x 843 um at 200.1, within the allowance of 220.
+- The block carries no fill. The kit's density deck alone (`run_drc.py
+  --density_only`) on signoff-27's GDS fails the 14 minimum-density rules
+  (for example Activ 25.4% and Metal2 9.1% against 35%, TopMetal2 unused)
+  and no maximum rule; the chip's fill must reach them (release record,
+  section 9). The SRAMs are black boxes to DRC and LVS.
 - The Liberty views are written with an ideal edge at the clock pins; the
   integration notes (section 3) say how the chip drives them.
 
