@@ -144,6 +144,12 @@ Open or not checked:
   grows from the tree stage to the routed block, and the tree stage has no
   target that leaves that growth as margin; the ECO stage's tuning takes it
   back.
+- No bench asserts the latency of a pair that waits for the engine (977,
+  909 and 841 cycles in block specification 3.3), the 307 + l* figure or
+  the 400-cycle bound under the spacing condition; the workload run asserts
+  only the single-pair 324 cycles. The figures after waits were measured
+  with a probe on the engine bench's harness that is not committed (release
+  record, section 8).
 - The sweep of R3-4 judges outcomes at the ports, once per case and seed,
   and in up to 18 of its 84 cases the reset erases the first request before
   the core sees it (release record, section 3). The MEM_FAULT windows of
